@@ -174,7 +174,7 @@ INVALIDATE   2'b00   dest       61:55 (sharer tile)
                      home       54:48 (home tile id, CTRL register)
                      context    44:40
                      line       11:0
-UPDATE       2'b01   as INVALIDATE
+UPDATE       2'b01   all        as INVALIDATE
 COMPLETE     2'b10   dest       61:55 (requesting tile)
                      home       54:48
                      context    44:40
@@ -550,36 +550,36 @@ alternate priority on each macro.
 The engine's ports other than clock, reset, scan and the per-bank groups
 are listed below.
 
-================= ===== ======= ==================================================
-port              dir   width   description
-================= ===== ======= ==================================================
-rel_valid         in    1       release admission or epoch bind
-rel_bind          in    1       0 a new release, 1 a bind of the waiting ones
-rel_bound         in    1       new release only: 1 bound to rel_epoch now
-rel_tile          in    7       requesting tile
-rel_tag           in    8       release tag
-rel_epoch         in    2       bound epoch
-rel_summary       in    64      touched dirty words, bit 16b+w for bank b word w
-ack0_valid        in    1       acknowledgment from lane 0
-ack0_context      in    5       its context
-ack1_valid        in    1       acknowledgment from lane 1
-ack1_context      in    5       its context
-cfg_policy        in    16      region policy, clk-side copy
-cfg_home          in    7       home tile id, clk-side copy
-pk0_valid         out   1       packet stream 0
-pk0_data          out   64      packet, format of section 4.2
-pk0_credit        in    1       top's stream 0 buffer credit, 4 credits
-pk1_valid         out   1       packet stream 1
-pk1_data          out   64      packet
-pk1_credit        in    1       top's stream 1 buffer credit, 4 credits
-cpl_valid         out   1       COMPLETE packet
-cpl_data          out   64      packet
-cpl_credit        in    1       top's completion buffer credit, 4 credits
-epoch_free        out   1       the walk of an epoch has ended
-epoch_free_id     out   2       that epoch
-epoch_context_free out 1       a context has completed and is free
-sts_ack_dropped   out   2       ACKs dropped this cycle (0 to 2)
-================= ===== ======= ==================================================
+=================== ===== ======= ==================================================
+port                dir   width   description
+=================== ===== ======= ==================================================
+rel_valid           in    1       release admission or epoch bind
+rel_bind            in    1       0 a new release, 1 a bind of the waiting ones
+rel_bound           in    1       new release only: 1 bound to rel_epoch now
+rel_tile            in    7       requesting tile
+rel_tag             in    8       release tag
+rel_epoch           in    2       bound epoch
+rel_summary         in    64      touched dirty words, bit 16b+w for bank b word w
+ack0_valid          in    1       acknowledgment from lane 0
+ack0_context        in    5       its context
+ack1_valid          in    1       acknowledgment from lane 1
+ack1_context        in    5       its context
+cfg_policy          in    16      region policy, clk-side copy
+cfg_home            in    7       home tile id, clk-side copy
+pk0_valid           out   1       packet stream 0
+pk0_data            out   64      packet, format of section 4.2
+pk0_credit          in    1       top's stream 0 buffer credit, 4 credits
+pk1_valid           out   1       packet stream 1
+pk1_data            out   64      packet
+pk1_credit          in    1       top's stream 1 buffer credit, 4 credits
+cpl_valid           out   1       COMPLETE packet
+cpl_data            out   64      packet
+cpl_credit          in    1       top's completion buffer credit, 4 credits
+epoch_free          out   1       the walk of an epoch has ended
+epoch_free_id       out   2       that epoch
+epoch_context_free  out   1       a context has completed and is free
+sts_ack_dropped     out   2       ACKs dropped this cycle (0 to 2)
+=================== ===== ======= ==================================================
 
 For each bank b the engine has the group below, whose ports carry the
 prefix ``b0_`` to ``b3_`` ahead of the names of section 11.1:
