@@ -205,19 +205,19 @@ Every channel uses credits, counted in messages. A sender may send one
 message for each credit pulse it has received since reset. The following
 table gives the credits and their origin.
 
-================== =========== ============================================
-channel            credits     origin
-================== =========== ============================================
-w_st_ (stores)     16          granted by the directory after reset, then
-                               passed on from e_st_credit
-w_ln0_, w_ln1_     16 each     granted by the directory after reset, then
-                               returned for each message consumed
-e_st_              16          the scratchpad's buffer. The directory
-                               holds none: its initial west grants stand
-                               for the scratchpad's entries
-e_pk0_, e_pk1_     8 each      counters in the directory, loaded when
-                               reset ends
-================== =========== ============================================
+========================== =========== ============================================
+channel                    credits     origin
+========================== =========== ============================================
+``w_st_`` (stores)         16          granted by the directory after reset, then
+                                       passed on from ``e_st_credit``
+``w_ln0_``, ``w_ln1_``     16 each     granted by the directory after reset, then
+                                       returned for each message consumed
+``e_st_``                  16          the scratchpad's buffer. The directory
+                                       holds none: its initial west grants stand
+                                       for the scratchpad's entries
+``e_pk0_``, ``e_pk1_``     8 each      counters in the directory, loaded when
+                                       reset ends
+========================== =========== ============================================
 
 The scratchpad and the mesh injection port never pulse a credit for their
 initial entries. They pulse a credit only for each entry freed after a
@@ -371,9 +371,9 @@ RELEASE with no free epoch           waits in its context, bound to the next
                                      close together with every release then
                                      waiting
 POLICY write during a walk           section 4.3
-zero credits on e_st_                the scratchpad's credits are the west
+zero credits on ``e_st_``                the scratchpad's credits are the west
                                      grants, so no store arrives
-zero credits on e_pk0_ or e_pk1_     packets wait, ACKs, REGISTERs, stores
+zero credits on ``e_pk0_`` or ``e_pk1_``     packets wait, ACKs, REGISTERs, stores
                                      and RELEASEs are still taken
 zero credits on a west lane          the mesh stop sends nothing on it
 ==================================== =========================================
