@@ -371,9 +371,9 @@ RELEASE with no free epoch           waits in its context, bound to the next
                                      close together with every release then
                                      waiting
 POLICY write during a walk           section 4.3
-zero credits on ``e_st_``                the scratchpad's credits are the west
+zero credits on ``e_st_``            the scratchpad's credits are the west
                                      grants, so no store arrives
-zero credits on ``e_pk0_`` or ``e_pk1_``     packets wait, ACKs, REGISTERs, stores
+zero credits on an east packet lane  packets wait, ACKs, REGISTERs, stores
                                      and RELEASEs are still taken
 zero credits on a west lane          the mesh stop sends nothing on it
 ==================================== =========================================
