@@ -1,0 +1,101 @@
+# ============================================================================
+# flow.mk : layout rules per level and stage
+# ============================================================================
+
+BUILD       ?= build
+SYNTH_OUT   ?= $(BUILD)/synth
+PNR         ?= openroad
+PNR_THREADS ?= 4
+OPENROAD    ?= openroad
+
+FLOW_LIB    := $(wildcard flow/lib/*.tcl)
+PARTITIONS  := grout_bank grout_engine
+LAYOUT_LEVELS := $(PARTITIONS) grout_dir
+
+NETLIST_grout_bank   ?= $(SYNTH_OUT)/grout_bank/synth.v
+NETLIST_grout_engine ?= $(SYNTH_OUT)/grout_engine/synth.v
+NETLIST_grout_dir    ?= $(SYNTH_OUT)/grout_dir/synth.v
+
+# The top is floorplanned with the abstracts of the placed partitions
+ABSTRACTS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
+FLOOR_DEPS_grout_bank   :=
+FLOOR_DEPS_grout_engine :=
+FLOOR_DEPS_grout_dir    := $(ABSTRACTS)
+
+MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+PICTURE_LEFS_grout_bank   := $(MACRO_LEFS)
+PICTURE_LEFS_grout_engine :=
+PICTURE_LEFS_grout_dir    := $(MACRO_LEFS) $(ABSTRACTS)
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+# run_stage LEVEL STAGE SCRIPT
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@rm -f $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(1).lef
+	LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) THREADS=$(PNR_THREADS) \
+	NETLIST=$(abspath $(NETLIST_$(1))) SDC=$(abspath constraints/$(1).func.sdc) \
+	ABSTRACTS="$(abspath $(ABSTRACTS))" \
+	    $(PNR) -no_init -exit flow/lib/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
+	    { rm -f $(BUILD)/$(1)/$(2).odb; grep -E "ERROR|Error" $(BUILD)/$(1)/logs/$(2).log | tail -n 20; exit 1; }
+	@grep -hE "FLW-00(0[23]|30)|^wns|^tns|^utilization" $(BUILD)/$(1)/logs/$(2).log || true
+endef
+
+define layout_level
+LEVEL_SDC_$(1) := $(wildcard constraints/$(1).*.sdc constraints/grout_shared.sdc)
+
+$(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(NETLIST_$(1)) $$(LEVEL_SDC_$(1)) \
+        $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOOR_DEPS_$(1))
+	$(call run_stage,$(1),floorplan,run_floorplan.tcl)
+
+$(BUILD)/$(1)/place_global.odb $(BUILD)/$(1)/place_global.def &: $(BUILD)/$(1)/floorplan.odb
+	$(call run_stage,$(1),place_global,run_place.tcl)
+
+$(BUILD)/$(1)/place_detail.odb $(BUILD)/$(1)/place_detail.def &: $(BUILD)/$(1)/place_global.odb
+	$(call run_stage,$(1),place_detail,run_detail.tcl)
+
+$(BUILD)/$(1)/pictures/%.png: $(BUILD)/$(1)/%.def scripts/picture.tcl
+	@mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_PNG=$$@ \
+	PICTURE_LEFS="$(PICTURE_LEFS_$(1))" PICTURE_RESOLUTION=0.1 \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_$$*.log 2>&1
+
+.PHONY: floorplan-$(1) place_global-$(1) place-$(1) pictures-$(1) floorplan-check-$(1)
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+place_global-$(1): $(BUILD)/$(1)/place_global.odb
+place-$(1): $(BUILD)/$(1)/place_detail.odb
+pictures-$(1): $(BUILD)/$(1)/pictures/floorplan.png $(BUILD)/$(1)/pictures/place_detail.png
+
+floorplan-check-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place_global.def
+	LEVEL=$(1) FLOORPLAN_DEF=$(BUILD)/$(1)/floorplan.def PLACED_DEF=$(BUILD)/$(1)/place_global.def \
+	EXTRA_LEFS="$(PICTURE_LEFS_$(1))" \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Partition abstracts
+# ----------------------------------------------------------------------------
+
+define abstract_level
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/place_detail.odb flow/lib/run_abstract.tcl
+	$(call run_stage,$(1),abstract,run_abstract.tcl)
+
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/$(1).lef
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# All levels
+# ----------------------------------------------------------------------------
+
+.PHONY: place pictures floorplan-check
+place: $(foreach level,$(LAYOUT_LEVELS),place-$(level))
+pictures: $(foreach level,$(LAYOUT_LEVELS),pictures-$(level))
+floorplan-check: $(foreach level,$(LAYOUT_LEVELS),floorplan-check-$(level))

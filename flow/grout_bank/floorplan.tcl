@@ -1,0 +1,129 @@
+# ============================================================================
+# floorplan.tcl : bank outline, macros, pins and grid
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The core holds the scan netlist and the macros at the starting utilization.
+# Its preferred width lets two banks sit side by side in the top. The macro
+# row, with the dirty macro below it, sets the least height, and the least
+# width is the two macro pairs.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set sharer_width  16.72
+set sharer_height 84.0
+set dirty_height  28.0
+set site_width    0.054
+set site_height   0.27
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set least_width [expr {4 * $sharer_width + 2 * $merge_channel + 2.0}]
+set least_height [expr {$sharer_height + $dirty_height + 4 * $macro_halo}]
+
+set core_height [expr {$core_area / $core_width}]
+if {$core_height < $least_height} {
+    set core_height $least_height
+    set core_width [expr {max($least_width, $core_area / $core_height)}]
+}
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $site_height) * $site_height}]
+set core_height [expr {max($core_height, ceil($least_height / $site_height) * $site_height)}]
+
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+    -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+utl::info FLW 30 [format "bank: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+# ----------------------------------------------------------------------------
+# Sharer macros
+# ----------------------------------------------------------------------------
+
+# Two facing pairs along the north edge. The west macro of each pair is
+# mirrored so that both pin edges face the merge channel between them.
+set sharer_macros {}
+foreach cell [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
+    lappend sharer_macros [get_full_name $cell]
+}
+set sharer_macros [lsort -dictionary $sharer_macros]
+
+set core [$block getCoreArea]
+set core_left  [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top   [expr {[$core yMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+
+# Macro origins snap to the M4 pin pitch, so round down to stay in the core
+set sharer_y [expr {floor(($core_top - $sharer_height) / 0.048) * 0.048}]
+set pair_width [expr {2 * $sharer_width + $merge_channel}]
+
+set sharer_slots [list \
+    [list $core_left                                            MY] \
+    [list [expr {$core_left + $sharer_width + $merge_channel}]  R0] \
+    [list [expr {$core_right - $pair_width}]                    MY] \
+    [list [expr {$core_right - $sharer_width}]                  R0]]
+
+foreach name $sharer_macros slot $sharer_slots {
+    place_macro -macro_name $name \
+        -location [list [lindex $slot 0] $sharer_y] \
+        -orientation [lindex $slot 1]
+}
+
+# ----------------------------------------------------------------------------
+# Dirty macro
+# ----------------------------------------------------------------------------
+
+# Beside the ports at the middle of the south edge, pins facing west
+set dirty_macro [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]
+set dirty_x [expr {floor(($core_left + $core_right) / 2.0)}]
+place_macro -macro_name [get_full_name $dirty_macro] \
+    -location [list $dirty_x $core_bottom] \
+    -orientation R0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Every port is on the south edge, which faces the engine. The top's groups
+# take the west end, the engine's groups the rest, the clock the middle.
+set edge_left  [expr {$core_left + 2.0}]
+set edge_right [expr {$core_right - 2.0}]
+set edge_width [expr {$edge_right - $edge_left}]
+
+set west_end [expr {$edge_left + 0.22 * $edge_width}]
+set middle   [expr {$edge_left + 0.50 * $edge_width}]
+
+place_pin_group {scan_in* scan_en scan_mode rst_n mark_* reg_* close_*} $pin_layer south $edge_left $west_end
+place_pin_group {walk_* dirty_*} $pin_layer south $west_end [expr {$middle - 1.0}]
+place_pin_group {clk} $pin_layer south [expr {$middle - 1.0}] [expr {$middle + 1.0}]
+place_pin_group {sreq_* sresp_* sts_ready scan_out*} $pin_layer south [expr {$middle + 1.0}] $edge_right
+
+# ----------------------------------------------------------------------------
+# Taps and grid
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source $flow_dir/lib/partition_grid.tcl

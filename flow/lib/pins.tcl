@@ -1,0 +1,71 @@
+# ============================================================================
+# pins.tcl : port groups placed along die edges
+# ============================================================================
+
+# Ports whose names match any of the patterns, bus bits in index order.
+proc ports_matching {patterns} {
+    set keyed {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set bit 0
+                regexp {^(.*)\[([0-9]+)\]$} $name -> base bit
+                regsub {\[[0-9]+\]$} $name {} base
+                lappend keyed [list $base $bit $name]
+                break
+            }
+        }
+    }
+    set names {}
+    foreach item [lsort -dictionary -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend names [lindex $item 2]
+    }
+    return $names
+}
+
+# Spreads the ports evenly from one point to another along a die edge
+# (south, north, west or east), in microns, on the layer's tracks.
+proc place_pin_group {patterns layer edge from to} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set names [ports_matching $patterns]
+    set count [llength $names]
+    if {$count == 0} {
+        utl::error FLW 10 "no ports match $patterns"
+    }
+
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid [$block findTrackGrid $tech_layer]
+    if {$edge in {south north}} {
+        set tracks [$grid getGridX]
+    } else {
+        set tracks [$grid getGridY]
+    }
+
+    set step [expr {($to - $from) / double(max($count, 1))}]
+    set position [expr {$from + $step / 2.0}]
+    foreach name $names {
+        set target [expr {round($position * $dbu)}]
+        set best [lindex $tracks 0]
+        foreach track $tracks {
+            if {abs($track - $target) < abs($best - $target)} {
+                set best $track
+            }
+        }
+        set along [expr {$best / double($dbu)}]
+        switch $edge {
+            south { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
+            north { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+            west  { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
+            east  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set position [expr {$position + $step}]
+    }
+    return $count
+}

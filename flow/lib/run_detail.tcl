@@ -1,0 +1,48 @@
+# ============================================================================
+# run_detail.tcl : design repair and detailed placement of one level
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/reports.tcl
+
+set level $::env(LEVEL)
+set out_dir $::env(LEVEL_DIR)
+source $flow_dir/$level/setup.tcl
+
+read_db $out_dir/place_global.odb
+read_checked_sdc $::env(SDC)
+set_wire_models
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The fanout limit gives scan_en and the reset their buffer trees
+set_max_fanout $max_fanout [current_design]
+repair_design
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Checks and views
+# ----------------------------------------------------------------------------
+
+write_db  $out_dir/place_detail.odb
+write_def $out_dir/place_detail.def
+write_verilog $out_dir/place_detail.v
+
+write_stage_reports place_detail
+check_macros
+check_supplies

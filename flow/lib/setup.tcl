@@ -1,0 +1,56 @@
+# ============================================================================
+# setup.tcl : ASAP7 libraries, layers and wire models
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Technology and cells
+# ----------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+
+# Timing at the slow corner, every Vt that synthesis may pick
+set liberty_dir $platform/lib/NLDM
+foreach flavor {RVT LVT SLVT} {
+    foreach group {AO OA SIMPLE INVBUF} {
+        read_liberty [lindex [glob $liberty_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz] 0]
+    }
+    read_liberty $liberty_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+proc read_macro {name} {
+    read_lef $::platform/lef/$name.lef
+    read_liberty $::liberty_dir/$name.lib
+}
+
+# ----------------------------------------------------------------------------
+# Wire models
+# ----------------------------------------------------------------------------
+
+proc set_wire_models {} {
+    source $::platform/setRC.tcl
+
+    # Clock nets are routed on M5, far below the platform's average clock resistance
+    set_wire_rc -clock -layer M5
+}
+
+# ----------------------------------------------------------------------------
+# Cell choice
+# ----------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin, the x1p and xp cells crowd the pins
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
