@@ -24,26 +24,17 @@ module bank_sharer_pipe (
 );
 
     // =========================================================================
-    // Start stage
+    // Pipeline registers
     // =========================================================================
 
-    wire       start       = start_merge || start_operation;
-    wire [9:0] start_index = start_operation ? operation_index : merge_index;
-    wire [1:0] start_macro = start_index[1:0];
-    wire [7:0] start_word  = start_index[9:2];
-
-    // =========================================================================
-    // Access stage, macro read in flight
-    // =========================================================================
-
-    reg       access_valid;
-    reg       access_merge;
-    reg [1:0] access_macro;
-    reg [7:0] access_word;
-    reg [6:0] access_tile;
-    reg       access_clear;
-    reg [4:0] access_context;
-    reg       access_bypass;
+    reg         access_valid;
+    reg         access_merge;
+    reg [1:0]   access_macro;
+    reg [7:0]   access_word;
+    reg [6:0]   access_tile;
+    reg         access_clear;
+    reg [4:0]   access_context;
+    reg         access_bypass;
 
     reg         read_valid;
     reg         read_response;
@@ -61,6 +52,15 @@ module bank_sharer_pipe (
     reg [7:0]   write_word;
     reg [127:0] write_data;
 
+    // =========================================================================
+    // Start stage
+    // =========================================================================
+
+    wire       start       = start_merge || start_operation;
+    wire [9:0] start_index = start_operation ? operation_index : merge_index;
+    wire [1:0] start_macro = start_index[1:0];
+    wire [7:0] start_word  = start_index[9:2];
+
     // The op read two cycles after another on the same macro misses that
     // op's write by one edge, so its read register takes the pending write
     // data instead. The compare is made here, a cycle ahead of the mux.
@@ -68,6 +68,7 @@ module bank_sharer_pipe (
                         && read_macro == start_macro
                         && read_word == start_word;
 
+    // Access stage, macro read in flight
     always @(posedge clk) begin
         if (!rst_n) begin
             access_valid <= 1'b0;

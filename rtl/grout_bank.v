@@ -204,9 +204,9 @@ module grout_bank (
 
     wire [3:0] fence_met;
 
-    // The registered merge start feeds the counter, one cycle late. The
-    // fence then opens a cycle later too, which keeps the counter off the
-    // arbitration path and never loses a merge.
+    // The counter takes the registered merge start, so it runs a cycle late
+    // and the fence opens a cycle later. This keeps the counter off the
+    // arbitration path.
     bank_fence u_fence (
         .clk           (clk),
         .rst_n         (reset_n),
