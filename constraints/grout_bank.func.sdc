@@ -1,0 +1,20 @@
+# =============================================================================
+# grout_bank.func.sdc : bank partition, functional mode
+# =============================================================================
+
+set_units -time ps -capacitance fF
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+create_clock -name clk -period 1066.6 [get_ports clk]
+set_clock_uncertainty -setup 32 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# Scan enable and test mode are off in functional operation.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+source [file join [file dirname [info script]] grout_bank.ports.sdc]

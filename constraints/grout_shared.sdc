@@ -1,0 +1,36 @@
+# =============================================================================
+# grout_shared.sdc : derates, port loading and partition budgets
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# -----------------------------------------------------------------------------
+# Port drive and load
+# -----------------------------------------------------------------------------
+# Timing views are written with grout_timing_view set, because the view writer
+# counts the clock port's driving cell into every arc and hides hold misses.
+if {![info exists ::grout_timing_view] || !$::grout_timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Partition boundary budget
+# -----------------------------------------------------------------------------
+# Every partition port is a flop right behind its pin, and a boundary path
+# runs flop to flop with only wire between. Each side keeps 40% of the period
+# (427 ps) for clock-to-output or pin-to-setup. The remaining 213 ps covers
+# the 32 ps uncertainty, the channel and the skew between partitions, so the
+# outside share is 1066.6 - 427 = 640 ps.
+set boundary_max 640
+
+# Each partition adds its own hold delay behind its pins. With 40 ps on both
+# sides a boundary path tolerates 80 ps between the two partitions' mean clock
+# arrivals, and the flat timing checks the rest.
+set boundary_min -40
