@@ -69,8 +69,9 @@ place_global-$(1): $(BUILD)/$(1)/place_global.odb
 place-$(1): $(BUILD)/$(1)/place_detail.odb
 pictures-$(1): $(BUILD)/$(1)/pictures/floorplan.png $(BUILD)/$(1)/pictures/place_detail.png
 
-floorplan-check-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place_global.def
-	LEVEL=$(1) FLOORPLAN_DEF=$(BUILD)/$(1)/floorplan.def PLACED_DEF=$(BUILD)/$(1)/place_global.def \
+# Keep-outs are judged on the legal placement
+floorplan-check-$(1): $(BUILD)/$(1)/place_detail.def
+	LEVEL=$(1) PLACED_DEF=$(BUILD)/$(1)/place_detail.def \
 	EXTRA_LEFS="$(PICTURE_LEFS_$(1))" \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 endef

@@ -100,6 +100,8 @@ place_macro -macro_name [get_full_name $dirty_macro] \
     -location [list $dirty_x $core_bottom] \
     -orientation R0
 
+add_macro_keepouts $macro_halo
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/pins.tcl
+source $flow_dir/lib/keepouts.tcl
 source $flow_dir/lib/scan.tcl
 
 set level $::env(LEVEL)

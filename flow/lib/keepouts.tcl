@@ -1,0 +1,23 @@
+# ============================================================================
+# keepouts.tcl : placement keep-outs around macros
+# ============================================================================
+
+# Hard blockages cover every macro and its halo, so that global placement
+# keeps the halo free as well as the rows that tapcell cuts there.
+proc add_macro_keepouts {halo} {
+    set block [ord::get_db_block]
+    set margin [expr {round($halo * [$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set blockage [odb::dbBlockage_create $block \
+            [expr {max([$box xMin] - $margin, [$core xMin])}] \
+            [expr {max([$box yMin] - $margin, [$core yMin])}] \
+            [expr {min([$box xMax] + $margin, [$core xMax])}] \
+            [expr {min([$box yMax] + $margin, [$core yMax])}]]
+        $blockage setSoft 0
+    }
+}
