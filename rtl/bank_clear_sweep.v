@@ -10,25 +10,22 @@ module bank_clear_sweep (
     output       ready
 );
 
-    reg       active;
     reg [7:0] word;
     reg       done;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            active <= 1'b1;
-            word   <= 8'd0;
-            done   <= 1'b0;
-        end else if (active) begin
+            word <= 8'd0;
+            done <= 1'b0;
+        end else if (!done) begin
             word <= word + 8'd1;
             if (word == 8'd255) begin
-                active <= 1'b0;
-                done   <= 1'b1;
+                done <= 1'b1;
             end
         end
     end
 
-    assign sweeping   = active;
+    assign sweeping   = !done;
     assign sweep_word = word;
     assign ready      = done;
 

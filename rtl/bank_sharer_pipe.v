@@ -16,6 +16,8 @@ module bank_sharer_pipe (
     input  [9:0]   operation_index,
     input          operation_clear,
     input  [4:0]   operation_context,
+    output         merge_started,
+    output         operation_started,
     output         sresp_valid,
     output [9:0]   sresp_index,
     output         sresp_clear,
@@ -27,8 +29,8 @@ module bank_sharer_pipe (
     // Pipeline registers
     // =========================================================================
 
-    reg         access_valid;
-    reg         access_merge;
+    reg         access_merge_valid;
+    reg         access_operation_valid;
     reg [1:0]   access_macro;
     reg [7:0]   access_word;
     reg [6:0]   access_tile;
@@ -71,14 +73,20 @@ module bank_sharer_pipe (
     // Access stage, macro read in flight
     always @(posedge clk) begin
         if (!rst_n) begin
-            access_valid <= 1'b0;
+            access_merge_valid     <= 1'b0;
+            access_operation_valid <= 1'b0;
         end else begin
-            access_valid <= start;
+            access_merge_valid     <= start_merge;
+            access_operation_valid <= start_operation;
         end
     end
 
+    wire access_valid = access_merge_valid || access_operation_valid;
+
+    assign merge_started     = access_merge_valid;
+    assign operation_started = access_operation_valid;
+
     always @(posedge clk) begin
-        access_merge   <= start_merge;
         access_macro   <= start_macro;
         access_word    <= start_word;
         access_tile    <= merge_tile;
@@ -136,16 +144,16 @@ module bank_sharer_pipe (
             read_response <= 1'b0;
         end else begin
             read_valid    <= access_valid;
-            read_response <= access_valid && !access_merge;
+            read_response <= access_operation_valid;
         end
     end
 
     always @(posedge read_clk) begin
-        read_merge   <= access_merge;
+        read_merge   <= access_merge_valid;
         read_macro   <= access_macro;
         read_word    <= access_word;
         read_tile    <= access_tile;
-        read_kill    <= !access_merge && access_clear;
+        read_kill    <= access_operation_valid && access_clear;
         read_clear   <= access_clear;
         read_context <= access_context;
         read_data    <= access_bypass ? write_data : macro_rdata[access_macro];

@@ -139,6 +139,8 @@ module grout_bank (
 
     wire        start_merge;
     wire        start_operation;
+    wire        merge_started;
+    wire        operation_started;
 
     wire        merge_valid;
     wire [16:0] merge_entry;
@@ -179,26 +181,6 @@ module grout_bank (
     );
 
     // =========================================================================
-    // Credits
-    // =========================================================================
-
-    reg reg_credit_q;
-    reg sreq_credit_q;
-
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            reg_credit_q  <= 1'b0;
-            sreq_credit_q <= 1'b0;
-        end else begin
-            reg_credit_q  <= start_merge;
-            sreq_credit_q <= start_operation;
-        end
-    end
-
-    assign reg_credit  = reg_credit_q;
-    assign sreq_credit = sreq_credit_q;
-
-    // =========================================================================
     // Registration fence
     // =========================================================================
 
@@ -211,7 +193,7 @@ module grout_bank (
         .clk           (clk),
         .rst_n         (reset_n),
         .scan_en       (scan_en),
-        .merge_started (reg_credit_q),
+        .merge_started (merge_started),
         .close_valid   (close_valid_q),
         .close_epoch   (close_epoch_q),
         .close_count   (close_count_q),
@@ -269,12 +251,20 @@ module grout_bank (
         .operation_index   (operation_index),
         .operation_clear   (operation_clear),
         .operation_context (operation_context),
+        .merge_started     (merge_started),
+        .operation_started (operation_started),
         .sresp_valid       (sresp_valid),
         .sresp_index       (sresp_index),
         .sresp_clear       (sresp_clear),
         .sresp_context     (sresp_context),
         .sresp_vector      (sresp_vector)
     );
+
+    // Credits and ready
+    // An entry leaves its queue when its operation starts. The access stage
+    // register of that start drives the credit pin.
+    assign reg_credit  = merge_started;
+    assign sreq_credit = operation_started;
 
     assign sts_ready = ready;
 
