@@ -16,10 +16,12 @@ NETLIST_grout_bank   ?= $(SYNTH_OUT)/grout_bank/synth.v
 NETLIST_grout_engine ?= $(SYNTH_OUT)/grout_engine/synth.v
 NETLIST_grout_dir    ?= $(SYNTH_OUT)/grout_dir/synth.v
 
-# The top is floorplanned with the abstracts of the placed partitions
+# The engine takes its height from the bank outline, and the top is
+# floorplanned with the abstracts of the placed partitions
+BANK_DEF  := $(BUILD)/grout_bank/floorplan.def
 ABSTRACTS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
 FLOOR_DEPS_grout_bank   :=
-FLOOR_DEPS_grout_engine :=
+FLOOR_DEPS_grout_engine := $(BANK_DEF)
 FLOOR_DEPS_grout_dir    := $(ABSTRACTS)
 
 MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
@@ -38,7 +40,7 @@ define run_stage
 	@rm -f $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(1).lef
 	LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) THREADS=$(PNR_THREADS) \
 	NETLIST=$(abspath $(NETLIST_$(1))) SDC=$(abspath constraints/$(1).func.sdc) \
-	ABSTRACTS="$(abspath $(ABSTRACTS))" \
+	BANK_DEF=$(abspath $(BANK_DEF)) ABSTRACTS="$(abspath $(ABSTRACTS))" \
 	    $(PNR) -no_init -exit flow/lib/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
 	    { rm -f $(BUILD)/$(1)/$(2).odb; grep -E "ERROR|Error" $(BUILD)/$(1)/logs/$(2).log | tail -n 20; exit 1; }
 	@grep -hE "FLW-00(0[23]|30)|^wns|^tns|^utilization" $(BUILD)/$(1)/logs/$(2).log || true
@@ -69,11 +71,15 @@ place_global-$(1): $(BUILD)/$(1)/place_global.odb
 place-$(1): $(BUILD)/$(1)/place_detail.odb
 pictures-$(1): $(BUILD)/$(1)/pictures/floorplan.png $(BUILD)/$(1)/pictures/place_detail.png
 
-# Keep-outs are judged on the legal placement
-floorplan-check-$(1): $(BUILD)/$(1)/place_detail.def
-	LEVEL=$(1) PLACED_DEF=$(BUILD)/$(1)/place_detail.def \
-	EXTRA_LEFS="$(PICTURE_LEFS_$(1))" \
-	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+# Utilization is judged on the floorplan, keep-outs and chains on the legal
+# placement
+floorplan-check-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place_detail.def
+	LEVEL=$(1) CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/$(1)/floorplan.def EXTRA_LEFS="$(PICTURE_LEFS_$(1))" \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
+	    status=$$$$?; grep -E "^(FAIL|util|check_)" $(BUILD)/$(1)/logs/check_floorplan.log; test $$$$status -eq 0
+	LEVEL=$(1) CHECK_STAGE=placed CHECK_DEF=$(BUILD)/$(1)/place_detail.def EXTRA_LEFS="$(PICTURE_LEFS_$(1))" \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_placed.log 2>&1; \
+	    status=$$$$?; grep -E "^(FAIL|scan|check_)" $(BUILD)/$(1)/logs/check_placed.log; test $$$$status -eq 0
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))

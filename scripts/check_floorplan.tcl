@@ -13,7 +13,8 @@ foreach flavor {R L SL} {
 foreach lef $::env(EXTRA_LEFS) {
     read_lef $lef
 }
-read_def $::env(PLACED_DEF)
+read_def $::env(CHECK_DEF)
+set stage $::env(CHECK_STAGE)
 
 # The level's flow settings, without loading its libraries
 proc read_macro {name} {}
@@ -37,7 +38,7 @@ proc microns {value} {
 # ----------------------------------------------------------------------------
 
 set required_utilization 0.54
-set utilization_tolerance 0.02
+set utilization_tolerance 0.01
 set least_macro_keepout 1.0
 
 # Pin sides: first matching pattern wins
@@ -70,19 +71,21 @@ set chain_targets(grout_dir)    {clk {10 11 12 13 14} hclk {15}}
 # ----------------------------------------------------------------------------
 
 set core [$block getCoreArea]
-set used 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
-}
-set placed_utilization [expr {$used / ([$core dx] * double([$core dy]))}]
-puts [format "utilization %.3f, flow setting %.2f" $placed_utilization $utilization]
-if {abs($utilization - $required_utilization) > 1e-6} {
-    fault "flow utilization setting $utilization is not $required_utilization"
-}
-if {abs($placed_utilization - $required_utilization) > $utilization_tolerance} {
-    fault [format "utilization %.3f is outside %.2f +- %.2f" \
-        $placed_utilization $required_utilization $utilization_tolerance]
+if {$stage eq "floorplan"} {
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+    }
+    set start_utilization [expr {$used / ([$core dx] * double([$core dy]))}]
+    puts [format "utilization %.3f, flow setting %.2f" $start_utilization $utilization]
+    if {abs($utilization - $required_utilization) > 1e-6} {
+        fault "flow utilization setting $utilization is not $required_utilization"
+    }
+    if {abs($start_utilization - $required_utilization) > $utilization_tolerance} {
+        fault [format "utilization %.3f is outside %.2f +- %.2f" \
+            $start_utilization $required_utilization $utilization_tolerance]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -99,22 +102,25 @@ foreach inst [$block getInsts] {
 if {$macro_halo < $least_macro_keepout} {
     fault "macro keep-out setting $macro_halo um is under $least_macro_keepout um"
 }
-set halo [expr {round($macro_halo * $dbu)}]
-foreach macro $macros {
-    set box [$macro getBBox]
-    set intruders 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
-            continue
+# Cells are judged once they are legal
+if {$stage eq "placed"} {
+    set halo [expr {round($macro_halo * $dbu)}]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set intruders 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+                continue
+            }
+            set cell [$inst getBBox]
+            if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
+                [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+                incr intruders
+            }
         }
-        set cell [$inst getBBox]
-        if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
-            [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
-            incr intruders
+        if {$intruders > 0} {
+            fault "$intruders cells inside the keep-out of [$macro getName]"
         }
-    }
-    if {$intruders > 0} {
-        fault "$intruders cells inside the keep-out of [$macro getName]"
     }
 }
 
@@ -310,45 +316,48 @@ proc trace_chain {index} {
     return [list open $flops $blocks]
 }
 
-set chained {}
-foreach {clock_port indices} $chain_targets($level) {
-    set lengths {}
-    foreach index $indices {
-        lassign [trace_chain $index] state flops blocks
-        if {$state ne "closed"} {
-            fault "scan chain $index is $state after [llength $flops] flops"
-            continue
-        }
-        foreach inst $flops {
-            if {[clock_port_of [$inst findITerm CLK]] ne $clock_port} {
-                fault "scan chain $index holds [$inst getName], not clocked by $clock_port"
-                break
+# Chains exist from global placement on
+if {$stage eq "placed"} {
+    set chained {}
+    foreach {clock_port indices} $chain_targets($level) {
+        set lengths {}
+        foreach index $indices {
+            lassign [trace_chain $index] state flops blocks
+            if {$state ne "closed"} {
+                fault "scan chain $index is $state after [llength $flops] flops"
+                continue
             }
+            foreach inst $flops {
+                if {[clock_port_of [$inst findITerm CLK]] ne $clock_port} {
+                    fault "scan chain $index holds [$inst getName], not clocked by $clock_port"
+                    break
+                }
+            }
+            if {[string match *sync*stage1* [[lindex $flops end] getName]]} {
+                fault "scan chain $index ends on the synchronizer stage [[lindex $flops end] getName]"
+            }
+            lappend lengths [llength $flops]
+            lappend chained {*}$flops
         }
-        if {[string match *sync*stage1* [[lindex $flops end] getName]]} {
-            fault "scan chain $index ends on the synchronizer stage [[lindex $flops end] getName]"
+        puts "scan chains $indices on $clock_port: lengths $lengths"
+        if {[llength $lengths] > 1 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+            fault "scan chains $indices are unbalanced: $lengths"
         }
-        lappend lengths [llength $flops]
-        lappend chained {*}$flops
     }
-    puts "scan chains $indices on $clock_port: lengths $lengths"
-    if {[llength $lengths] > 1 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-        fault "scan chains $indices are unbalanced: $lengths"
-    }
-}
 
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr scan_flops
+        }
     }
-}
-set unique [llength [lsort -unique $chained]]
-if {$unique != [llength $chained]} {
-    fault "[expr {[llength $chained] - $unique}] flops sit on two chains"
-}
-if {$unique != $scan_flops} {
-    fault "[expr {$scan_flops - $unique}] of $scan_flops scan flops are on no chain"
+    set unique [llength [lsort -unique $chained]]
+    if {$unique != [llength $chained]} {
+        fault "[expr {[llength $chained] - $unique}] flops sit on two chains"
+    }
+    if {$unique != $scan_flops} {
+        fault "[expr {$scan_flops - $unique}] of $scan_flops scan flops are on no chain"
+    }
 }
 
 # ----------------------------------------------------------------------------
