@@ -64,15 +64,16 @@ set_output_delay {*}$hclk_mean -min 0   [get_ports {scan_out[15]}]
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# Each reset asserts its synchronizer at once and is released on its own
-# clock, so the pin is left unclocked and its wire is bounded by one period.
+# rst_n asserts the clk reset synchronizer at once and is released on clk,
+# so the pin is left unclocked. One clk period bounds its wire, and the
+# resynchronized release leaves no hold requirement.
 set_max_delay 1066.6 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# The release is resynchronized, so the reset pin has no hold requirement.
 
+# hresetn is bounded alike by one hclk period, and its release is
+# resynchronized on hclk.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
-# The release is resynchronized on hclk, so it has no hold requirement.
 
 # -----------------------------------------------------------------------------
 # Crossings between clk and hclk
@@ -80,12 +81,11 @@ set_false_path -hold -from [get_ports hresetn]
 # Every crossing signal enters a two-flop synchronizer, and multi-bit
 # configuration and status words are held stable until the synchronized
 # request has passed. One clk period bounds the skew between the bits well
-# inside the two destination cycles of the handshake.
+# inside the two destination cycles of the handshake, and the synchronizers
+# take the place of a hold check.
 set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# The synchronizers resolve any hold conflict at a crossing.
 
-# The hclk to clk direction is bounded alike.
+# The hclk to clk direction is bounded and cut alike.
 set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# The synchronizers resolve any hold conflict at a crossing.

@@ -10,6 +10,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The SRAM macros have a typical view only, so they take 10% each way.
+foreach macro {fakeram_256x128 fakeregfile_64x64} {
+    set views [get_lib_cells -quiet */$macro]
+    if {[llength $views]} {
+        set_timing_derate -early 0.90 -cell_delay $views
+        set_timing_derate -late  1.10 -cell_delay $views
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Port drive and load
 # -----------------------------------------------------------------------------
