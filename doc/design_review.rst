@@ -1,0 +1,284 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the plan and their fixes
+.. ===========================================================================
+
+=======================
+GROUT-DIR design review
+=======================
+
+1 Scope
+=======
+
+The plan went through two reviews before design work. In each, concrete
+cases were worked through the plan step by step, covering area and pins
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans and the design's own hazards. Only faults shown by a
+failing case were kept. The plan was then fixed, and the specification
+documents describe the fixed design.
+
+A finding is serious when the design would fail a requirement or lose a
+notification, and moderate when a rate, a margin or a statement was
+wrong. A test marked planned is not written yet.
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The walker stepped through clean dirty words. With one store to
+       line 4095 (bank 3, word 15), word w was read in cycle 5 + w and the
+       first packet left in cycle 31 against the limit of 18. A clean
+       epoch took 16 empty reads to complete.
+     - serious
+     - The top keeps a touched-word summary per epoch (4 banks x 16 words)
+       and sends it with the release. The walker reads touched words only,
+       and an empty summary ends the walk at once.
+     - Directed latency run sweeping one dirty line over every bank and
+       word, and a clean-epoch release (planned). Workload run,
+       release_latency_cycles.
+   * - R2
+     - The epoch closed before the engine knew whether a context was
+       free. With 16 contexts waiting for acknowledgments, a 17th release
+       closed an epoch that nothing walked, and that epoch never became
+       free.
+     - serious
+     - Releases are admitted at the ingress against the free-context
+       count. A release with no free context waits in the release queue
+       (one entry per tile). One with no free epoch waits in its context
+       and is bound at the next close with the others then waiting.
+     - Directed run with 17 and more releases in flight and more pending
+       walks than epochs (planned). Message model.
+   * - R3
+     - A RETRY completion needed an east lane credit. With both east lanes
+       out of credits, the RETRY blocked its lane and the ACKs behind it,
+       a deadlock through the mesh stop.
+     - serious
+     - There is no RETRY. Releases are always taken off the lanes into the
+       release queue, so accepting one needs no egress.
+     - Directed run with zero east credits, all contexts busy and RELEASEs
+       ahead of ACKs on both lanes, checking that the lanes drain
+       (planned). Deadlock check of the message model.
+   * - R4
+     - A release could overtake registrations that reached the pins before
+       it. Eight REGISTERs of one line in the four cycles before a RELEASE
+       queued at their bank, and the walk read the line before the later
+       ones were merged. Their sharers got no packet.
+     - serious
+     - Each close carries the registration count of every bank, and the
+       bank holds the epoch's sharer operations until it has started that
+       many merges (the registration fence).
+     - Directed run with a burst of REGISTERs to one line just before a
+       RELEASE (planned). Bank pipeline model.
+   * - R5
+     - A context could complete before its packets were issued. With its
+       only dirty line in the last word, the walk cursor finished before
+       the packet was counted, and COMPLETE could leave ahead of the
+       INVALIDATE.
+     - serious
+     - A walk is done only when its summary is exhausted and none of its
+       dirty words, lines, sharer operations or expander entries is in
+       flight.
+     - Assertion in all runs that no COMPLETE leaves before the last
+       packet of its walk. Directed run with a delayed sharer read and
+       fast ACKs (planned).
+   * - R6
+     - The AHB crossing waited on a clk domain in reset. A register write
+       during a long rst_n held ``ahb_hreadyout`` low for the whole reset.
+       After the clk reset the clk copy of the configuration was back at
+       its defaults while AHB reads returned the programmed values.
+     - serious
+     - The configuration lives in hclk registers with a copy in clk. The
+       state of rst_n is synchronized into hclk. During a clk reset writes
+       complete at once and clk-side reads answer ERROR, and after it the
+       whole configuration is sent across before the directory is ready.
+       The minimum reset lengths cover the synchronizers and the partition
+       reset pipeline.
+     - Directed reset run, clk reset alone during an AHB write and during a
+       transfer, hclk reset alone in mid-traffic, both together, at the
+       minimum lengths, with an access in the first cycle after each reset
+       (planned).
+   * - R7
+     - The sharer macros were never initialized. After reset a walk read a
+       random vector (unknown in four-state simulation), packet valids went
+       unknown and up to 128 false packets per line could leave.
+     - serious
+     - After reset each bank writes zeros to all 256 words of its four
+       sharer macros, and credits are granted only once all banks are
+       ready. The time from reset to ready is specified.
+     - Four-state simulation with no control output unknown after reset
+       (planned). Directed run with a first access after each reset
+       (planned).
+   * - R8
+     - Boundary paths are flip-flop to flip-flop with only wire. With
+       engine port registers clocked at 410 ps and bank port registers at
+       500 ps, inside the 100 ps skew limit, each ``walk_`` and ``sreq_``
+       bit missed hold at FF by 65 ps, and the channels have no room for
+       hold cells.
+     - serious
+     - The two port registers of a boundary path are placed within 30 ps
+       of each other, and partition ports carry a hold budget of 40 ps,
+       so each partition pads behind its own pins (plan, sections 6.3 and
+       7.2).
+     - Flat timing at SS and FF with extracted parasitics. Insertion delay
+       table at the port registers.
+   * - R9
+     - The sharer macro was chosen by index bits 9:8, so the 64 lines of a
+       dirty word used one macro. With one sharer per line a bank sent 0.5
+       packets per cycle, and merges and walks on one macro halved each
+       other.
+     - moderate
+     - The macro is index bits 1:0 and the word index bits 9:2. Fixed even
+       and odd slots per macro let a bank start one operation per cycle.
+     - Workload run phases over contiguous lines with single sharers,
+       packet_per_kcycle and register_per_kcycle.
+   * - R10
+     - The directory cannot restore an order lost before its pins. With
+       pass-through store credits, a release could arrive before its
+       core's store, or a registration after the tile read the line, and a
+       stale copy stayed unnotified.
+     - moderate
+     - The interface specification states the mesh stop's obligations
+       (section Obligations of the neighbours).
+     - Message model with each obligation kept and dropped. The
+       testbench's mesh stop keeps them.
+   * - R11
+     - A store or credit pulse arriving in the reset window was lost, and
+       the eight cycles that the directory adds to the store credit loop
+       were not stated.
+     - moderate
+     - The mesh stop and the scratchpad share rst_n, send nothing while it
+       is low and start from the credits granted after ready. The credit
+       loops are stated in the interface specification.
+     - Directed reset and credit runs on the store channel (planned).
+       Workload run at one store per cycle.
+   * - R12
+     - The first die estimate (225 x 340 um) left out the top's channels.
+     - moderate
+     - The outline is derived with its channels (plan, section 8.3, 226 x
+       339 um) and fixed from the measured areas at RTL freeze.
+     - Floorplan check script. Die area after RTL freeze.
+
+3 Points not taken
+==================
+
+The points below were raised and not taken, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - point
+     - severity
+     - reason
+     - covered by
+   * - N1
+     - The locked cell limits (38,000 for a bank, 42,000 for the engine and
+       24,000 for the top) are twice the estimates.
+     - none
+     - Kept, because they are ceilings and synthesis settings alone move
+       the count by half. RELEASE_CONTEXTS is sized against the estimates,
+       and the measured counts are reported.
+     - First synthesis run record (planned).
+   * - N2
+     - The partitions' locked limits hold no port budgets.
+     - none
+     - Kept, because the requirements ask for one set of budgets per
+       partition derived from the top. The project's constraints carry
+       them (plan, section 7.2).
+     - Sign-off of each partition with the project's constraints. Flat
+       timing.
+   * - N3
+     - The two west lanes carry all ACKs, REGISTERs and RELEASEs, so two
+       acknowledgments per cycle leave no lane room for registrations in
+       the same window.
+     - none
+     - Noted. Each rate is measured in its own phase of the workload run.
+     - Workload run.
+   * - N4
+     - The platform's settings bar the scan and clock-gate cells.
+     - none
+     - No design change. The flow allows the SDFH and ICG cells, and the
+       HB delay cells for hold repair.
+     - Floorplan check script (scan chains). Sign-off of each level.
+
+4 Second review
+===============
+
+The findings of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A RELEASE on one lane could overtake REGISTERs still buffered from
+       the other lane, because the fence count was taken where
+       registrations left the top's queue. The walk then read the line
+       before their merge.
+     - serious
+     - Registrations are counted per bank at the west pins and merged in
+       pin order, lane 0 first in a cycle. The close carries the pin
+       count, so the fence covers every registration buffered in the top.
+     - Directed ordering run with a RELEASE on lane 1 while REGISTERs for
+       the same line are queued from lane 0, the sharer getting its packet
+       (planned). Message model.
+   * - S2
+     - An hclk reset alone sent the reset values of the hclk registers
+       across and overwrote the live configuration in clk, in the middle
+       of a walk.
+     - serious
+     - After hresetn ends, the hclk registers are reloaded from the clk
+       copy, which stays unchanged. AHB transfers wait until the reload is
+       done.
+     - Directed reset run with hresetn alone during a long release, whose
+       remaining packets keep the programmed home id (planned).
+   * - S3
+     - Initial store and packet credits could be lost or granted twice
+       after reset, when a receiver pulsed credits for its initial entries
+       while the directory also counted them.
+     - serious
+     - Initial counts are fixed. The directory grants the initial west
+       credits after ready and loads its east packet counters when reset
+       ends. The scratchpad and the injection port pulse only for entries
+       freed later.
+     - Directed credit run after each reset, with the credit overrun
+       assertion in all runs (planned).
+   * - S4
+     - The clock insertion budget (about 510 ps) against the east output
+       time. Counted from the clock pin, an east output had to be valid
+       504.6 ps after the edge, less than the insertion alone. The port
+       delays had no clock reference.
+     - serious
+     - Budgets count from the mean clock arrival at the block's registers,
+       and the neighbours' registers are clocked at that mean (plan,
+       section 6.4, and the integration notes). West hold then needs only
+       the skew above the mean.
+     - Flat timing at SS and FF. Port budgets in sign-off. Insertion delay
+       table in the integration notes.
+   * - S5
+     - A POLICY write during a walk could clear a line's sharer vector for
+       INVALIDATE and then send UPDATE for it, so a sharer kept a copy that
+       was never invalidated.
+     - serious
+     - The policy bit is sampled once, when the engine issues the sharer
+       operation, and carried with the operation and its response
+       (``sreq_clear``, ``sresp_clear``).
+     - Directed run with a POLICY write during a walk, checking each line's
+       packet type against whether a second release finds its vector
+       cleared (planned).

@@ -1,0 +1,751 @@
+.. ===========================================================================
+.. plan.rst : GROUT-DIR specification, floorplan and clocking
+.. ===========================================================================
+
+==============================
+GROUT-DIR design specification
+==============================
+
+1 Design
+========
+
+GROUT-DIR is the remote-store write-tracking directory of one tile in a
+128-tile many-core. It guards the tile's 256 KiB scratchpad, which holds
+4,096 lines of 64 bytes. Remote stores pass from the west edge to the
+scratchpad at the east edge on a fixed four-cycle pipe, and each store
+marks its line dirty in the open release epoch. Sharer registrations set
+one bit of a 128-bit sharer vector per line. A release closes the open
+epoch, and the release engine walks the epoch's dirty lines and sends an
+INVALIDATE or UPDATE packet to every sharer of each line. The release
+completes once all its packets have been acknowledged. Ports, messages,
+credits, ordering and registers are fixed in the interface specification
+and are not repeated here.
+
+1.1 Levels
+----------
+
+The design has three levels. The bank partition is placed four times and
+the release engine partition once, inside the top.
+
+=============== ============ ============ ============== ======================================
+level           module       instances    planned cells  memories per instance
+=============== ============ ============ ============== ======================================
+top             grout_dir    1            12,000         none
+bank            grout_bank   u_bank0..3   19,000 each    4 fakeram_256x128, 1 fakeregfile_64x64
+release engine  grout_engine u_engine     21,000         none
+=============== ============ ============ ============== ======================================
+
+The plan holds 109,000 cells and 20 macros in all. The planned cell
+counts are the requirements' estimates, and the first synthesis is
+compared with them in section 8.1. The number of release contexts
+(``GROUT_RELEASE_CONTEXTS`` in ``rtl/grout_defs.vh``, 16 planned, 8 to 32
+accepted) moves the size most, and the number of releases in flight
+follows it. It is set at RTL freeze to bring the measured total nearest
+109,000 cells. The top instantiates the partitions with no parameter
+override.
+
+2 Units
+=======
+
+2.1 Top
+-------
+
+The top's units and their functions are listed below.
+
+==================== ===========================================================
+unit                 function
+==================== ===========================================================
+west ingress         input registers of the store channel and both lanes,
+                     decode by message type, lane credit return
+store pipe           registers S0 (west edge) to S3 (east edge), and the store
+                     credit path from ``e_st_credit`` to ``w_st_credit``
+epoch table          open epoch, state and touched-word summary of the four
+                     epochs, free release contexts, registration counts per bank
+release queue        one entry per requester tile (128), bypassed when empty
+registration queues  32 entries per bank, filled from both lanes in pin order
+bank steering        one registered hop for marks, registrations and closes
+egress               buffers for the engine's two packet streams and its
+                     completions, east packet lane credit counters
+register file        AHB-Lite slave on hclk, configuration copy in clk, counters
+reset                reset synchronizers and the partition reset pipeline
+==================== ===========================================================
+
+The epoch table stands at the ingress. Stores are tagged with their epoch
+there, and releases are admitted in the order in which they reached the
+west pins.
+
+2.2 Bank
+--------
+
+A bank covers the 1,024 lines whose line number ends in its bank number.
+It logs one store per cycle into the dirty macro and answers one
+dirty-word read per cycle. Each sharer macro access is a read, a merge
+and a write back on alternate cycles of a single-port macro. Registration
+merges and the engine's sharer operations share these slots. The bank
+holds a sharer operation of a closed epoch until it has started as many
+merges as the close counted for it (the registration fence). After reset
+the bank writes zeros to all words of its sharer macros before it
+reports ready.
+
+2.3 Release engine
+------------------
+
+The engine's units and their functions are listed below.
+
+==================== ===========================================================
+unit                 function
+==================== ===========================================================
+contexts             RELEASE_CONTEXTS entries in a ring, each with requester
+                     tile, tag, epoch, state and a 20-bit outstanding count
+walker               reads the touched dirty words of the oldest pending walk,
+                     one word per bank per cycle
+line finders         one per bank, turn a dirty word into line indices and
+                     issue sharer operations when the expander has room
+expander             turns returned sharer vectors into two packets per cycle
+ack counters         add packets issued and subtract acknowledgments retired,
+                     and test for zero, in one cycle
+completion           completes contexts in ring order and sends COMPLETE
+==================== ===========================================================
+
+The outstanding count is 20 bits wide because one release can send at
+most 128 packets for each of 4,096 lines, which is 2^19 packets.
+
+3 Memories and address map
+==========================
+
+The fields that select bank, line index, sharer macro, dirty word and
+region are given in the interface specification (section Address map).
+The memories of one bank are listed below.
+
+================ ================= ========================= ===============================
+memory           wrapper           macro                     contents
+================ ================= ========================= ===============================
+sharer vectors   grout_sram_sharer 4 x fakeram_256x128       one 128-bit vector per line
+dirty bitmaps    grout_sram_dirty  1 x fakeregfile_64x64     4 epochs x 16 words x 64 lines
+================ ================= ========================= ===============================
+
+Consecutive line indices of a bank fall in different sharer macros, so a
+walk or a run of registrations over neighbouring lines spreads over all
+four. The dirty macro has both clocks on clk. Its write port serves store
+marks alone. A mark that is the first of its word in an epoch writes the
+whole word with one bit set, and later marks write one bit through the
+write mask. The touched-word summary in the top (4 epochs x 64 bits)
+tells which words are valid. Reopening an epoch clears its summary, and
+the macro needs no clearing write.
+
+The sharer macros power up with random contents. After reset the four
+macros of a bank are written with zeros in parallel, one word per macro
+per cycle, which takes 256 cycles.
+
+The kit ships no usable model of fakeregfile_64x64. The project keeps
+one in ``models/fakeregfile_64x64.v`` with the LEF's ports. Both
+macros have a typical view only, with 218 ps from clock to read data and
+50 ps of setup and of hold on each input. Timing figures through a macro
+are therefore estimates.
+
+4 Pipelines and cycle budgets
+=============================
+
+In the tables below, a step in cycle n is registered at the clock edge
+that ends cycle n. A message on the pins in cycle 0 is therefore captured
+at the end of cycle 0.
+
+4.1 Store
+---------
+
+A store and its mark take the following cycles.
+
+====== ========================================= ===============================================
+cycle  store pipe                                mark
+====== ========================================= ===============================================
+0      west pins, S0
+1      S1                                        open epoch tagged, summary tested and set,
+                                                 steering register of the bank
+2      S2                                        bank input register
+3      S3, the east output register              written into the dirty macro
+4      east pins
+====== ========================================= ===============================================
+
+The store is on the east pins in cycle 4, against the specification's
+limit of 5.
+
+4.2 Release
+-----------
+
+The table counts cycles from a RELEASE on the west lane pins in cycle 0,
+with no contention.
+
+====== ============= ================================================================
+cycle  level         step
+====== ============= ================================================================
+0      top           lane input register
+1      top           decode, epoch close, ``rel_`` and ``close_`` output registers
+2      engine        input register
+3      engine        context allocated, first touched word of each bank to ``walk_``
+4      bank          input register
+5      bank          dirty macro read
+6      bank          ``dirty_`` output register
+7      engine        input register
+8      engine        line finder, ``sreq_`` output register
+9      bank          input register
+10     bank          sharer macro read, or in cycle 11 when the slot is taken
+11     bank          read register, which drives ``sresp_``
+12     engine        input register
+13     engine        expander, packet output register
+14     top           egress input register
+15     top           east output register
+16     top           first packet on the east pins, or cycle 17 after a slot wait
+====== ============= ================================================================
+
+The first packet leaves in cycle 16 or 17, against the specification's
+limit of 18, whatever word holds the first dirty line. A store on the west
+pins in the same cycle as the release is written into the dirty macro at the end
+of cycle 3 and read by the walk at the end of cycle 5. This two-cycle
+margin is a design invariant, and an assertion in the bank checks it.
+
+4.3 Sharer macro slots
+----------------------
+
+The macros of a bank use fixed slots for their reads and writes, as
+follows.
+
+=========== ===================== =====================
+macro       read captured on      write captured on
+=========== ===================== =====================
+0 and 2     even edges            odd edges
+1 and 3     odd edges             even edges
+=========== ===================== =====================
+
+A read captured at edge 2k is registered at 2k+1, merged and registered
+again at 2k+2, and written at 2k+3. The next read of the same macro at
+2k+2 misses that write. A one-deep bypass therefore takes the pending write data
+when the word matches. A bank therefore starts at most one operation per
+cycle, and one macro at most one every other cycle. Merges and sharer
+operations alternate priority on a macro, except that merges take every
+slot while an operation waits on the fence.
+
+4.4 Acknowledgment counter loop
+-------------------------------
+
+Each context's counter adds the packets issued (0 to 2) and subtracts the
+acknowledgments retired (0 to 2), and tests the result for zero, in one
+cycle. This loop cannot be pipelined without delaying completions. The
+counters therefore sit beside the engine's acknowledgment input registers,
+and the ``ack0_`` and ``ack1_`` pins face the ingress.
+
+5 Clocks, modes and resets
+==========================
+
+5.1 Clocks
+----------
+
+The design has two clocks, listed below.
+
+======= ======== ============ ==================================================
+clock   pin edge period       source
+======= ======== ============ ==================================================
+clk     west     1066.6 ps    937.5 MHz, the LPDDR5X-7500 command clock, shared
+                              with the mesh
+hclk    north    4000 ps      250 MHz fabric clock, asynchronous to clk
+======= ======== ============ ==================================================
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS
+and FF. The uncertainty is 32 ps for setup and 8 ps for hold. Paths
+between clk and hclk carry a maximum delay of one clk period with clock
+latency ignored, and no hold check. They pass only through the
+synchronizers of the configuration handshake and of the reset states.
+
+5.2 Modes
+---------
+
+There are two modes, set by the scan ports as follows.
+
+======= ======== ========== ============== ==============
+mode    scan_en  scan_mode  clk period     hclk period
+======= ======== ========== ============== ==============
+func    0        0          1066.6 ps      4000 ps
+shift   1        1          10000 ps       10000 ps
+======= ======== ========== ============== ==============
+
+The design has full scan and clock gating throughout. The clock gates
+(``grout_clock_gate``) have their test enable on ``scan_en``.
+
+5.3 Resets
+----------
+
+Because ASAP7 scan flip-flops have no asynchronous reset, each functional
+register has a synchronous reset or none. Only the two reset synchronizers
+(``grout_reset_sync``) use asynchronous-assert flip-flops, and they stay
+off the scan chains. In scan mode their outputs follow the reset pins.
+Each partition receives rst_n from the top through two register stages.
+
+The behaviour of each reset and the minimum reset lengths are given in
+the interface specification (section Resets). Those lengths follow from
+the stages below.
+
+========== ======================================== ==========================
+reset      stage                                    delay
+========== ======================================== ==========================
+rst_n      reset synchronizer and first top flops   3 clk cycles
+rst_n      partition reset pipeline                 2 clk cycles
+rst_n      rst_n state into hclk                    3 hclk cycles
+hresetn    reset synchronizer and AHB slave         3 hclk cycles
+hresetn    hresetn state into clk                   3 clk cycles
+========== ======================================== ==========================
+
+All clk registers are therefore in reset 5 cycles after rst_n falls and
+the hclk side knows it after 3 hclk cycles. The specification's 16 clk
+and 4 hclk cycles for rst_n, and 4 hclk and 4 clk cycles for hresetn,
+cover these stages with margin.
+
+6 Clock tree
+============
+
+6.1 Structure
+-------------
+
+The clk tree has one root at the clk pin. A trunk runs in the store
+channel from the west edge to a tap above the centre of the engine. From
+the tap, branches run to the five partition clock pins and to the roots of
+the top's regions. Each partition builds a tree from its clock
+pin to its flip-flops and macro clock pins. The macro clock pins hang on
+the register tree of their partition and not on a separate macro tree,
+so the banks' macros are clocked with the flip-flops around them. The
+trunk and branches are routed on M5 and M7 with BUFx12 buffers.
+
+6.2 Insertion delay budget
+--------------------------
+
+The insertion delay is budgeted per level as follows. The three segment
+figures are estimates.
+
+============================================== =========== ===================
+segment                                        budget      figure
+============================================== =========== ===================
+clk pin to the tap above the engine            130 ps      estimate
+tap to each partition clock pin or top region  130 ps      estimate
+partition clock pin to its sinks               250 ps      estimate
+total at any flip-flop or macro clock pin      510 ps      sum
+specification's limit                          595 ps
+margin                                         85 ps
+============================================== =========== ===================
+
+The top balances its branches against the insertion delay that each
+partition's timing view reports. Each partition clock pin is driven early
+by that partition's internal delay. The sinks of all five partitions then
+share one mean arrival, and the top's sinks are delayed to the same mean.
+
+6.3 Skew budget
+---------------
+
+Skew is limited to 100 ps across the flat design, port registers on both
+sides of every boundary included. It is shared as follows (estimates).
+
+=============================================== ==========
+spread                                          budget
+=============================================== ==========
+sinks inside a partition                        40 ps
+alignment of the partitions' mean arrivals      20 ps
+top sinks about the common mean                 40 ps
+left for OCV and the difference between corners 40 ps
+=============================================== ==========
+
+Partition sinks then lie within 30 ps and top sinks within 20 ps of the
+common mean arrival, a window of 60 ps. Boundary paths are flip-flop to
+flip-flop with only wire between. Each level therefore also places its port
+registers within 15 ps of its mean arrival. Both port registers of a
+boundary path are then within 30 ps of each other.
+
+6.4 Reference of the port budgets
+---------------------------------
+
+Port budgets count from the mean clock arrival at this block's registers,
+not from the clock pin. An east output must therefore be valid
+1066.6 - 530 - 32 = 504.6 ps after that mean arrival. The east port
+register (S3) takes about 80 ps from clock to output at SS and about
+40 ps more to drive its pin (estimates), which leaves about 385 ps. The
+tree's insertion delay is not subtracted from the budget. Counted from the
+clock pin instead, the 510 ps of insertion alone would exceed the 504.6 ps.
+
+The budgets hold only if the neighbours' registers are clocked at the
+same mean arrival. This is an integration rule (see the integration
+notes). West hold then needs only the skew of the port registers above the
+mean, at most 15 ps, plus the hold time and the 8 ps of uncertainty, and
+not the whole insertion delay.
+
+6.5 Clock slew
+--------------
+
+The tree is built at the slow corner to meet the clock pin slew that
+sign-off checks at typical for ASAP7 (60 ps). The macro clock pins and the
+clock gates are leaves of the same tree.
+
+7 Port budgets
+==============
+
+7.1 Top
+-------
+
+The top's port budgets are the specification's and count from the mean
+clock arrival of the port's clock.
+
+============ ======== ========== ========== ==============
+ports        clock    max delay  min delay  left inside
+============ ======== ========== ========== ==============
+``w_*``      clk      375 ps     0 ps       659.6 ps
+``e_*``      clk      530 ps     0 ps       504.6 ps
+``ahb_*``    hclk     2200 ps    0 ps       1768 ps
+============ ======== ========== ========== ==============
+
+Each budget applies to inputs and outputs alike. The figure left inside
+the top is the period less the budget and the 32 ps of setup
+uncertainty.
+
+7.2 Partitions
+--------------
+
+Each partition has one set of budgets, derived from the top. A partition
+input is captured by a flip-flop right behind its pin, and an output
+comes straight from a flip-flop. A boundary path therefore holds a
+clock-to-output or pin-to-setup part on each side, and wire between.
+
+============ ========== ========== ====================================
+ports        max delay  min delay  reference
+============ ========== ========== ====================================
+inputs       640 ps     -40 ps     mean clock arrival of the partition
+outputs      640 ps     -40 ps     mean clock arrival of the partition
+============ ========== ========== ====================================
+
+Each side then keeps 1066.6 - 32 - 640 = 394.6 ps inside the partition.
+The flat path leaves 1066.6 - 32 - 2 x 394.6 = 245.4 ps for the wire
+between the pins and the difference between the two port registers'
+clocks. The widest gap between partition pins is the 12 um store channel
+and the offset of facing pin groups, well inside that figure.
+
+For hold, each partition delays its inputs so that data changing
+40 ps before its mean arrival is still captured safely, and delays its
+outputs so that they change no earlier than 40 ps after it. A boundary
+path therefore holds for up to 80 ps between the mean arrivals of its
+two ends. The plan allows 30 ps (section 6.3), and flat timing at SS and
+FF with extracted parasitics checks the result.
+
+8 Floorplan
+===========
+
+8.1 Cell area
+-------------
+
+The first synthesis of all three levels, at 16 release contexts, gave the
+figures below. Flip-flops are counted before the scan swap, and the area
+is the Liberty area of the standard cells alone.
+
+============ ============= ============= =========== ============= ==============
+level        planned cells cells         flip-flops  cell area     area per cell
+============ ============= ============= =========== ============= ==============
+bank         19,000        2,225         728         356.3 um2     0.160 um2
+engine       21,000        24,330        5,597       3,433.8 um2   0.141 um2
+top own      12,000        15,889        7,543       3,069.0 um2   0.193 um2
+============ ============= ============= =========== ============= ==============
+
+The RTL was still in progress for the engine and the top, and these
+figures will be replaced at RTL freeze. The whole design holds about
+49,100 cells, 0.161 um2 per cell on average. The bank is much smaller than
+planned. Its logic is little more than the sharer read, merge and write
+registers and small queues, and its area is set by its macros. The planned total of 109,000 cells is therefore
+not reached. Logic is not added to reach a size, and the number of release
+contexts is chosen at RTL freeze to bring the total nearest the plan.
+
+From the first synthesis to detailed placement the bank's cell area grew
+from 356.3 to 498.7 um2 (1.40 times), through the scan swap, port buffers,
+taps and timing repair. The same factor is applied to the engine and the
+top until they are placed (estimate).
+
+8.2 Partition areas
+-------------------
+
+The starting utilization of 54% counts cells and macros over the core
+area. The macro areas come from the LEF sizes, fakeram_256x128 at
+16.72 x 84 um (1,404.5 um2) and fakeregfile_64x64 at 8.36 x 28 um
+(234.1 um2), 5,852.0 um2 per bank.
+
+============ ============= ============ ============ =======================
+level        cell area     macro area   core at 54%  outline
+============ ============= ============ ============ =======================
+bank         498.7 um2     5,852.0 um2  11,760 um2   105.2 x 120.4 um
+engine       4,807 um2     none         8,902 um2    120.0 x 74.2 um
+top regions  4,297 um2     none         7,956 um2    two of 53.0 x 74.2 um
+============ ============= ============ ============ =======================
+
+The bank's figures are measured at detailed placement (utilization
+54.2%), and the others are estimates. The bank is bounded by its macros.
+Its core must be at least 84 + 28 + 4 x 1 = 116 um high for a sharer
+macro, the dirty macro and their halos, and at least 4 x 16.72 + 2 x 16 +
+2 = 100.9 um wide for two facing pairs with their merge channels. At 54%
+its core is about 101 x 116 um, and a margin of 2.16 um on each side
+gives the outline. The specification sets no utilization for the top, and its
+regions are sized at 54% too.
+
+8.3 Outline
+-----------
+
+The die is a rectangle 1.5 times taller than wide, so the long west and
+east edges carry the wide channels. From south to north it holds a row of
+two banks, a channel, the engine row, the store channel and a second row
+of two banks. A channel separates the two banks of a row. With each top
+channel at its 12 um limit, the die height H and width W must satisfy the
+following.
+
+- Rows: H = 2 x 120.4 + 2 x 12 + engine row height = 264.8 um + engine row height.
+- Engine row: engine row height = (8,902 + 7,956) um2 / W.
+- Shape: H = 1.5 W.
+
+This gives 1.5 W^2 - 264.8 W - 16,858 = 0, so W = 226.2 um and H = 339.3
+um. The die is set at 226 x 339 um (76,614 um2), with an engine row of
+74.2 um. The two bank columns take 2 x 105.2 + 12 = 222.4 um, and the
+remaining 3.6 um is left as 1.8 um strips at the west and east edges of
+the bank rows. The outline is an estimate until RTL freeze.
+
+8.4 Placement
+-------------
+
+The floorplan follows the data flow. Stores enter at the west, cross in
+the store channel and leave at the east. Walks and sharer operations run
+between the engine and the banks straight across a channel.
+
+::
+
+                        north: AHB, scan, hclk
+        +-------------------------+----+-------------------------+
+        | bank0 (R0)              |    |              bank1 (MY) |
+        | sharer macros on north  |    |  sharer macros on north |
+        | ports on south          |    |          ports on south |
+        +-------------------------+----+-------------------------+
+   west |  store channel, S1 and S2, 12 um                        | east
+   pins +-----------+----------------------------+---------------+ pins
+        | ingress   | engine (centre)            | egress and    |
+        | S0        | bank ports north and south | register file |
+        |           | ack ports west             | S3            |
+        +-----------+----------------------------+---------------+
+        |  south channel, 12 um                                  |
+        +-------------------------+----+-------------------------+
+        | ports on north          |    |          ports on north |
+        | sharer macros on south  |    |  sharer macros on south |
+        | bank2 (MX)              |    |            bank3 (R180) |
+        +-------------------------+----+-------------------------+
+
+The placements in die coordinates (um, origin at the south-west corner)
+are listed below.
+
+============== ============= =================== =============
+object         orientation   lower left          size
+============== ============= =================== =============
+u_bank2        MX            (1.8, 0)            105.2 x 120.4
+u_bank3        R180          (119.0, 0)          105.2 x 120.4
+south channel  none          (0, 120.4)          226.0 x 12.0
+ingress region none          (0, 132.4)          53.0 x 74.2
+u_engine       R0            (53.0, 132.4)       120.0 x 74.2
+egress region  none          (173.0, 132.4)      53.0 x 74.2
+store channel  none          (0, 206.6)          226.0 x 12.0
+u_bank0        R0            (1.8, 218.6)        105.2 x 120.4
+u_bank1        MY            (119.0, 218.6)      105.2 x 120.4
+============== ============= =================== =============
+
+The banks are one hardened block in four orientations. The mirrored
+copies bring each bank's engine-facing ports to the side nearer the die's
+centre line. The engine, centred on that line, then meets each bank
+across a channel over 54 um of its north or south edge. A bank must
+therefore place its engine groups on the inner 54 um of its port edge,
+which is the east end in its own coordinates, and its top groups on the
+rest. The ingress holds about 69% of the top's flip-flops (lanes,
+registration queues, release queue and epoch table). It runs at about 75%
+while the egress runs at about 27% (estimates).
+
+8.5 Macros inside a bank
+------------------------
+
+Each bank places its four sharer macros upright along its far edge in two
+facing pairs, the left one of each pair MY and the right one R0. The
+macro pins are all on one long edge (M4), so each pair faces its pins
+into a 16 um merge channel that holds the read, merge and write registers
+of both macros. The dirty macro sits at the middle of the port edge,
+because its read data goes straight to ``dirty_``. The macros keep a 1 um
+halo.
+
+8.6 Pins
+--------
+
+Pin counts follow from the port tables of the interface specification.
+
+======================= ================================ ======== ==============================
+edge                    ports                            pins     span and layers
+======================= ================================ ======== ==============================
+top west                ``w_*``, clk, rst_n              444      86.2 um on M4 and M6
+top east                ``e_*``                          435      86.2 um on M4 and M6
+top north               ``ahb_*``, hclk, hresetn, scan   122      M5 and M7
+bank, engine side       walk, dirty, sreq, sresp         243      inner 54 um, M5
+bank, top side          mark, reg, close, status, clock, 61       rest of the same edge, M5
+                        reset, scan
+engine north and south  one ``bb_`` group per bank       4 x 243  facing each bank, M5
+engine west             rel, ack, cfg, clock, reset,     127      M4 and M6
+                        scan
+engine east             pk, cpl, epoch, sts              204      M4 and M6
+======================= ================================ ======== ==============================
+
+The top's west and east pins are kept to the span of the engine row and
+the store channel (86.2 um), where the top owns the die edge. At every
+third track of M4 (0.144 um) and M6 (0.192 um) that span offers 1,047 pin
+sites for 444 pins. A bank's engine group of 243 pins takes 35 um at every
+third M5 track, inside its 54 um.
+
+8.7 Channels
+------------
+
+The store channel is the densest part of the top, because horizontal top
+wires can only pass through a channel (M7 over the partitions runs north
+and south only). It carries the store bus (302 wires) and the steering of
+bank1 (53 wires), 355 in all, against 250 tracks of M4 and 187 of M6 in
+12 um, which is 81%. M2 takes the local wiring of the S1 and S2 stages.
+The top's channels therefore carry M5 straps only and no M6 straps. The
+south channel carries the steering of bank3 and the counter reads to the
+register file, about 100 wires. Both horizontal channels stay at the
+12 um limit, and so does the channel between the banks of a row.
+
+9 Power
+=======
+
+9.1 Grid
+--------
+
+The power grid is built per level as follows.
+
+=========== ================================================ =====================
+level       grid                                             supply pins
+=========== ================================================ =====================
+partitions  M1 and M2 rails, M5 and M6 straps at 5.4 um,      M6
+            macro pins joined from M4 to M5
+top         M1 and M2 rails in the regions, M5 straps, M7    M8 and M9 mesh, fed at
+            straps over the partitions' M6 pins, M8 and M9   the tile's bumps
+            mesh
+=========== ================================================ =====================
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9
+carry power alone. The vias from M6 to M7 need a cut pitch of 0.34 x
+0.08 um to pass the kit's V6 spacing rules.
+
+9.2 Static IR drop
+------------------
+
+The specification limits static IR drop to 3% per rail, and the drops of
+the two levels add. The limit is shared as follows.
+
+=========== ========= =============================================
+level       share     at 0.7 V
+=========== ========= =============================================
+partition   1%        7 mV, from the partition's M6 pins
+top         2%        14 mV, from the bumps to the partition pins
+=========== ========= =============================================
+
+For IR analysis each fakeram_256x128 takes 4 mW and each
+fakeregfile_64x64 1.5 mW. A bank's macros then take 17.5 mW and the 20
+macros 70 mW. The logic takes about 1.5 uW per flip-flop at 937.5 MHz
+(clock pin, clock wire and its share of the tree, from the kit's Liberty)
+and about 0.05 uW per other cell. This gives about 18.7 mW per bank
+(1.5 W/mm2 over its outline), 9.3 mW for the engine and 11.7 mW for the
+top's cells, about 96 mW in all, or 1.3 W/mm2 over the die (estimates).
+At that density one feed point per bump is expected to exceed the top's
+2%, so the mesh is fed along the M9 straps under each bump. Until the bump
+map is known, the top is analysed with feed points on a 50 um grid per
+rail (an assumption).
+
+10 Scan
+=======
+
+The top has 16 chains, assigned by level in the interface specification
+(section Clocks, resets and scan). Chains are stitched by location after
+the first global placement. No chain mixes clk and hclk, and none ends on
+the first stage of a synchronizer. The chain lengths below follow from the
+first synthesis (the hclk count is an estimate) and will be replaced by the counts of the stitched
+netlist.
+
+============= ======== ======== ============================
+level         chains   flops    flops per chain
+============= ======== ======== ============================
+bank          2        728      364
+engine        2        5,597    2,799
+top clk       5        7,440    1,488
+top hclk      1        100      100
+============= ======== ======== ============================
+
+Because the chain count per level is fixed, the engine's chains set the
+shift length. At 100 MHz, 2,799 shift cycles take 28.0 us per pattern load
+(estimate). ``scan_en`` gets a buffer tree of its own in each level.
+
+11 Cells
+========
+
+11.1 Threshold voltages
+-----------------------
+
+Synthesis maps to LVT and RVT cells, and the flip-flops and clock buffers
+are LVT. SLVT cells may be used by timing repair on paths that miss at
+LVT. They are limited to 25% of the cells of each level, counted by a
+project script on the final netlist.
+
+11.2 Hold buffers
+-----------------
+
+Hold buffers must stay under 10% of the cell area, in each level and in
+the flat design. The estimate below uses the kit's HB delay cells
+(HB4xp67, about 32 ps at FF for 0.102 um2), which the flow frees from its
+ban on xp cells for hold repair alone. Each partition input is given 50 ps
+for the -40 ps budget, each partition output 25 ps for the +40 ps it must
+hold, each top west input 18 ps and one scan link in ten 20 ps.
+
+============ ========= ========= ========= ========= ========== =========
+level        inputs    outputs   scan      total     cell area  share
+============ ========= ========= ========= ========= ========== =========
+bank         12.4 um2  17.5 um2  4.7 um2   34.6 um2  498.7 um2  6.5%
+engine       157.8 um2 24.5 um2  35.7 um2  218.0 um2 4,807 um2  4.3%
+top          59.0 um2  34.6 um2  48.1 um2  141.7 um2 4,297 um2  3.2%
+============ ========= ========= ========= ========= ========== =========
+
+The share is of the cell area with the hold cells included, and the flat
+design comes to 4.3% (estimates). The bank is the tightest level, because
+its cell area is small next to its ports and macros. Its macro inputs
+need 50 ps of hold (55 ps with the 10% derate of a typical-only view), so
+the macro clock pins are tapped about 20 ps ahead of the bank's
+flip-flops, inside the bank's 40 ps window. The 694 macro inputs then
+need no hold cells, where they would otherwise add about 40 um2 and take
+the bank to 13%. With plain BUFx2 cells in place of the HB cells the bank
+would come to 10.2%, over the limit, so the HB cells are required.
+
+12 Targets and checks
+=====================
+
+The targets and the check that covers each are listed below. The
+sign-off command checks each level, and the project's scripts cover
+what it does not measure.
+
+=================================== ============================ ==================================
+target                              limit                        checked by
+=================================== ============================ ==================================
+store latency                       5 cycles                     testbench workload run
+release to first packet             18 cycles                    testbench workload run
+stores per 1000 cycles              1000 or more                 testbench workload run
+packets per 1000 cycles             2000 or more                 testbench workload run
+acknowledgments per 1000 cycles     2000 or more                 testbench workload run
+registrations per 1000 cycles       2000 or more, spread evenly  testbench workload run
+setup and hold in both modes        SS and FF, 5% OCV            sign-off, and flat timing script
+port budgets, port register skew    sections 7 and 6.3           sign-off per level
+insertion delay                     595 ps                       project script, flat
+skew across the hierarchy           100 ps                       project script, flat
+static IR drop                      1% partition, 2% top         sign-off per level
+SLVT share                          25% of cells                 project script
+hold buffer area                    10% of cell area             project script
+utilization, channels, pins, scan   sections 8 and 10            floorplan check script
+scan shift                          all 16 chains flush          scan shift simulation
+no unknown control output           after reset                  four-state simulation
+=================================== ============================ ==================================
+
+All figures in this document that rest on estimates will be replaced by
+measured ones, each with the name of the run that gave it.
