@@ -15,6 +15,9 @@ LAYOUT_LEVELS := $(PARTITIONS) grout_dir
 NETLIST_grout_bank   ?= $(SYNTH_OUT)/grout_bank/synth.v
 NETLIST_grout_engine ?= $(SYNTH_OUT)/grout_engine/synth.v
 NETLIST_grout_dir    ?= $(SYNTH_OUT)/grout_dir/synth.v
+SDC_grout_bank       ?= constraints/grout_bank.func.sdc
+SDC_grout_engine     ?= constraints/grout_engine.func.sdc
+SDC_grout_dir        ?= constraints/grout_dir.func.sdc
 
 # The engine takes its height from the bank outline, and the top is
 # floorplanned with the abstracts of the placed partitions
@@ -39,7 +42,7 @@ define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@rm -f $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(1).lef
 	LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) THREADS=$(PNR_THREADS) \
-	NETLIST=$(abspath $(NETLIST_$(1))) SDC=$(abspath constraints/$(1).func.sdc) \
+	NETLIST=$(abspath $(NETLIST_$(1))) SDC=$(abspath $(SDC_$(1))) \
 	BANK_DEF=$(abspath $(BANK_DEF)) ABSTRACTS="$(abspath $(ABSTRACTS))" \
 	    $(PNR) -no_init -exit flow/lib/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
 	    { rm -f $(BUILD)/$(1)/$(2).odb; grep -E "ERROR|Error" $(BUILD)/$(1)/logs/$(2).log | tail -n 20; exit 1; }
@@ -50,7 +53,7 @@ define layout_level
 LEVEL_SDC_$(1) := $(wildcard constraints/$(1).*.sdc constraints/grout_shared.sdc)
 
 $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(NETLIST_$(1)) $$(LEVEL_SDC_$(1)) \
-        $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOOR_DEPS_$(1))
+        $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl) $(FLOOR_DEPS_$(1))
 	$(call run_stage,$(1),floorplan,run_floorplan.tcl)
 
 $(BUILD)/$(1)/place_global.odb $(BUILD)/$(1)/place_global.def &: $(BUILD)/$(1)/floorplan.odb
@@ -74,10 +77,10 @@ pictures-$(1): $(BUILD)/$(1)/pictures/floorplan.png $(BUILD)/$(1)/pictures/place
 # Utilization is judged on the floorplan, keep-outs and chains on the legal
 # placement
 floorplan-check-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place_detail.def
-	LEVEL=$(1) CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/$(1)/floorplan.def EXTRA_LEFS="$(PICTURE_LEFS_$(1))" \
+	LEVEL=$(1) ABSTRACTS="$(abspath $(ABSTRACTS))" CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/$(1)/floorplan.def EXTRA_LEFS="$(PICTURE_LEFS_$(1))" \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
-	    status=$$$$?; grep -E "^(FAIL|util|check_)" $(BUILD)/$(1)/logs/check_floorplan.log; test $$$$status -eq 0
-	LEVEL=$(1) CHECK_STAGE=placed CHECK_DEF=$(BUILD)/$(1)/place_detail.def EXTRA_LEFS="$(PICTURE_LEFS_$(1))" \
+	    status=$$$$?; grep -E "^(FAIL|util|channel|aspect|check_)" $(BUILD)/$(1)/logs/check_floorplan.log; test $$$$status -eq 0
+	LEVEL=$(1) ABSTRACTS="$(abspath $(ABSTRACTS))" CHECK_STAGE=placed CHECK_DEF=$(BUILD)/$(1)/place_detail.def EXTRA_LEFS="$(PICTURE_LEFS_$(1))" \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_placed.log 2>&1; \
 	    status=$$$$?; grep -E "^(FAIL|scan|check_)" $(BUILD)/$(1)/logs/check_placed.log; test $$$$status -eq 0
 endef
@@ -89,7 +92,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 # ----------------------------------------------------------------------------
 
 define abstract_level
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/place_detail.odb flow/lib/run_abstract.tcl
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).slow.lib &: $(BUILD)/$(1)/place_detail.odb flow/lib/run_abstract.tcl
 	$(call run_stage,$(1),abstract,run_abstract.tcl)
 
 .PHONY: abstract-$(1)

@@ -18,10 +18,12 @@ set stage $::env(CHECK_STAGE)
 
 # The level's flow settings, without loading its libraries
 proc read_macro {name} {}
+proc read_partition {abstract} {}
 source $flow_dir/$level/setup.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
 set faults 0
 
 proc fault {text} {
@@ -71,7 +73,8 @@ set chain_targets(grout_dir)    {clk {10 11 12 13 14} hclk {15}}
 # ----------------------------------------------------------------------------
 
 set core [$block getCoreArea]
-if {$stage eq "floorplan"} {
+# Partitions only: the top holds them as blocks
+if {$stage eq "floorplan" && $level ne "grout_dir"} {
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -168,11 +171,51 @@ if {$level eq "grout_bank"} {
     }
 }
 
+if {$level eq "grout_dir"} {
+    set places {
+        u_bank0 R0 north  u_bank1 R0 north
+        u_bank2 MX south  u_bank3 MX south
+        u_engine R0 centre
+    }
+    foreach {name orientation row} $places {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fault "partition $name is missing"
+            continue
+        }
+        set boxes($name) [$inst getBBox]
+        if {[$inst getOrient] ne $orientation} {
+            fault "partition $name is [$inst getOrient], not $orientation"
+        }
+    }
+
+    # Channels between the banks of a row, and above and below the engine
+    set channels [list \
+        bank0-bank1 [expr {[$boxes(u_bank1) xMin] - [$boxes(u_bank0) xMax]}] \
+        bank2-bank3 [expr {[$boxes(u_bank3) xMin] - [$boxes(u_bank2) xMax]}] \
+        store       [expr {[$boxes(u_bank0) yMin] - [$boxes(u_engine) yMax]}] \
+        south       [expr {[$boxes(u_engine) yMin] - [$boxes(u_bank2) yMax]}]]
+    foreach {name width} $channels {
+        puts [format "channel %-12s %.2f um" $name [microns $width]]
+        if {[microns $width] > 12.0 + 1e-3 || $width <= 0} {
+            fault [format "channel %s is %.2f um wide" $name [microns $width]]
+        }
+    }
+    set engine_centre [expr {([$boxes(u_engine) xMin] + [$boxes(u_engine) xMax]) / 2.0}]
+    if {abs($engine_centre - ([$die xMin] + [$die xMax]) / 2.0) > 1.0 * $dbu} {
+        fault "engine is off the die centre"
+    }
+    set aspect [expr {[$die dy] / double([$die dx])}]
+    puts [format "aspect %.3f" $aspect]
+    if {abs($aspect - 1.5) > 0.01} {
+        fault [format "die aspect %.3f is not 1.5" $aspect]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------------------
 
-set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -342,6 +385,18 @@ if {$stage eq "placed"} {
         puts "scan chains $indices on $clock_port: lengths $lengths"
         if {[llength $lengths] > 1 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
             fault "scan chains $indices are unbalanced: $lengths"
+        }
+    }
+
+    # Partition chains pass the top without flops
+    if {$level eq "grout_dir"} {
+        for {set index 0} {$index < 10} {incr index} {
+            set partition [expr {$index < 8 ? "u_bank[expr {$index / 2}]" : "u_engine"}]
+            set wanted "$partition/[expr {$index % 2}]"
+            lassign [trace_chain $index] state flops blocks
+            if {$state ne "closed" || [llength $flops] > 0 || $blocks ne [list $wanted]} {
+                fault "scan chain $index is $state through '$blocks' with [llength $flops] top flops, not through $wanted"
+            }
         }
     }
 

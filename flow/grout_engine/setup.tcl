@@ -13,7 +13,8 @@ set macro_halo  1.0
 # The top's outline, which sets the engine height
 set top_aspect     1.5
 set top_margin     5.4
-set top_channel    12.0
+# Channels of 44 rows stay under 12 um after the partitions snap to tracks
+set top_channel    11.88
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -1,8 +1,9 @@
 # ============================================================================
-# run_abstract.tcl : partition abstract for the top floorplan
+# run_abstract.tcl : partition abstract and slow timing view
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/checks.tcl
 
 set level $::env(LEVEL)
 set out_dir $::env(LEVEL_DIR)
@@ -10,3 +11,11 @@ source $flow_dir/$level/setup.tcl
 
 read_db $out_dir/place_detail.odb
 write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+
+# The view is written without the input driving cells, which the writer would
+# otherwise count into every arc
+set ::grout_timing_view 1
+read_checked_sdc $::env(SDC)
+set_wire_models
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_slow $out_dir/$level.slow.lib

@@ -34,6 +34,11 @@ proc read_macro {name} {
     read_liberty $::liberty_dir/$name.lib
 }
 
+proc read_partition {abstract} {
+    read_lef $abstract
+    read_liberty [file rootname $abstract].slow.lib
+}
+
 # ----------------------------------------------------------------------------
 # Wire models
 # ----------------------------------------------------------------------------
