@@ -1,0 +1,271 @@
+// ============================================================================
+// top_epoch_table.v : release epochs, admission and epoch closes
+// ============================================================================
+
+`include "grout_defs.vh"
+
+module top_epoch_table #(
+    parameter RELEASE_CONTEXTS = `GROUT_RELEASE_CONTEXTS
+) (
+    input             clk,
+    input             rst_n,
+    input             scan_en,
+
+    input             store_valid,
+    input      [12:0] store_addr,
+    output     [1:0]  mark_epoch,
+    output            mark_first,
+
+    input             admit_valid,
+    input      [6:0]  admit_tile,
+    input      [7:0]  admit_tag,
+    output            admit_enable,
+
+    input      [3:0]  lane0_register_bank,
+    input      [3:0]  lane1_register_bank,
+
+    output reg        rel_valid,
+    output reg        rel_bind,
+    output reg        rel_bound,
+    output reg [6:0]  rel_tile,
+    output reg [7:0]  rel_tag,
+    output reg [1:0]  rel_epoch,
+    output reg [63:0] rel_summary,
+
+    output reg        bank0_close_valid,
+    output reg [1:0]  bank0_close_epoch,
+    output     [15:0] bank0_close_count,
+    output reg        bank1_close_valid,
+    output reg [1:0]  bank1_close_epoch,
+    output     [15:0] bank1_close_count,
+    output reg        bank2_close_valid,
+    output reg [1:0]  bank2_close_epoch,
+    output     [15:0] bank2_close_count,
+    output reg        bank3_close_valid,
+    output reg [1:0]  bank3_close_epoch,
+    output     [15:0] bank3_close_count,
+
+    input             epoch_free,
+    input      [1:0]  epoch_free_id,
+    input             epoch_context_free,
+
+    output     [1:0]  open_epoch,
+    output     [5:0]  free_contexts,
+    output            epoch_wait
+);
+
+    // ========================================================================
+    // Engine input registers
+    // ========================================================================
+
+    reg       epoch_free_q;
+    reg [1:0] epoch_free_id_q;
+    reg       context_free_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            epoch_free_q   <= 1'b0;
+            context_free_q <= 1'b0;
+        end else begin
+            epoch_free_q   <= epoch_free;
+            context_free_q <= epoch_context_free;
+        end
+    end
+
+    always @(posedge clk) begin
+        epoch_free_id_q <= epoch_free_id;
+    end
+
+    // ========================================================================
+    // Admission and close decision
+    // ========================================================================
+
+    reg  [1:0] open_q;
+    reg  [3:0] epoch_is_free;
+    reg        epoch_wait_q;
+    reg  [5:0] free_contexts_q;
+    wire [1:0] next_epoch;
+    wire       next_epoch_free;
+    wire       bind_due;
+    wire       admit_bound;
+    wire       close_now;
+    wire       rel_load;
+
+    assign next_epoch      = open_q + 2'd1;
+    assign next_epoch_free = epoch_is_free[next_epoch];
+    assign bind_due        = epoch_wait_q & next_epoch_free;
+    assign admit_enable    = (free_contexts_q != 6'd0) & ~bind_due;
+    assign admit_bound     = ~epoch_wait_q & next_epoch_free;
+    assign close_now       = bind_due | (admit_valid & admit_bound);
+    assign rel_load        = bind_due | admit_valid;
+
+    assign open_epoch      = open_q;
+    assign free_contexts   = free_contexts_q;
+    assign epoch_wait      = epoch_wait_q;
+
+    // ========================================================================
+    // Epoch state
+    // ========================================================================
+
+    reg [3:0] epoch_is_free_next;
+
+    always @(*) begin
+        epoch_is_free_next = epoch_is_free;
+        if (epoch_free_q) begin
+            epoch_is_free_next[epoch_free_id_q] = 1'b1;
+        end
+        if (close_now) begin
+            epoch_is_free_next[next_epoch] = 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            open_q          <= 2'd0;
+            epoch_is_free   <= 4'b1110;
+            epoch_wait_q    <= 1'b0;
+            free_contexts_q <= RELEASE_CONTEXTS[5:0];
+        end else begin
+            open_q          <= close_now ? next_epoch : open_q;
+            epoch_is_free   <= epoch_is_free_next;
+            epoch_wait_q    <= bind_due ? 1'b0 : (epoch_wait_q | (admit_valid & ~admit_bound));
+            free_contexts_q <= free_contexts_q - {5'd0, admit_valid} + {5'd0, context_free_q};
+        end
+    end
+
+    // ========================================================================
+    // Touched-word summary of the open epoch
+    // ========================================================================
+
+    // Only the open epoch needs a summary: a close sends it to the engine and
+    // the next epoch starts empty. A store in the closing cycle is included.
+    reg  [63:0] summary;
+    wire [5:0]  mark_word;
+    wire [63:0] mark_bit;
+    wire [63:0] summary_with_mark;
+    wire        summary_clk;
+
+    assign mark_word         = {store_addr[2:1], store_addr[12:9]};
+    assign mark_bit          = {63'd0, store_valid} << mark_word;
+    assign summary_with_mark = summary | mark_bit;
+    assign mark_epoch        = open_q;
+    assign mark_first        = ~summary[mark_word];
+
+    grout_clock_gate u_summary_gate (
+        .clk         (clk),
+        .enable      (store_valid | close_now | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (summary_clk)
+    );
+
+    always @(posedge summary_clk) begin
+        if (!rst_n || close_now) begin
+            summary <= 64'd0;
+        end else begin
+            summary <= summary_with_mark;
+        end
+    end
+
+    // ========================================================================
+    // Release output register
+    // ========================================================================
+
+    wire rel_clk;
+
+    grout_clock_gate u_rel_gate (
+        .clk         (clk),
+        .enable      (rel_load),
+        .test_enable (scan_en),
+        .gated_clk   (rel_clk)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rel_valid <= 1'b0;
+        end else begin
+            rel_valid <= rel_load;
+        end
+    end
+
+    always @(posedge rel_clk) begin
+        rel_bind    <= bind_due;
+        rel_bound   <= ~bind_due & admit_bound;
+        rel_tile    <= admit_tile;
+        rel_tag     <= admit_tag;
+        rel_epoch   <= open_q;
+        rel_summary <= summary_with_mark;
+    end
+
+    // ========================================================================
+    // Close to the banks
+    // ========================================================================
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            bank0_close_valid <= 1'b0;
+            bank1_close_valid <= 1'b0;
+            bank2_close_valid <= 1'b0;
+            bank3_close_valid <= 1'b0;
+        end else begin
+            bank0_close_valid <= close_now;
+            bank1_close_valid <= close_now;
+            bank2_close_valid <= close_now;
+            bank3_close_valid <= close_now;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (close_now) begin
+            bank0_close_epoch <= open_q;
+            bank1_close_epoch <= open_q;
+            bank2_close_epoch <= open_q;
+            bank3_close_epoch <= open_q;
+        end
+    end
+
+    // ========================================================================
+    // Registration counts per bank
+    // ========================================================================
+
+    // Each count includes the REGISTERs that are in the lane registers now,
+    // so in the cycle that close_valid is on the bank pins it covers every
+    // REGISTER that reached the west pins up to the closing RELEASE.
+    wire [15:0] register_count [0:3];
+
+    genvar bank;
+
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_count
+            wire        count_enable;
+            wire        count_clk;
+            wire [1:0]  increment;
+            reg  [15:0] count;
+
+            assign count_enable = lane0_register_bank[bank] | lane1_register_bank[bank] | ~rst_n;
+            assign increment    = {1'b0, lane0_register_bank[bank]} + {1'b0, lane1_register_bank[bank]};
+
+            grout_clock_gate u_count_gate (
+                .clk         (clk),
+                .enable      (count_enable),
+                .test_enable (scan_en),
+                .gated_clk   (count_clk)
+            );
+
+            always @(posedge count_clk) begin
+                if (!rst_n) begin
+                    count <= 16'd0;
+                end else begin
+                    count <= count + {14'd0, increment};
+                end
+            end
+
+            assign register_count[bank] = count;
+        end
+    endgenerate
+
+    assign bank0_close_count = register_count[0];
+    assign bank1_close_count = register_count[1];
+    assign bank2_close_count = register_count[2];
+    assign bank3_close_count = register_count[3];
+
+endmodule
