@@ -1,0 +1,111 @@
+// ============================================================================
+// top_counters.v : event counters of the register file
+// ============================================================================
+
+module top_counters (
+    input         clk,
+    input         rst_n,
+    input         scan_en,
+
+    input         store_sent,
+    input  [1:0]  register_count,
+    input  [1:0]  release_count,
+    input  [1:0]  packet_count,
+    input  [1:0]  ack_count,
+    input  [1:0]  complete_count,
+    input  [1:0]  unknown_count,
+    input  [1:0]  sts_ack_dropped,
+
+    output [31:0] stores,
+    output [31:0] registers,
+    output [31:0] releases,
+    output [31:0] packets,
+    output [31:0] acks,
+    output [31:0] completes,
+    output [31:0] errors
+);
+
+    // Engine boundary register
+    reg [1:0] ack_dropped_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ack_dropped_q <= 2'd0;
+        end else begin
+            ack_dropped_q <= sts_ack_dropped;
+        end
+    end
+
+    // ========================================================================
+    // Wrapping counters
+    // ========================================================================
+
+    top_event_counter #(.INCREMENT_WIDTH(1)) u_stores (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .increment (store_sent),
+        .count     (stores)
+    );
+
+    top_event_counter u_registers (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .increment (register_count),
+        .count     (registers)
+    );
+
+    top_event_counter u_releases (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .increment (release_count),
+        .count     (releases)
+    );
+
+    top_event_counter u_packets (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .increment (packet_count),
+        .count     (packets)
+    );
+
+    top_event_counter u_acks (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .increment (ack_count),
+        .count     (acks)
+    );
+
+    top_event_counter u_completes (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .increment (complete_count),
+        .count     (completes)
+    );
+
+    // ========================================================================
+    // Saturating error counts
+    // ========================================================================
+
+    top_event_counter #(.WIDTH(16), .SATURATE(1)) u_message_errors (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .increment (unknown_count),
+        .count     (errors[15:0])
+    );
+
+    top_event_counter #(.WIDTH(16), .SATURATE(1)) u_ack_errors (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .increment (ack_dropped_q),
+        .count     (errors[31:16])
+    );
+
+endmodule

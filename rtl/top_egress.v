@@ -1,0 +1,181 @@
+// ============================================================================
+// top_egress.v : packet and completion arbitration to the east lanes
+// ============================================================================
+
+module top_egress (
+    input             clk,
+    input             rst_n,
+    input             scan_en,
+
+    input             pk0_valid,
+    input      [63:0] pk0_data,
+    output            pk0_credit,
+    input             pk1_valid,
+    input      [63:0] pk1_data,
+    output            pk1_credit,
+    input             cpl_valid,
+    input      [63:0] cpl_data,
+    output            cpl_credit,
+
+    output reg        e_pk0_valid,
+    output reg [63:0] e_pk0_data,
+    input             e_pk0_credit,
+    output reg        e_pk1_valid,
+    output reg [63:0] e_pk1_data,
+    input             e_pk1_credit,
+
+    output     [1:0]  packet_count,
+    output     [1:0]  complete_count
+);
+
+    localparam TYPE_COMPLETE = 2'b10;
+
+    // ========================================================================
+    // Stream buffers
+    // ========================================================================
+
+    wire        pk0_head_valid;
+    wire [63:0] pk0_head;
+    wire        pk0_pop;
+    wire        pk1_head_valid;
+    wire [63:0] pk1_head;
+    wire        pk1_pop;
+    wire        cpl_head_valid;
+    wire [63:0] cpl_head;
+    wire        cpl_pop;
+
+    top_egress_buffer u_pk0_buffer (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .in_valid   (pk0_valid),
+        .in_data    (pk0_data),
+        .in_credit  (pk0_credit),
+        .head_valid (pk0_head_valid),
+        .head_data  (pk0_head),
+        .pop        (pk0_pop)
+    );
+
+    top_egress_buffer u_pk1_buffer (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .in_valid   (pk1_valid),
+        .in_data    (pk1_data),
+        .in_credit  (pk1_credit),
+        .head_valid (pk1_head_valid),
+        .head_data  (pk1_head),
+        .pop        (pk1_pop)
+    );
+
+    top_egress_buffer u_cpl_buffer (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .in_valid   (cpl_valid),
+        .in_data    (cpl_data),
+        .in_credit  (cpl_credit),
+        .head_valid (cpl_head_valid),
+        .head_data  (cpl_head),
+        .pop        (cpl_pop)
+    );
+
+    // ========================================================================
+    // East lane credits
+    // ========================================================================
+
+    reg        lane0_credit_q;
+    reg        lane1_credit_q;
+    reg  [3:0] lane0_credits;
+    reg  [3:0] lane1_credits;
+    wire       lane0_open;
+    wire       lane1_open;
+    wire       send0;
+    wire       send1;
+
+    assign lane0_open = lane0_credits != 4'd0;
+    assign lane1_open = lane1_credits != 4'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lane0_credit_q <= 1'b0;
+            lane1_credit_q <= 1'b0;
+            lane0_credits  <= 4'd8;
+            lane1_credits  <= 4'd8;
+        end else begin
+            lane0_credit_q <= e_pk0_credit;
+            lane1_credit_q <= e_pk1_credit;
+            lane0_credits  <= lane0_credits - {3'd0, send0} + {3'd0, lane0_credit_q};
+            lane1_credits  <= lane1_credits - {3'd0, send1} + {3'd0, lane1_credit_q};
+        end
+    end
+
+    // ========================================================================
+    // Arbitration
+    // ========================================================================
+
+    // A COMPLETE goes ahead of the packets, on lane 0 when it has a credit
+    wire cpl_to_lane0;
+    wire cpl_to_lane1;
+
+    assign cpl_to_lane0 = cpl_head_valid & lane0_open;
+    assign cpl_to_lane1 = cpl_head_valid & ~lane0_open & lane1_open;
+    assign cpl_pop      = cpl_to_lane0 | cpl_to_lane1;
+    assign pk0_pop      = pk0_head_valid & lane0_open & ~cpl_to_lane0;
+    assign pk1_pop      = pk1_head_valid & lane1_open & ~cpl_to_lane1;
+    assign send0        = cpl_to_lane0 | pk0_pop;
+    assign send1        = cpl_to_lane1 | pk1_pop;
+
+    // ========================================================================
+    // East output registers
+    // ========================================================================
+
+    wire lane0_clk;
+    wire lane1_clk;
+
+    grout_clock_gate u_lane0_gate (
+        .clk         (clk),
+        .enable      (send0),
+        .test_enable (scan_en),
+        .gated_clk   (lane0_clk)
+    );
+
+    grout_clock_gate u_lane1_gate (
+        .clk         (clk),
+        .enable      (send1),
+        .test_enable (scan_en),
+        .gated_clk   (lane1_clk)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            e_pk0_valid <= 1'b0;
+            e_pk1_valid <= 1'b0;
+        end else begin
+            e_pk0_valid <= send0;
+            e_pk1_valid <= send1;
+        end
+    end
+
+    always @(posedge lane0_clk) begin
+        e_pk0_data <= cpl_to_lane0 ? cpl_head : pk0_head;
+    end
+
+    always @(posedge lane1_clk) begin
+        e_pk1_data <= cpl_to_lane1 ? cpl_head : pk1_head;
+    end
+
+    // ========================================================================
+    // Event counts at the east pins
+    // ========================================================================
+
+    wire lane0_complete;
+    wire lane1_complete;
+
+    assign lane0_complete = e_pk0_valid & (e_pk0_data[63:62] == TYPE_COMPLETE);
+    assign lane1_complete = e_pk1_valid & (e_pk1_data[63:62] == TYPE_COMPLETE);
+
+    assign packet_count   = {1'b0, e_pk0_valid & ~lane0_complete} + {1'b0, e_pk1_valid & ~lane1_complete};
+    assign complete_count = {1'b0, lane0_complete} + {1'b0, lane1_complete};
+
+endmodule

@@ -1,0 +1,108 @@
+// ============================================================================
+// top_egress_buffer.v : engine output stream buffer with bypass
+// ============================================================================
+
+module top_egress_buffer (
+    input         clk,
+    input         rst_n,
+    input         scan_en,
+
+    input         in_valid,
+    input  [63:0] in_data,
+    output reg    in_credit,
+
+    output        head_valid,
+    output [63:0] head_data,
+    input         pop
+);
+
+    // ========================================================================
+    // Boundary input register
+    // ========================================================================
+
+    reg        push_valid;
+    reg [63:0] push_data;
+    wire       input_clk;
+
+    grout_clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (input_clk)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            push_valid <= 1'b0;
+        end else begin
+            push_valid <= in_valid;
+        end
+    end
+
+    always @(posedge input_clk) begin
+        push_data <= in_data;
+    end
+
+    // ========================================================================
+    // Four entries
+    // ========================================================================
+
+    // The engine holds one credit per entry, so the buffer never overflows
+    reg  [2:0]  write_pointer;
+    reg  [2:0]  read_pointer;
+    wire        empty;
+    wire        store;
+    wire [63:0] entry_value [0:3];
+
+    assign empty      = write_pointer == read_pointer;
+    assign store      = push_valid & ~(pop & empty);
+    assign head_valid = push_valid | ~empty;
+    assign head_data  = empty ? push_data : entry_value[read_pointer[1:0]];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= 3'd0;
+            read_pointer  <= 3'd0;
+        end else begin
+            write_pointer <= write_pointer + {2'd0, store};
+            read_pointer  <= read_pointer + {2'd0, pop & ~empty};
+        end
+    end
+
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+            localparam [1:0] SLOT = entry;
+
+            wire        entry_clk;
+            reg  [63:0] value;
+
+            grout_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (store & (write_pointer[1:0] == SLOT)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                value <= push_data;
+            end
+
+            assign entry_value[entry] = value;
+        end
+    endgenerate
+
+    // ========================================================================
+    // Credit back to the engine
+    // ========================================================================
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            in_credit <= 1'b0;
+        end else begin
+            in_credit <= pop;
+        end
+    end
+
+endmodule
