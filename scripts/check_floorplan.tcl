@@ -49,7 +49,7 @@ set pin_sides(grout_bank) {
 }
 set pin_sides(grout_engine) {
     b0_* north  b1_* north  b2_* south  b3_* south
-    rel_* west  ack* west   epoch_* west
+    rel_* west  ack* west   cfg_* west
     clk west    rst_n west  scan_* west
     *   east
 }
@@ -163,6 +163,18 @@ if {$level eq "grout_bank"} {
             fault [format "merge channel of %.2f um between [$west getName] and [$east getName]" $channel]
         }
     }
+    # Engine groups on the east end of the port edge, within the span that
+    # meets the engine
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^(walk|dirty|sreq|sresp)_} [$bterm getName]]} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        if {[$core xMax] - [$box xMin] > ($engine_span + 2.0) * $dbu} {
+            fault "engine port [$bterm getName] lies outside the east $engine_span um"
+        }
+    }
+
     set dirty [macros_of fakeregfile_64x64]
     if {[llength $dirty] != 1} {
         fault "[llength $dirty] dirty macros"
@@ -173,8 +185,8 @@ if {$level eq "grout_bank"} {
 
 if {$level eq "grout_dir"} {
     set places {
-        u_bank0 R0 north  u_bank1 R0 north
-        u_bank2 MX south  u_bank3 MX south
+        u_bank0 R0 north  u_bank1 MY north
+        u_bank2 MX south  u_bank3 R180 south
         u_engine R0 centre
     }
     foreach {name orientation row} $places {

@@ -106,19 +106,17 @@ add_macro_keepouts $macro_halo
 # Pins
 # ----------------------------------------------------------------------------
 
-# Every port is on the south edge, which faces the engine. The top's groups
-# take the west end, the engine's groups the rest, the clock the middle.
-set edge_left  [expr {$core_left + 2.0}]
-set edge_right [expr {$core_right - 2.0}]
-set edge_width [expr {$edge_right - $edge_left}]
+# Every port is on the south edge, which faces the engine. Mirrored copies
+# bring the east end of that edge next to the die's centre line, where the
+# engine meets the bank over 54 um, so the engine's groups take the east
+# end and the top's groups the rest.
+set edge_left   [expr {$core_left + 2.0}]
+set edge_right  [expr {$core_right - 2.0}]
+set engine_side [expr {$edge_right - $engine_span}]
 
-set west_end [expr {$edge_left + 0.22 * $edge_width}]
-set middle   [expr {$edge_left + 0.50 * $edge_width}]
-
-place_pin_group {scan_in* scan_en scan_mode rst_n mark_* reg_* close_*} $pin_layer south $edge_left $west_end
-place_pin_group {walk_* dirty_*} $pin_layer south $west_end [expr {$middle - 1.0}]
-place_pin_group {clk} $pin_layer south [expr {$middle - 1.0}] [expr {$middle + 1.0}]
-place_pin_group {sreq_* sresp_* sts_ready scan_out*} $pin_layer south [expr {$middle + 1.0}] $edge_right
+place_pin_group {scan_* rst_n mark_* reg_* close_* sts_ready} $pin_layers south $edge_left [expr {$engine_side - 4.0}]
+place_pin_group {clk} $pin_layers south [expr {$engine_side - 3.0}] [expr {$engine_side - 1.0}]
+place_pin_group {walk_* dirty_* sreq_* sresp_*} $pin_layers south $engine_side $edge_right
 
 # ----------------------------------------------------------------------------
 # Taps and grid

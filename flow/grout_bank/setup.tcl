@@ -14,6 +14,7 @@ set core_width    110.0
 set core_margin   2.16
 set macro_halo    1.0
 set merge_channel 16.0
+set engine_span   54.0
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -21,7 +22,7 @@ set merge_channel 16.0
 
 set signal_layers M2-M6
 set clock_layers  M4-M6
-set pin_layer     M5
+set pin_layers    M5
 
 # ----------------------------------------------------------------------------
 # Scan

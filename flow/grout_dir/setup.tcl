@@ -11,8 +11,7 @@ foreach abstract $::env(ABSTRACTS) {
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set core_margin 2.16
-set top_margin  5.4
+set side_strip  1.8
 # Channels of 44 rows stay under 12 um after the partitions snap to tracks
 set top_channel 11.88
 set macro_halo  1.0
@@ -23,8 +22,8 @@ set macro_halo  1.0
 
 set signal_layers M2-M7
 set clock_layers  M4-M7
-set pin_layer_ns  M5
-set pin_layer_we  M4
+set pin_layers_ns {M5 M7}
+set pin_layers_we {M4 M6}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -9,10 +9,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The engine fills the height of the top's middle band: the top is 1.5 times
-# taller than wide, two banks wide and two banks high, with a channel between
-# the banks of each row and one above and below the engine. Its width then
-# follows from the scan netlist area at the starting utilization.
+# The engine fills the height of the top's engine row: the top is 1.5 times
+# taller than wide, two banks wide with a channel and a strip at each side,
+# and two banks high with a channel above and below the engine. Its width
+# then follows from the scan netlist area at the starting utilization.
 set bank_def [open $::env(BANK_DEF)]
 while {[gets $bank_def line] >= 0} {
     if {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
@@ -23,9 +23,9 @@ close $bank_def
 set bank_width  [expr {($x1 - $x0) / double($dbu)}]
 set bank_height [expr {($y1 - $y0) / double($dbu)}]
 
-set top_width  [expr {2 * $bank_width + $top_channel + 2 * $top_margin}]
+set top_width  [expr {2 * $bank_width + $top_channel + 2 * $top_side_strip}]
 set top_height [expr {$top_aspect * $top_width}]
-set die_height [expr {$top_height - 2 * $bank_height - 2 * $top_channel - 2 * $top_margin}]
+set die_height [expr {$top_height - 2 * $bank_height - 2 * $top_channel}]
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -54,24 +54,21 @@ utl::info FLW 30 [format "engine: cells %.1f um2, core %.2f x %.2f um, top %.2f 
 # ----------------------------------------------------------------------------
 
 # Each bank group faces its bank: banks 0 and 1 lie north, 2 and 3 south.
-# The release, acknowledgment and epoch ports face the ingress in the west,
-# the packets, configuration and status the egress and registers in the east.
-set low  [expr {$core_margin + 1.0}]
+# Releases, acknowledgments and configuration come from the west, packets,
+# completions, epoch frees and status leave to the east.
+set low       [expr {$core_margin + 1.0}]
 set west_half [expr {$die_width / 2.0 - 1.0}]
 set east_half [expr {$die_width / 2.0 + 1.0}]
-set high_x [expr {$die_width - $core_margin - 1.0}]
-set high_y [expr {$die_height - $core_margin - 1.0}]
+set high_x    [expr {$die_width - $core_margin - 1.0}]
+set high_y    [expr {$die_height - $core_margin - 1.0}]
 
-place_pin_group {b0_*} $pin_layer_ns north $low $west_half
-place_pin_group {b1_*} $pin_layer_ns north $east_half $high_x
-place_pin_group {b2_*} $pin_layer_ns south $low $west_half
-place_pin_group {b3_*} $pin_layer_ns south $east_half $high_x
+place_pin_group {b0_*} $pin_layers_ns north $low $west_half
+place_pin_group {b1_*} $pin_layers_ns north $east_half $high_x
+place_pin_group {b2_*} $pin_layers_ns south $low $west_half
+place_pin_group {b3_*} $pin_layers_ns south $east_half $high_x
 
-set west_split [expr {$die_height / 2.0}]
-place_pin_group {rel_* ack*} $pin_layer_we west $west_split $high_y
-place_pin_group {epoch_* clk rst_n scan_*} $pin_layer_we west $low $west_split
-place_pin_group {pk0_* pk1_* cpl_*} $pin_layer_we east $west_split $high_y
-place_pin_group {cfg_* sts_*} $pin_layer_we east $low $west_split
+place_pin_group {rel_* ack* cfg_* clk rst_n scan_*} $pin_layers_we west $low $high_y
+place_pin_group {pk0_* pk1_* cpl_* epoch_* sts_*} $pin_layers_we east $low $high_y
 
 # ----------------------------------------------------------------------------
 # Taps and grid

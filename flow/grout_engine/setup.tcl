@@ -12,7 +12,7 @@ set macro_halo  1.0
 
 # The top's outline, which sets the engine height
 set top_aspect     1.5
-set top_margin     5.4
+set top_side_strip 1.8
 # Channels of 44 rows stay under 12 um after the partitions snap to tracks
 set top_channel    11.88
 
@@ -22,8 +22,8 @@ set top_channel    11.88
 
 set signal_layers M2-M6
 set clock_layers  M4-M6
-set pin_layer_ns  M5
-set pin_layer_we  M4
+set pin_layers_ns M5
+set pin_layers_we {M4 M6}
 
 # ----------------------------------------------------------------------------
 # Scan

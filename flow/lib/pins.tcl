@@ -28,8 +28,9 @@ proc ports_matching {patterns} {
 }
 
 # Spreads the ports evenly from one point to another along a die edge
-# (south, north, west or east), in microns, on the layer's tracks.
-proc place_pin_group {patterns layer edge from to} {
+# (south, north, west or east), in microns. Neighbouring pins alternate over
+# the given layers, each pin on a track of its own layer.
+proc place_pin_group {patterns layers edge from to} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
@@ -39,20 +40,23 @@ proc place_pin_group {patterns layer edge from to} {
         utl::error FLW 10 "no ports match $patterns"
     }
 
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    set grid [$block findTrackGrid $tech_layer]
-    if {$edge in {south north}} {
-        set tracks [$grid getGridX]
-    } else {
-        set tracks [$grid getGridY]
+    foreach layer $layers {
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        if {$edge in {south north}} {
+            set tracks($layer) [$grid getGridX]
+        } else {
+            set tracks($layer) [$grid getGridY]
+        }
     }
 
-    set step [expr {($to - $from) / double(max($count, 1))}]
+    set step [expr {($to - $from) / double($count)}]
     set position [expr {$from + $step / 2.0}]
+    set index 0
     foreach name $names {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
         set target [expr {round($position * $dbu)}]
-        set best [lindex $tracks 0]
-        foreach track $tracks {
+        set best [lindex $tracks($layer) 0]
+        foreach track $tracks($layer) {
             if {abs($track - $target) < abs($best - $target)} {
                 set best $track
             }
@@ -66,6 +70,7 @@ proc place_pin_group {patterns layer edge from to} {
         }
         place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
         set position [expr {$position + $step}]
+        incr index
     }
     return $count
 }
