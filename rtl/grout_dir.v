@@ -53,16 +53,16 @@ module grout_dir (
     // Resets
     // ========================================================================
 
-    wire clk_rst_n;
-    wire top_rst_n;
-    wire bank0_rst_n;
-    wire bank1_rst_n;
-    wire bank2_rst_n;
-    wire bank3_rst_n;
-    wire engine_rst_n;
-    wire hclk_rst_n;
-    wire clk_in_reset_hclk;
-    wire hclk_in_reset_clk;
+    wire       clk_rst_n;
+    wire [7:0] top_rst_n;
+    wire       bank0_rst_n;
+    wire       bank1_rst_n;
+    wire       bank2_rst_n;
+    wire       bank3_rst_n;
+    wire       engine_rst_n;
+    wire       hclk_rst_n;
+    wire       clk_in_reset_hclk;
+    wire       hclk_in_reset_clk;
 
     top_reset u_reset (
         .clk               (clk),
@@ -93,7 +93,7 @@ module grout_dir (
     reg        grant;
 
     always @(posedge clk) begin
-        if (!top_rst_n) begin
+        if (!top_rst_n[6]) begin
             sts_ready_q <= 4'd0;
             ready       <= 1'b0;
             grant       <= 1'b0;
@@ -115,7 +115,7 @@ module grout_dir (
 
     top_store_pipe u_store_pipe (
         .clk         (clk),
-        .rst_n       (top_rst_n),
+        .rst_n       (top_rst_n[0]),
         .scan_en     (scan_en),
         .grant       (grant),
         .w_st_valid  (w_st_valid),
@@ -156,7 +156,7 @@ module grout_dir (
 
     top_ingress u_ingress (
         .clk                 (clk),
-        .rst_n               (top_rst_n),
+        .rst_n               (top_rst_n[1]),
         .scan_en             (scan_en),
         .grant               (grant),
         .w_ln0_valid         (w_ln0_valid),
@@ -203,7 +203,7 @@ module grout_dir (
     wire       bank3_reg_credit;
     top_register_queue u_register_queue0 (
         .clk            (clk),
-        .rst_n          (top_rst_n),
+        .rst_n          (top_rst_n[2]),
         .scan_en        (scan_en),
         .lane0_push     (lane0_register_bank[0]),
         .lane0_message  (lane0_message),
@@ -218,7 +218,7 @@ module grout_dir (
     );
     top_register_queue u_register_queue1 (
         .clk            (clk),
-        .rst_n          (top_rst_n),
+        .rst_n          (top_rst_n[2]),
         .scan_en        (scan_en),
         .lane0_push     (lane0_register_bank[1]),
         .lane0_message  (lane0_message),
@@ -233,7 +233,7 @@ module grout_dir (
     );
     top_register_queue u_register_queue2 (
         .clk            (clk),
-        .rst_n          (top_rst_n),
+        .rst_n          (top_rst_n[2]),
         .scan_en        (scan_en),
         .lane0_push     (lane0_register_bank[2]),
         .lane0_message  (lane0_message),
@@ -248,7 +248,7 @@ module grout_dir (
     );
     top_register_queue u_register_queue3 (
         .clk            (clk),
-        .rst_n          (top_rst_n),
+        .rst_n          (top_rst_n[2]),
         .scan_en        (scan_en),
         .lane0_push     (lane0_register_bank[3]),
         .lane0_message  (lane0_message),
@@ -300,7 +300,7 @@ module grout_dir (
 
     top_release_queue u_release_queue (
         .clk           (clk),
-        .rst_n         (top_rst_n),
+        .rst_n         (top_rst_n[3]),
         .scan_en       (scan_en),
         .lane0_release (lane0_release),
         .lane0_message (lane0_message),
@@ -315,7 +315,7 @@ module grout_dir (
 
     top_epoch_table u_epoch_table (
         .clk                 (clk),
-        .rst_n               (top_rst_n),
+        .rst_n               (top_rst_n[3]),
         .scan_en             (scan_en),
         .store_valid         (store_valid),
         .store_addr          (store_addr),
@@ -376,7 +376,7 @@ module grout_dir (
 
     top_steering u_steering (
         .clk              (clk),
-        .rst_n            (top_rst_n),
+        .rst_n            (top_rst_n[2]),
         .store_valid      (store_valid),
         .store_addr       (store_addr),
         .mark_epoch       (mark_epoch),
@@ -419,7 +419,7 @@ module grout_dir (
 
     top_egress u_egress (
         .clk            (clk),
-        .rst_n          (top_rst_n),
+        .rst_n          (top_rst_n[4]),
         .scan_en        (scan_en),
         .pk0_valid      (pk0_valid),
         .pk0_data       (pk0_data),
@@ -469,7 +469,7 @@ module grout_dir (
 
     top_counters u_counters (
         .clk             (clk),
-        .rst_n           (top_rst_n),
+        .rst_n           (top_rst_n[5]),
         .scan_en         (scan_en),
         .store_sent      (e_st_valid_q),
         .register_count  ({1'b0, lane0_register} + {1'b0, lane1_register}),
@@ -551,7 +551,7 @@ module grout_dir (
         .read_done     (read_done),
         .read_data     (read_data),
         .clk           (clk),
-        .clk_rst_n     (top_rst_n),
+        .clk_rst_n     (top_rst_n[7]),
         .hclk_in_reset (hclk_in_reset_clk),
         .status        (status),
         .stores        (stores),

@@ -25,14 +25,35 @@ module top_counters (
     output [31:0] errors
 );
 
-    // Engine boundary register
+    // Every increment is registered first, so each adder starts at a flop
+    reg       store_sent_q;
+    reg [1:0] register_count_q;
+    reg [1:0] release_count_q;
+    reg [1:0] packet_count_q;
+    reg [1:0] ack_count_q;
+    reg [1:0] complete_count_q;
+    reg [1:0] unknown_count_q;
     reg [1:0] ack_dropped_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            ack_dropped_q <= 2'd0;
+            store_sent_q     <= 1'b0;
+            register_count_q <= 2'd0;
+            release_count_q  <= 2'd0;
+            packet_count_q   <= 2'd0;
+            ack_count_q      <= 2'd0;
+            complete_count_q <= 2'd0;
+            unknown_count_q  <= 2'd0;
+            ack_dropped_q    <= 2'd0;
         end else begin
-            ack_dropped_q <= sts_ack_dropped;
+            store_sent_q     <= store_sent;
+            register_count_q <= register_count;
+            release_count_q  <= release_count;
+            packet_count_q   <= packet_count;
+            ack_count_q      <= ack_count;
+            complete_count_q <= complete_count;
+            unknown_count_q  <= unknown_count;
+            ack_dropped_q    <= sts_ack_dropped;
         end
     end
 
@@ -44,7 +65,7 @@ module top_counters (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .increment (store_sent),
+        .increment (store_sent_q),
         .count     (stores)
     );
 
@@ -52,7 +73,7 @@ module top_counters (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .increment (register_count),
+        .increment (register_count_q),
         .count     (registers)
     );
 
@@ -60,7 +81,7 @@ module top_counters (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .increment (release_count),
+        .increment (release_count_q),
         .count     (releases)
     );
 
@@ -68,7 +89,7 @@ module top_counters (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .increment (packet_count),
+        .increment (packet_count_q),
         .count     (packets)
     );
 
@@ -76,7 +97,7 @@ module top_counters (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .increment (ack_count),
+        .increment (ack_count_q),
         .count     (acks)
     );
 
@@ -84,7 +105,7 @@ module top_counters (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .increment (complete_count),
+        .increment (complete_count_q),
         .count     (completes)
     );
 
@@ -96,7 +117,7 @@ module top_counters (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .increment (unknown_count),
+        .increment (unknown_count_q),
         .count     (errors[15:0])
     );
 

@@ -84,17 +84,16 @@ module top_egress (
     // East lane credits
     // ========================================================================
 
+    // The open flags are registers, so that a send only selects between
+    // precomputed counts and never waits for a compare.
     reg        lane0_credit_q;
     reg        lane1_credit_q;
     reg  [3:0] lane0_credits;
     reg  [3:0] lane1_credits;
-    wire       lane0_open;
-    wire       lane1_open;
+    reg        lane0_open;
+    reg        lane1_open;
     wire       send0;
     wire       send1;
-
-    assign lane0_open = lane0_credits != 4'd0;
-    assign lane1_open = lane1_credits != 4'd0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -102,11 +101,25 @@ module top_egress (
             lane1_credit_q <= 1'b0;
             lane0_credits  <= 4'd8;
             lane1_credits  <= 4'd8;
+            lane0_open     <= 1'b1;
+            lane1_open     <= 1'b1;
         end else begin
             lane0_credit_q <= e_pk0_credit;
             lane1_credit_q <= e_pk1_credit;
-            lane0_credits  <= lane0_credits - {3'd0, send0} + {3'd0, lane0_credit_q};
-            lane1_credits  <= lane1_credits - {3'd0, send1} + {3'd0, lane1_credit_q};
+            if (send0 && !lane0_credit_q) begin
+                lane0_credits <= lane0_credits - 4'd1;
+                lane0_open    <= lane0_credits != 4'd1;
+            end else if (!send0 && lane0_credit_q) begin
+                lane0_credits <= lane0_credits + 4'd1;
+                lane0_open    <= 1'b1;
+            end
+            if (send1 && !lane1_credit_q) begin
+                lane1_credits <= lane1_credits - 4'd1;
+                lane1_open    <= lane1_credits != 4'd1;
+            end else if (!send1 && lane1_credit_q) begin
+                lane1_credits <= lane1_credits + 4'd1;
+                lane1_open    <= 1'b1;
+            end
         end
     end
 

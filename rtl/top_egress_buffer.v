@@ -47,25 +47,43 @@ module top_egress_buffer (
     // Four entries
     // ========================================================================
 
-    // The engine holds one credit per entry, so the buffer never overflows
-    reg  [2:0]  write_pointer;
-    reg  [2:0]  read_pointer;
-    wire        empty;
+    // The engine holds one credit per entry, so the buffer never overflows.
+    // empty is a register and single comes from the count register, which
+    // keeps the pointer arithmetic off the arbitration path.
+    reg  [1:0]  write_pointer;
+    reg  [1:0]  read_pointer;
+    reg  [2:0]  count;
+    reg         empty;
+    wire        single;
     wire        store;
+    wire        take;
     wire [63:0] entry_value [0:3];
 
-    assign empty      = write_pointer == read_pointer;
+    assign single     = count == 3'd1;
     assign store      = push_valid & ~(pop & empty);
+    assign take       = pop & ~empty;
     assign head_valid = push_valid | ~empty;
-    assign head_data  = empty ? push_data : entry_value[read_pointer[1:0]];
+    assign head_data  = empty ? push_data : entry_value[read_pointer];
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_pointer <= 3'd0;
-            read_pointer  <= 3'd0;
+            write_pointer <= 2'd0;
+            read_pointer  <= 2'd0;
+            count         <= 3'd0;
+            empty         <= 1'b1;
         end else begin
-            write_pointer <= write_pointer + {2'd0, store};
-            read_pointer  <= read_pointer + {2'd0, pop & ~empty};
+            if (store) begin
+                write_pointer <= write_pointer + 2'd1;
+            end
+            if (take) begin
+                read_pointer <= read_pointer + 2'd1;
+            end
+            if (store && !take) begin
+                count <= count + 3'd1;
+            end else if (take && !store) begin
+                count <= count - 3'd1;
+            end
+            empty <= ~store & (empty | (single & take));
         end
     end
 
@@ -80,7 +98,7 @@ module top_egress_buffer (
 
             grout_clock_gate u_entry_gate (
                 .clk         (clk),
-                .enable      (store & (write_pointer[1:0] == SLOT)),
+                .enable      (store & (write_pointer == SLOT)),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );

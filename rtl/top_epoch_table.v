@@ -80,34 +80,40 @@ module top_epoch_table #(
     // Admission and close decision
     // ========================================================================
 
+    // bind_due, admit_bound and admit_enable are registered from the next
+    // state, so that the release path in the cycle after the lane register
+    // starts from flops.
     reg  [1:0] open_q;
     reg  [3:0] epoch_is_free;
     reg        epoch_wait_q;
     reg  [5:0] free_contexts_q;
+    reg        bind_due;
+    reg        admit_bound;
+    reg        admit_enable_q;
     wire [1:0] next_epoch;
-    wire       next_epoch_free;
-    wire       bind_due;
-    wire       admit_bound;
     wire       close_now;
     wire       rel_load;
 
-    assign next_epoch      = open_q + 2'd1;
-    assign next_epoch_free = epoch_is_free[next_epoch];
-    assign bind_due        = epoch_wait_q & next_epoch_free;
-    assign admit_enable    = (free_contexts_q != 6'd0) & ~bind_due;
-    assign admit_bound     = ~epoch_wait_q & next_epoch_free;
-    assign close_now       = bind_due | (admit_valid & admit_bound);
-    assign rel_load        = bind_due | admit_valid;
+    assign next_epoch    = open_q + 2'd1;
+    assign close_now     = bind_due | (admit_valid & admit_bound);
+    assign rel_load      = bind_due | admit_valid;
+    assign admit_enable  = admit_enable_q;
 
-    assign open_epoch      = open_q;
-    assign free_contexts   = free_contexts_q;
-    assign epoch_wait      = epoch_wait_q;
+    assign open_epoch    = open_q;
+    assign free_contexts = free_contexts_q;
+    assign epoch_wait    = epoch_wait_q;
 
     // ========================================================================
     // Epoch state
     // ========================================================================
 
-    reg [3:0] epoch_is_free_next;
+    reg  [3:0] epoch_is_free_next;
+    wire [1:0] open_next;
+    wire       epoch_wait_next;
+    wire [5:0] free_contexts_next;
+    wire [1:0] next_epoch_next;
+    wire       next_epoch_free_next;
+    wire       contexts_next;
 
     always @(*) begin
         epoch_is_free_next = epoch_is_free;
@@ -119,17 +125,36 @@ module top_epoch_table #(
         end
     end
 
+    assign open_next            = close_now ? next_epoch : open_q;
+    assign epoch_wait_next      = bind_due ? 1'b0 : (epoch_wait_q | (admit_valid & ~admit_bound));
+    assign free_contexts_next   = (admit_valid & ~context_free_q) ? free_contexts_q - 6'd1
+                                : (~admit_valid & context_free_q) ? free_contexts_q + 6'd1
+                                : free_contexts_q;
+    assign next_epoch_next      = open_next + 2'd1;
+    assign next_epoch_free_next = epoch_is_free_next[next_epoch_next];
+
+    // Free contexts remain unless the last one is admitted now
+    assign contexts_next        = context_free_q
+                                | (free_contexts_q > 6'd1)
+                                | ((free_contexts_q == 6'd1) & ~admit_valid);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             open_q          <= 2'd0;
             epoch_is_free   <= 4'b1110;
             epoch_wait_q    <= 1'b0;
             free_contexts_q <= RELEASE_CONTEXTS[5:0];
+            bind_due        <= 1'b0;
+            admit_bound     <= 1'b1;
+            admit_enable_q  <= 1'b1;
         end else begin
-            open_q          <= close_now ? next_epoch : open_q;
+            open_q          <= open_next;
             epoch_is_free   <= epoch_is_free_next;
-            epoch_wait_q    <= bind_due ? 1'b0 : (epoch_wait_q | (admit_valid & ~admit_bound));
-            free_contexts_q <= free_contexts_q - {5'd0, admit_valid} + {5'd0, context_free_q};
+            epoch_wait_q    <= epoch_wait_next;
+            free_contexts_q <= free_contexts_next;
+            bind_due        <= epoch_wait_next & next_epoch_free_next;
+            admit_bound     <= ~epoch_wait_next & next_epoch_free_next;
+            admit_enable_q  <= contexts_next & ~(epoch_wait_next & next_epoch_free_next);
         end
     end
 

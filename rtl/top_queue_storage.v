@@ -28,29 +28,46 @@ module top_queue_storage #(
     // ========================================================================
 
     // The second write lands one entry after the first. Even and odd entries
-    // each see at most one of them, so each half has a single data mux.
+    // each see at most one of them, so each half has a single data mux. The
+    // pointer sums and the single-entry flag are prepared from registers, so
+    // that the late write and pop signals only select.
     reg  [ADDR_WIDTH:0]   write_pointer;
     reg  [ADDR_WIDTH:0]   read_pointer;
+    reg                   empty_q;
+    wire [ADDR_WIDTH:0]   write_plus_one;
+    wire [ADDR_WIDTH:0]   write_plus_two;
+    wire [ADDR_WIDTH:0]   read_plus_one;
+    wire                  single;
     wire [ADDR_WIDTH-1:0] first_slot;
     wire [ADDR_WIDTH-1:0] second_slot;
-    wire [1:0]            write_count;
     wire [WIDTH-1:0]      even_data;
     wire [WIDTH-1:0]      odd_data;
 
-    assign first_slot  = write_pointer[ADDR_WIDTH-1:0];
-    assign second_slot = first_slot + 1'b1;
-    assign write_count = {1'b0, first_valid} + {1'b0, second_valid};
-    assign even_data   = first_slot[0] ? second_data : first_data;
-    assign odd_data    = first_slot[0] ? first_data : second_data;
-    assign empty       = write_pointer == read_pointer;
+    assign write_plus_one = write_pointer + {{ADDR_WIDTH{1'b0}}, 1'b1};
+    assign write_plus_two = write_pointer + {{(ADDR_WIDTH-1){1'b0}}, 2'd2};
+    assign read_plus_one  = read_pointer + {{ADDR_WIDTH{1'b0}}, 1'b1};
+    assign single         = write_pointer == read_plus_one;
+    assign first_slot     = write_pointer[ADDR_WIDTH-1:0];
+    assign second_slot    = write_plus_one[ADDR_WIDTH-1:0];
+    assign even_data      = first_slot[0] ? second_data : first_data;
+    assign odd_data       = first_slot[0] ? first_data : second_data;
+    assign empty          = empty_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= {(ADDR_WIDTH+1){1'b0}};
             read_pointer  <= {(ADDR_WIDTH+1){1'b0}};
+            empty_q       <= 1'b1;
         end else begin
-            write_pointer <= write_pointer + {{(ADDR_WIDTH-1){1'b0}}, write_count};
-            read_pointer  <= read_pointer + {{ADDR_WIDTH{1'b0}}, pop};
+            if (second_valid) begin
+                write_pointer <= write_plus_two;
+            end else if (first_valid) begin
+                write_pointer <= write_plus_one;
+            end
+            if (pop) begin
+                read_pointer <= read_plus_one;
+            end
+            empty_q <= ~first_valid & (empty_q | (single & pop));
         end
     end
 

@@ -41,23 +41,32 @@ module top_release_queue (
     // ========================================================================
 
     // The head register holds the oldest waiting release, so the admission
-    // path never goes through the storage read mux.
+    // path never goes through the storage read mux. A lane release is only
+    // admitted directly while nothing waits.
     reg         head_valid;
     reg  [14:0] head;
+    wire        storage_empty;
     wire [14:0] admit_entry;
 
-    assign admit_valid = admit_enable & (head_valid | first_lane_valid);
+    assign admit_valid = admit_enable & (head_valid | (first_lane_valid & storage_empty));
     assign admit_entry = head_valid ? head : first_lane;
     assign admit_tile  = admit_entry[14:8];
     assign admit_tag   = admit_entry[7:0];
-    assign waiting     = head_valid;
+    assign waiting     = head_valid | ~storage_empty;
 
     // ========================================================================
     // Storage behind the head
     // ========================================================================
 
-    wire        storage_empty;
+    // The head refills from storage_read, a register of the storage entry at
+    // the read pointer. It is valid once neither the pointer nor that entry
+    // changed at the last edge, so a refill right after another one waits a
+    // cycle. Releases wait here only for a free context, so the bubble costs
+    // no throughput that matters.
+    reg  [14:0] storage_read;
+    reg         storage_settled;
     wire [14:0] storage_head;
+    wire        refill;
     wire        storage_pop;
     wire        push_nothing;
     wire        push_second_only;
@@ -65,10 +74,10 @@ module top_release_queue (
     wire [14:0] push_first;
     wire        push_second_valid;
 
-    assign storage_pop       = head_valid & admit_valid & ~storage_empty;
-    assign push_nothing      = ~head_valid & admit_valid;
-    assign push_second_only  = (head_valid & admit_valid & storage_empty)
-                             | (~head_valid & ~admit_valid);
+    assign refill            = ~storage_empty & storage_settled & (~head_valid | admit_valid);
+    assign storage_pop       = refill;
+    assign push_nothing      = ~head_valid & storage_empty & admit_valid;
+    assign push_second_only  = storage_empty & (head_valid ? admit_valid : ~admit_valid);
     assign push_first_valid  = push_nothing ? 1'b0
                              : push_second_only ? second_lane_valid
                              : first_lane_valid;
@@ -91,6 +100,18 @@ module top_release_queue (
         .empty        (storage_empty)
     );
 
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            storage_settled <= 1'b0;
+        end else begin
+            storage_settled <= ~storage_pop & ~(storage_empty & push_first_valid);
+        end
+    end
+
+    always @(posedge clk) begin
+        storage_read <= storage_head;
+    end
+
     // ========================================================================
     // Head register
     // ========================================================================
@@ -103,10 +124,17 @@ module top_release_queue (
         head_load       = 1'b1;
         head_valid_next = head_valid;
         head_next       = head;
-        if (head_valid) begin
+        if (!storage_empty) begin
+            if (head_valid && !admit_valid) begin
+                head_load       = 1'b0;
+            end else begin
+                head_valid_next = storage_settled;
+                head_next       = storage_read;
+            end
+        end else if (head_valid) begin
             if (admit_valid) begin
-                head_valid_next = ~storage_empty | first_lane_valid;
-                head_next       = storage_empty ? first_lane : storage_head;
+                head_valid_next = first_lane_valid;
+                head_next       = first_lane;
             end else begin
                 head_load       = 1'b0;
             end

@@ -3,23 +3,23 @@
 // ============================================================================
 
 module top_reset (
-    input        clk,
-    input        rst_n,
-    input        hclk,
-    input        hresetn,
-    input        scan_mode,
+    input            clk,
+    input            rst_n,
+    input            hclk,
+    input            hresetn,
+    input            scan_mode,
 
-    output       clk_rst_n,
-    output reg   top_rst_n,
-    output reg   bank0_rst_n,
-    output reg   bank1_rst_n,
-    output reg   bank2_rst_n,
-    output reg   bank3_rst_n,
-    output reg   engine_rst_n,
-    output       hclk_rst_n,
+    output           clk_rst_n,
+    output reg [7:0] top_rst_n,
+    output reg       bank0_rst_n,
+    output reg       bank1_rst_n,
+    output reg       bank2_rst_n,
+    output reg       bank3_rst_n,
+    output reg       engine_rst_n,
+    output           hclk_rst_n,
 
-    output       clk_in_reset_hclk,
-    output       hclk_in_reset_clk
+    output           clk_in_reset_hclk,
+    output           hclk_in_reset_clk
 );
 
     // ========================================================================
@@ -33,17 +33,19 @@ module top_reset (
         .rst_n_out (clk_rst_n)
     );
 
-    // One register per partition so that each can be placed at its partition
+    // The top reset has one copy per group of units, to keep each net to
+    // about a hundred loads. Each partition gets a register of its own, placed
+    // at its pin.
     reg clk_reset_state;
 
     always @(posedge clk) begin
-        top_rst_n       <= clk_rst_n;
+        top_rst_n       <= {8{clk_rst_n}};
         clk_reset_state <= ~clk_rst_n;
-        bank0_rst_n     <= top_rst_n;
-        bank1_rst_n     <= top_rst_n;
-        bank2_rst_n     <= top_rst_n;
-        bank3_rst_n     <= top_rst_n;
-        engine_rst_n    <= top_rst_n;
+        bank0_rst_n     <= top_rst_n[6];
+        bank1_rst_n     <= top_rst_n[6];
+        bank2_rst_n     <= top_rst_n[6];
+        bank3_rst_n     <= top_rst_n[6];
+        engine_rst_n    <= top_rst_n[6];
     end
 
     // ========================================================================
@@ -79,7 +81,7 @@ module top_reset (
 
     grout_sync #(.WIDTH(1)) u_hclk_state_to_clk (
         .clk   (clk),
-        .rst_n (top_rst_n),
+        .rst_n (top_rst_n[7]),
         .d     (hclk_reset_state),
         .q     (hclk_in_reset_clk)
     );
