@@ -11,7 +11,8 @@ work=$4
 threads=$5
 clocks=$6
 boxes=$7
-shift 7
+resets=$8
+shift 8
 sources=("$@")
 
 # -----------------------------------------------------------------------------
@@ -82,6 +83,8 @@ EOF
     echo "coarse_cells: true"
     printf "clock: [%s]\n" "$(printf "'%s', " $clocks | sed 's/, $//')"
     echo "constants: {scan_en: 0}"
+    printf "reset: {%s}\n" "$(printf "%s: 0, " $resets | sed 's/, $//')"
+    echo "reset_cycles: 8"
     if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
         echo "control_rule: off"
     fi

@@ -36,6 +36,10 @@ CLOCKS_grout_bank   := clk
 CLOCKS_grout_engine := clk
 CLOCKS_grout_dir    := clk hclk
 
+RESETS_grout_bank   := rst_n
+RESETS_grout_engine := rst_n
+RESETS_grout_dir    := rst_n hresetn
+
 SYNTH_OUT := $(BUILD)/synth
 SYNTH_LEVELS := grout_bank grout_engine grout_dir
 
@@ -74,7 +78,7 @@ define equiv_level
 .PHONY: equiv-$(1)
 equiv-$(1): $$(EQUIV_NETLIST_$(1))
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $(1) $$(EQUIV_NETLIST_$(1)) $(SYNTH_OUT)/$(1)/stages \
-	    $(SYNTH_OUT)/$(1)/equiv $(EQUIV_THREADS) "$(CLOCKS_$(1))" "$(BOXES_$(1))" \
+	    $(SYNTH_OUT)/$(1)/equiv $(EQUIV_THREADS) "$(CLOCKS_$(1))" "$(BOXES_$(1))" "$(RESETS_$(1))" \
 	    $(RTL_$(1))
 endef
 
