@@ -62,16 +62,20 @@ $(BUILD)/$(1)/place_global.odb $(BUILD)/$(1)/place_global.def &: $(BUILD)/$(1)/f
 $(BUILD)/$(1)/place_detail.odb $(BUILD)/$(1)/place_detail.def &: $(BUILD)/$(1)/place_global.odb
 	$(call run_stage,$(1),place_detail,run_detail.tcl)
 
+$(BUILD)/$(1)/clock.odb $(BUILD)/$(1)/clock.def &: $(BUILD)/$(1)/place_detail.odb flow/$(1)/clock.tcl
+	$(call run_stage,$(1),clock,run_clock.tcl)
+
 $(BUILD)/$(1)/pictures/%.png: $(BUILD)/$(1)/%.def scripts/picture.tcl
 	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_PNG=$$@ \
 	PICTURE_LEFS="$(PICTURE_LEFS_$(1))" PICTURE_RESOLUTION=0.1 \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_$$*.log 2>&1
 
-.PHONY: floorplan-$(1) place_global-$(1) place-$(1) pictures-$(1) floorplan-check-$(1)
+.PHONY: floorplan-$(1) place_global-$(1) place-$(1) clock-$(1) pictures-$(1) floorplan-check-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place_global-$(1): $(BUILD)/$(1)/place_global.odb
 place-$(1): $(BUILD)/$(1)/place_detail.odb
+clock-$(1): $(BUILD)/$(1)/clock.odb
 pictures-$(1): $(BUILD)/$(1)/pictures/floorplan.png $(BUILD)/$(1)/pictures/place_detail.png
 
 # Utilization is judged on the floorplan, keep-outs and chains on the legal
@@ -92,7 +96,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 # ----------------------------------------------------------------------------
 
 define abstract_level
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).slow.lib &: $(BUILD)/$(1)/place_detail.odb flow/lib/run_abstract.tcl
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).slow.lib &: $(BUILD)/$(1)/clock.odb flow/lib/run_abstract.tcl
 	$(call run_stage,$(1),abstract,run_abstract.tcl)
 
 .PHONY: abstract-$(1)

@@ -15,15 +15,23 @@ proc write_stage_reports {stage} {
     set dbu [$block getDbUnitsPerMicron]
     set cell_area 0.0
     set macro_area 0.0
+    set hold_area 0.0
     set cells 0
+    set slvt_cells 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } else {
-            set cell_area [expr {$cell_area + $area}]
-            incr cells
+            continue
+        }
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt_cells
+        }
+        if {[string match hold* [$inst getName]]} {
+            set hold_area [expr {$hold_area + $area}]
         }
     }
     set core [$block getCoreArea]
@@ -36,6 +44,8 @@ proc write_stage_reports {stage} {
     puts $summary [format "hold_wns_ns    %.4f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
     puts $summary [format "cells          %d" $cells]
     puts $summary [format "cell_area_um2  %.1f" $cell_area]
+    puts $summary [format "hold_area_um2  %.1f" $hold_area]
+    puts $summary [format "slvt_share     %.3f" [expr {$slvt_cells / double(max($cells, 1))}]]
     puts $summary [format "macro_area_um2 %.1f" $macro_area]
     puts $summary [format "core_area_um2  %.1f" $core_area]
     puts $summary [format "utilization    %.3f" [expr {($cell_area + $macro_area) / $core_area}]]
