@@ -37,11 +37,11 @@ PICTURE_LEFS_grout_dir    := $(MACRO_LEFS) $(ABSTRACTS)
 # Stages of one level
 # ----------------------------------------------------------------------------
 
-# run_stage LEVEL STAGE SCRIPT
+# run_stage LEVEL STAGE SCRIPT [CORNERS]
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
-	@rm -f $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(1).lef
-	LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) THREADS=$(PNR_THREADS) \
+	@rm -f $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def
+	LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) THREADS=$(PNR_THREADS) CORNERS="$(or $(4),slow fast)" \
 	NETLIST=$(abspath $(NETLIST_$(1))) SDC=$(abspath $(SDC_$(1))) \
 	BANK_DEF=$(abspath $(BANK_DEF)) ABSTRACTS="$(abspath $(ABSTRACTS))" \
 	    $(PNR) -no_init -exit flow/lib/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
@@ -96,8 +96,9 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 # ----------------------------------------------------------------------------
 
 define abstract_level
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).slow.lib &: $(BUILD)/$(1)/clock.odb flow/lib/run_abstract.tcl
-	$(call run_stage,$(1),abstract,run_abstract.tcl)
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).slow.lib $(BUILD)/$(1)/$(1).fast.lib &: $(BUILD)/$(1)/clock.odb flow/lib/run_abstract.tcl
+	$(call run_stage,$(1),abstract_slow,run_abstract.tcl,slow)
+	$(call run_stage,$(1),abstract_fast,run_abstract.tcl,fast)
 
 .PHONY: abstract-$(1)
 abstract-$(1): $(BUILD)/$(1)/$(1).lef

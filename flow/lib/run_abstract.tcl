@@ -1,5 +1,5 @@
 # ============================================================================
-# run_abstract.tcl : partition abstract and slow timing view
+# run_abstract.tcl : partition abstract and one corner's timing view
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -21,4 +21,5 @@ read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_wire_models
 estimate_parasitics -placement
-write_timing_model -library_name ${level}_slow $out_dir/$level.slow.lib
+set corner [lindex $corners 0]
+write_timing_model -corner $corner -library_name ${level}_$corner $out_dir/$level.$corner.lib

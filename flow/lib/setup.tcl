@@ -16,27 +16,43 @@ foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
 
-# Timing at the slow corner, every Vt that synthesis may pick
+# Setup is timed at SS, hold at SS and FF. A session that writes a timing
+# view loads one corner alone, because the writer mixes corners otherwise.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+array set corner_tag {slow SS fast FF}
+define_corners {*}$corners
+
 set liberty_dir $platform/lib/NLDM
-foreach flavor {RVT LVT SLVT} {
-    foreach group {AO OA SIMPLE INVBUF} {
-        read_liberty [lindex [glob $liberty_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz] 0]
+foreach corner $corners {
+    set tag $corner_tag($corner)
+    foreach flavor {RVT LVT SLVT} {
+        foreach group {AO OA SIMPLE INVBUF} {
+            read_liberty -corner $corner [lindex [glob $liberty_dir/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_*.lib.gz] 0]
+        }
+        read_liberty -corner $corner $liberty_dir/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
     }
-    read_liberty $liberty_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
 }
 
 # ----------------------------------------------------------------------------
-# Macros
+# Macros and partitions
 # ----------------------------------------------------------------------------
 
+# The macros have one view, taken at both corners
 proc read_macro {name} {
     read_lef $::platform/lef/$name.lef
-    read_liberty $::liberty_dir/$name.lib
+    foreach corner $::corners {
+        read_liberty -corner $corner $::liberty_dir/$name.lib
+    }
 }
 
 proc read_partition {abstract} {
     read_lef $abstract
-    read_liberty [file rootname $abstract].slow.lib
+    foreach corner $::corners {
+        read_liberty -corner $corner [file rootname $abstract].$corner.lib
+    }
 }
 
 # ----------------------------------------------------------------------------
