@@ -256,6 +256,37 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# No two pins of one layer touch
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend pin_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
+        }
+    }
+}
+set touching 0
+set previous {}
+foreach pin [lsort -integer -index 2 [lsort -integer -index 1 [lsort -index 0 $pin_boxes]]] {
+    foreach other $previous {
+        if {[lindex $other 0] eq [lindex $pin 0] &&
+            [lindex $other 1] <= [lindex $pin 3] && [lindex $pin 1] <= [lindex $other 3] &&
+            [lindex $other 2] <= [lindex $pin 4] && [lindex $pin 2] <= [lindex $other 4]} {
+            incr touching
+            if {$touching <= 5} {
+                fault "pins [lindex $other 5] and [lindex $pin 5] touch on [lindex $pin 0]"
+            }
+        }
+    }
+    set previous [lrange [concat [list $pin] $previous] 0 7]
+}
+if {$touching > 5} {
+    fault "$touching pairs of pins touch in all"
+}
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
@@ -388,7 +419,7 @@ if {$stage eq "placed"} {
                     break
                 }
             }
-            if {[string match *sync*stage1* [[lindex $flops end] getName]]} {
+            if {[string match *.stage1* [[lindex $flops end] getName]]} {
                 fault "scan chain $index ends on the synchronizer stage [[lindex $flops end] getName]"
             }
             lappend lengths [llength $flops]

@@ -151,7 +151,8 @@ proc stitch_chain {index flops} {
 
 # Splits the scan flops of one clock port into chains of equal length by
 # vertical slices, each in snake order. A chain never ends on the first stage
-# of a synchronizer, so the last other flop is moved to the end.
+# of a synchronizer (the stage1 register of a grout_sync), so the last other
+# flop is moved to the end.
 proc stitch_domain {clock_port chain_indices} {
     set block [ord::get_db_block]
     set flops {}
@@ -182,7 +183,7 @@ proc stitch_domain {clock_port chain_indices} {
         set last [expr {($chain + 1) * $total / $chain_count - 1}]
         set ordered [snake_order [lrange $by_x $first $last] $band_height]
         set tail [llength $ordered]
-        while {$tail > 0 && [string match *sync*stage1* [[lindex $ordered [expr {$tail - 1}]] getName]]} {
+        while {$tail > 0 && [string match *.stage1* [[lindex $ordered [expr {$tail - 1}]] getName]]} {
             incr tail -1
         }
         if {$tail > 0 && $tail < [llength $ordered]} {
