@@ -1,0 +1,31 @@
+# ==========================================================================
+# grout_bank.toml : sign-off configuration of the bank partition
+# ==========================================================================
+include = "signoff/grout_bank.limits.toml"
+design  = "designs/grout_bank.json"
+
+[files]
+synth = "build/synth/grout_bank/synth.v"
+def   = "build/grout_bank/final.def"
+gds   = "build/grout_bank/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/grout_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/grout_bank.shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained by the layout flow after floorplan"
