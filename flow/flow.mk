@@ -33,6 +33,12 @@ PICTURE_LEFS_grout_bank   := $(MACRO_LEFS)
 PICTURE_LEFS_grout_engine :=
 PICTURE_LEFS_grout_dir    := $(MACRO_LEFS) $(ABSTRACTS)
 
+MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+TIMING_LIBS_grout_bank   := $(MACRO_LIBS)
+TIMING_LIBS_grout_engine :=
+TIMING_LIBS_grout_dir    := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).slow.lib)
+
 # ----------------------------------------------------------------------------
 # Stages of one level
 # ----------------------------------------------------------------------------
@@ -87,6 +93,15 @@ floorplan-check-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place_detail.def
 	LEVEL=$(1) ABSTRACTS="$(abspath $(ABSTRACTS))" CHECK_STAGE=placed CHECK_DEF=$(BUILD)/$(1)/place_detail.def EXTRA_LEFS="$(PICTURE_LEFS_$(1))" \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_placed.log 2>&1; \
 	    status=$$$$?; grep -E "^(FAIL|scan|check_)" $(BUILD)/$(1)/logs/check_placed.log; test $$$$status -eq 0
+
+.PHONY: insertion-delay-$(1)
+insertion-delay-$(1): $(BUILD)/$(1)/clock.def
+	LEVEL=$(1) SDC=$(SDC_$(1)) CLOCK_DEF=$(BUILD)/$(1)/clock.def \
+	EXTRA_LEFS="$(PICTURE_LEFS_$(1))" EXTRA_LIBS="$(TIMING_LIBS_$(1))" \
+	REPORT=$(BUILD)/$(1)/reports/insertion_delay.txt \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/insertion_delay.tcl > $(BUILD)/$(1)/logs/insertion_delay.log 2>&1 || \
+	    { tail -n 5 $(BUILD)/$(1)/logs/insertion_delay.log; exit 1; }
+	@cat $(BUILD)/$(1)/reports/insertion_delay.txt
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
