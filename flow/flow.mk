@@ -111,9 +111,11 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 # ----------------------------------------------------------------------------
 
 define abstract_level
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).slow.lib $(BUILD)/$(1)/$(1).fast.lib &: $(BUILD)/$(1)/clock.odb flow/lib/run_abstract.tcl
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).slow.lib $(BUILD)/$(1)/$(1).fast.lib $(BUILD)/$(1)/$(1).typical.lib &: \
+        $(BUILD)/$(1)/clock.odb flow/lib/run_abstract.tcl
 	$(call run_stage,$(1),abstract_slow,run_abstract.tcl,slow)
 	$(call run_stage,$(1),abstract_fast,run_abstract.tcl,fast)
+	$(call run_stage,$(1),abstract_typical,run_abstract.tcl,typical)
 
 .PHONY: abstract-$(1)
 abstract-$(1): $(BUILD)/$(1)/$(1).lef

@@ -18,11 +18,12 @@ foreach flavor {R L SL} {
 
 # Setup is timed at SS, hold at SS and FF. A session that writes a timing
 # view loads one corner alone, because the writer mixes corners otherwise.
+# The typical corner serves only the views, for power at TT.
 set corners {slow fast}
 if {[info exists ::env(CORNERS)]} {
     set corners $::env(CORNERS)
 }
-array set corner_tag {slow SS fast FF}
+array set corner_tag {slow SS fast FF typical TT}
 define_corners {*}$corners
 
 set liberty_dir $platform/lib/NLDM
