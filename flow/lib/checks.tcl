@@ -11,7 +11,12 @@ proc read_checked_sdc {path} {
     utl::teeStringBegin
     read_sdc $path
     set messages [utl::teeStringEnd]
-    set misses [regexp -all -line {not found|does nothing|matches nothing|STA-03[0-9][0-9]} $messages]
+    set misses 0
+    foreach line [split $messages \n] {
+        if {[regexp {not found|does nothing|matches nothing|STA-03[0-9][0-9]} $line]} {
+            incr misses
+        }
+    }
     if {$misses > 0} {
         utl::error FLW 20 "$path: $misses constraints match nothing"
     }
