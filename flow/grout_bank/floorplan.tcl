@@ -9,10 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core holds the scan netlist and the macros at the starting utilization.
-# Its preferred width lets two banks sit side by side in the top. The macro
-# row, with the dirty macro below it, sets the least height, and the least
-# width is the two macro pairs.
+# The two macro pairs with their merge channels set the core width. The
+# height holds the scan netlist and the macros at the starting utilization,
+# and at least the macro row with the dirty macro below it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,18 +30,13 @@ set dirty_height  28.0
 set site_width    0.054
 set site_height   0.27
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set least_width [expr {4 * $sharer_width + 2 * $merge_channel + 2.0}]
+set core_area    [expr {($cell_area + $macro_area) / $utilization}]
+set pairs_width  [expr {4 * $sharer_width + 2 * $merge_channel + 2.0}]
 set least_height [expr {$sharer_height + $dirty_height + 4 * $macro_halo}]
 
-set core_height [expr {$core_area / $core_width}]
-if {$core_height < $least_height} {
-    set core_height $least_height
-    set core_width [expr {max($least_width, $core_area / $core_height)}]
-}
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $site_height) * $site_height}]
-set core_height [expr {max($core_height, ceil($least_height / $site_height) * $site_height)}]
+set core_width  [expr {ceil($pairs_width / $site_width) * $site_width}]
+set core_height [expr {max($core_area / $core_width, $least_height)}]
+set core_height [expr {ceil($core_height / $site_height) * $site_height}]
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -68,9 +62,9 @@ foreach cell [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
 set sharer_macros [lsort -dictionary $sharer_macros]
 
 set core [$block getCoreArea]
-set core_left  [expr {[$core xMin] / double($dbu)}]
-set core_right [expr {[$core xMax] / double($dbu)}]
-set core_top   [expr {[$core yMax] / double($dbu)}]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 
 # Macro origins snap to the M4 pin pitch, so round down to stay in the core

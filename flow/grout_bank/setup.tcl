@@ -10,7 +10,6 @@ read_macro fakeregfile_64x64
 # ----------------------------------------------------------------------------
 
 set utilization   0.54
-set core_width    110.0
 set core_margin   2.16
 set macro_halo    1.0
 set merge_channel 16.0
