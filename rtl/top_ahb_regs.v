@@ -100,11 +100,11 @@ module top_ahb_regs (
             PHASE_START: begin
                 if (!address_valid) begin
                     ready = 1'b1;
+                end else if (reload_busy) begin
+                    ready = 1'b0;
                 end else if (address_error) begin
                     error      = 1'b1;
                     phase_next = PHASE_ERROR;
-                end else if (reload_busy) begin
-                    ready = 1'b0;
                 end else if (address_write) begin
                     // During a clk reset a write completes at once
                     commit = 1'b1;
