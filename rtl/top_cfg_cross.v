@@ -127,8 +127,10 @@ module top_cfg_cross (
         end
     end
 
+    // The word loads only as request rises. It must not move while a request
+    // from before a reset can still be seen on the clk side.
     always @(posedge hclk) begin
-        if (start) begin
+        if (hclk_rst_n && !clk_in_reset && start) begin
             request_word <= {start_op, read_select, policy, home};
         end
     end
