@@ -51,15 +51,22 @@ module top_event_counter #(
     // Count register
     // ========================================================================
 
+    // A local copy of the reset keeps the shared reset net off the sum
+    reg clear_n;
+
+    always @(posedge clk) begin
+        clear_n <= rst_n;
+    end
+
     grout_clock_gate u_count_gate (
         .clk         (clk),
-        .enable      ((|increment) | ~rst_n),
+        .enable      ((|increment) | ~clear_n),
         .test_enable (scan_en),
         .gated_clk   (count_clk)
     );
 
     always @(posedge count_clk) begin
-        if (!rst_n) begin
+        if (!clear_n) begin
             count <= {WIDTH{1'b0}};
         end else if (SATURATE != 0 && carry[SEGMENTS]) begin
             count <= {WIDTH{1'b1}};
