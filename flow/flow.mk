@@ -62,13 +62,16 @@ $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(NETLIST_$(1)) $$(LE
         $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl) $(FLOOR_DEPS_$(1))
 	$(call run_stage,$(1),floorplan,run_floorplan.tcl)
 
-$(BUILD)/$(1)/place_global.odb $(BUILD)/$(1)/place_global.def &: $(BUILD)/$(1)/floorplan.odb
+$(BUILD)/$(1)/place_global.odb $(BUILD)/$(1)/place_global.def &: $(BUILD)/$(1)/floorplan.odb \
+        flow/lib/run_place.tcl flow/lib/scan.tcl
 	$(call run_stage,$(1),place_global,run_place.tcl)
 
-$(BUILD)/$(1)/place_detail.odb $(BUILD)/$(1)/place_detail.def &: $(BUILD)/$(1)/place_global.odb
+$(BUILD)/$(1)/place_detail.odb $(BUILD)/$(1)/place_detail.def &: $(BUILD)/$(1)/place_global.odb \
+        flow/lib/run_detail.tcl
 	$(call run_stage,$(1),place_detail,run_detail.tcl)
 
-$(BUILD)/$(1)/clock.odb $(BUILD)/$(1)/clock.def &: $(BUILD)/$(1)/place_detail.odb flow/$(1)/clock.tcl
+$(BUILD)/$(1)/clock.odb $(BUILD)/$(1)/clock.def &: $(BUILD)/$(1)/place_detail.odb \
+        flow/lib/run_clock.tcl flow/$(1)/clock.tcl
 	$(call run_stage,$(1),clock,run_clock.tcl)
 
 $(BUILD)/$(1)/pictures/%.png: $(BUILD)/$(1)/%.def scripts/picture.tcl

@@ -21,9 +21,9 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
-# The fanout limit gives scan_en and the reset their buffer trees
-set_max_fanout $max_fanout [current_design]
-repair_design
+# Nets of ports under case analysis are left alone unless asked, and scan_en
+# is one of them
+repair_design -case_ports
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
