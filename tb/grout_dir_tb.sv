@@ -229,6 +229,7 @@ module grout_dir_tb;
     int     scratch_used;
     longint scratch_free [$];
     int     scratch_owed;
+    longint scratch_pulses [$];
     int     scratch_delay = 2;
     bit     scratch_stall = 0;
 
@@ -315,6 +316,7 @@ module grout_dir_tb;
         scratch_used = 0;
         scratch_free.delete();
         scratch_owed = 0;
+        scratch_pulses.delete();
         for (int lane = 0; lane < 2; lane++) begin
             inject_used[lane] = 0;
             inject_free[lane].delete();
@@ -391,6 +393,12 @@ module grout_dir_tb;
     endtask
 
     task automatic west_credits(longint now);
+        if (w_st_credit && store_grants >= 16) begin
+            if (scratch_pulses.size() == 0 || scratch_pulses[0] > now - 4)
+                fail(now, "store credit passed on less than 4 cycles after its scratchpad pulse");
+            else
+                void'(scratch_pulses.pop_front());
+        end
         if (w_st_credit) begin
             store_credits++;
             store_grants++;
@@ -509,6 +517,7 @@ module grout_dir_tb;
         if (scratch_owed > 0) begin
             scratch_owed--;
             scratch_used--;
+            scratch_pulses.push_back(next);
             drive_st_credit <= 1;
         end
         for (int lane = 0; lane < 2; lane++) begin
@@ -937,7 +946,8 @@ module grout_dir_tb;
     bit traffic_on;
 
     task automatic traffic(int cycles, int store_percent, int register_percent,
-                           int release_percent, int line_base, int line_span);
+                           int release_percent, int line_base, int line_span,
+                           int release_limit = 32);
         traffic_on = 1;
         repeat (cycles) begin
             @(posedge clk);
@@ -951,7 +961,7 @@ module grout_dir_tb;
                 if (lane_queue[lane].size() < 3 && $urandom_range(99) < register_percent)
                     register_line(lane, $urandom_range(99), line_base + $urandom_range(line_span - 1));
             end
-            if ($urandom_range(999) < release_percent * 10) begin
+            if ($urandom_range(999) < release_percent * 10 && model.in_flight() < release_limit) begin
                 int tile = free_requester(100 + $urandom_range(27));
                 if (tile >= 100)
                     release_from($urandom_range(1), tile);
@@ -1297,12 +1307,27 @@ module grout_dir_tb;
         end
         wait_idle();
         inject_stall = '{1, 1};
-        for (int group = 0; group < 20; group++) begin
+        ack_hold = 1;
+        for (int group = 0; group < 16; group++) begin
             for (int bank = 0; bank < 4; bank++)
                 store_line(group_line[group][bank]);
             release_from(group % 2, 100 + group);
             wait_cycles(3);
         end
+
+        // Two RELEASEs, then every ACK behind them on both lanes
+        wait_west_idle();
+        for (int group = 16; group < 20; group++) begin
+            for (int bank = 0; bank < 4; bank++)
+                store_line(group_line[group][bank]);
+        end
+        wait_west_idle();
+        release_from(0, 116, cycle + 3, 1);
+        release_from(1, 117, cycle + 3, 1);
+        release_from(0, 118);
+        release_from(1, 119);
+        ack_hold = 0;
+        release_held_acks();
         wait_west_idle();
         wait_cycles(300);
 
@@ -1429,6 +1454,17 @@ module grout_dir_tb;
         check_counters();
         check_config(32'h44, 32'h0f0f);
 
+        // clk reset alone at its minimum length in mid-traffic
+        fork
+            traffic(700, 60, 40, 3, 512, 512);
+        join_none
+        wait_cycles(150 + $urandom_range(200));
+        hold_reset(1, 0);
+        clk_reset_begin();
+        wait (!traffic_on);
+        wait_idle();
+        check_counters();
+
         // clk reset during a CTRL write
         fork
             ahb_write(CTRL, 32'h0000_0055);
@@ -1525,57 +1561,74 @@ module grout_dir_tb;
         end
     endtask
 
-    // Reset asserted in each cycle of one CTRL transfer
+    // Reset asserted in each clk cycle of one transfer between the clocks,
+    // a CTRL write (push) and a STATUS read (read-back)
     task automatic test_reset_sweep();
         bit [31:0] value;
+        bit        error;
+        int        waits;
         int        transfer_cycles;
-        int        kind;
-        int        step;
         bit [6:0]  old_home;
         bit [6:0]  new_home;
+        int        round = 0;
 
-        watchdog_cycles = 60000;
+        watchdog_cycles = 150000;
         start_run(7'h01, 16'h0000);
         ack_delay = 2;
         ahb_write(CTRL, 32'h0000_0002);
-        transfer_cycles = last_waits + 2;
+        transfer_cycles = 4 * (last_waits + 2) + 2;
 
-        for (kind = 0; kind < 3; kind++) begin
-            for (step = 0; step <= transfer_cycles; step++) begin
-                old_home = 7'(8 + 16 * kind + step);
-                new_home = old_home ^ 7'h40;
-                ahb_write(CTRL, old_home);
-                wait_idle();
-                if (trace)
-                    $display("cycle %0d sweep kind %0d step %0d", cycle, kind, step);
-                fork
-                    ahb_write(CTRL, new_home, kind == 0 ? 0 : 2);
-                join_none
-                repeat (step + 1) @(posedge hclk);
-                #($urandom_range(3900) / 1000.0);
-                hold_reset(kind != 1, kind != 0);
-                wait (!config_write_busy);
-                if (kind != 0)
-                    wait_hclk_load();
-                if (kind != 1) begin
-                    clk_reset_begin();
-                    wait_ready();
+        for (int transfer = 0; transfer < 2; transfer++) begin
+            for (int kind = 0; kind < 3; kind++) begin
+                for (int step = 0; step <= transfer_cycles; step++) begin
+                    old_home = 7'(8 + round);
+                    new_home = old_home ^ 7'h40;
+                    round++;
+                    ahb_write(CTRL, old_home);
+                    wait_idle();
+                    if (trace)
+                        $display("cycle %0d sweep transfer %0d kind %0d step %0d", cycle, transfer,
+                                 kind, step);
+                    if (transfer == 0) begin
+                        fork
+                            ahb_write(CTRL, new_home, kind == 0 ? 0 : 2);
+                        join_none
+                    end else begin
+                        fork
+                            ahb_transfer(0, STATUS, 3'b010, 0, value, error, waits);
+                        join_none
+                    end
+                    @(negedge hclk);
+                    repeat (step + 1) @(posedge clk);
+                    #(0.1 + $urandom_range(800) / 1000.0);
+                    hold_reset(kind != 1, kind != 0);
+                    wait (!config_write_busy);
+                    if (kind != 0)
+                        wait_hclk_load();
+                    if (kind != 1) begin
+                        clk_reset_begin();
+                        wait_ready();
+                    end
+                    ahb_read(CTRL, value);
+                    if (transfer == 1 && kind != 2 && value != old_home)
+                        fail(cycle, $sformatf("reset kind %0d in a STATUS read changed CTRL to %h",
+                                              kind, value));
+                    if (transfer == 0 && kind == 0 && value != new_home)
+                        fail(cycle, $sformatf("clk reset at step %0d of a CTRL write: CTRL %h, expected %h",
+                                              step, value, new_home));
+                    if (transfer == 0 && kind == 1 && value != old_home && value != new_home)
+                        fail(cycle, $sformatf("hclk reset at step %0d of a CTRL write: CTRL %h",
+                                              step, value));
+                    if (kind == 2 && value != 0)
+                        fail(cycle, $sformatf("both resets at step %0d: CTRL %h", step, value));
+                    expect_ctrl = value;
+                    if (kind == 2)
+                        expect_policy = 0;
+                    model.set_home(value[6:0]);
+                    check_status_idle();
+                    if (step % 4 == kind)
+                        probe_home(line_of(step % 4, kind, step), 3 + step % 90, 100 + step % 20);
                 end
-                ahb_read(CTRL, value);
-                case (kind)
-                    0: if (value != new_home)
-                           fail(cycle, $sformatf("clk reset at step %0d: CTRL %h, expected %h",
-                                                 step, value, new_home));
-                    1: if (value != old_home && value != new_home)
-                           fail(cycle, $sformatf("hclk reset at step %0d: CTRL %h", step, value));
-                    default: if (value != 0)
-                           fail(cycle, $sformatf("both resets at step %0d: CTRL %h", step, value));
-                endcase
-                expect_ctrl = value;
-                if (kind == 2)
-                    expect_policy = 0;
-                model.set_home(value[6:0]);
-                probe_home(line_of(step % 4, kind, step), 3 + step, 100 + step % 20);
             end
         end
     endtask
@@ -1680,14 +1733,15 @@ module grout_dir_tb;
     task automatic test_random();
         watchdog_cycles = 20000;
         start_run(7'($urandom), 16'($urandom));
-        for (int phase = 0; phase < 6; phase++) begin
+        for (int phase = 0; phase < 10; phase++) begin
             ack_delay = 1 + $urandom_range(40);
             ack_lane_mode = $urandom_range(3);
             scratch_delay = 1 + $urandom_range(8);
             inject_delay = '{1 + $urandom_range(6), 1 + $urandom_range(6)};
             fork
                 traffic(500, 20 + $urandom_range(80), 10 + $urandom_range(90),
-                        1 + $urandom_range(6), 0, 64 << $urandom_range(6));
+                        1 + $urandom_range(6), 0, 64 << $urandom_range(6),
+                        phase % 2 == 0 ? 2 : 32);
             join_none
             repeat (5) begin
                 wait_cycles(100);
@@ -1695,7 +1749,7 @@ module grout_dir_tb;
                 inject_stall[0] = $urandom_range(4) == 0;
                 inject_stall[1] = $urandom_range(4) == 0;
             end
-            if (phase == 3)
+            if (phase % 3 == 1)
                 ahb_write(POLICY, $urandom & 32'hffff);
             wait (!traffic_on);
             scratch_stall = 0;
