@@ -102,8 +102,8 @@ add_macro_keepouts $macro_halo
 
 # Every port is on the south edge, which faces the engine. Mirrored copies
 # bring the east end of that edge next to the die's centre line, where the
-# engine meets the bank over 54 um, so the engine's groups take the east
-# end and the top's groups the rest.
+# engine meets the bank, so the engine's groups take the east end and the
+# top's groups the rest.
 set edge_left   [expr {$core_left + 2.0}]
 set edge_right  [expr {$core_right - 2.0}]
 set engine_side [expr {$edge_right - $engine_span}]

@@ -13,7 +13,10 @@ set utilization   0.54
 set core_margin   2.16
 set macro_halo    1.0
 set merge_channel 16.0
-set engine_span   54.0
+
+# The engine, about 106 um wide at the die centre, overlaps each bank by
+# 47 um, and the engine groups keep inside that
+set engine_span   44.0
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -57,6 +57,19 @@ place_macro -macro_name u_engine -location [list $engine_x $engine_y] -orientati
 
 add_macro_keepouts $macro_halo
 
+# The channels' horizontal tracks belong to the store bus and the steering
+# that cross them, so the placer may fill them only partly
+set channels [list \
+    [list 0 $bank_height $die_width $engine_y] \
+    [list 0 [expr {$north_y - $top_channel}] $die_width $north_y] \
+    [list [expr {$side_strip + $bank_width}] 0 $east_x $bank_height] \
+    [list [expr {$side_strip + $bank_width}] $north_y $east_x $die_height]]
+foreach box $channels {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
+    $blockage setSoft 0
+    $blockage setMaxDensity $channel_density
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -36,4 +36,5 @@ set scan_domains {clk {10 11 12 13 14} hclk {15}}
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density 0.55
+set place_density   0.55
+set channel_density 25

@@ -54,18 +54,31 @@ utl::info FLW 30 [format "engine: cells %.1f um2, core %.2f x %.2f um, top %.2f 
 # ----------------------------------------------------------------------------
 
 # Each bank group faces its bank: banks 0 and 1 lie north, 2 and 3 south.
-# Releases, acknowledgments and configuration come from the west, packets,
-# completions, epoch frees and status leave to the east.
+# A group spans the same stretch of the die as the bank's own engine pins,
+# cut to this half of the engine's edge. Banks 1 and 3 are mirrored west to
+# east in the top, so their groups run in reverse and each wire crosses the
+# channel straight. Releases, acknowledgments and configuration come from
+# the west, packets, completions, epoch frees and status leave to the east.
+set bank_span [def_pin_span $::env(BANK_DEF) {walk_* dirty_* sreq_* sresp_*}]
+set engine_x  [expr {($top_width - $die_width) / 2.0}]
+set west_bank_x $top_side_strip
+set east_bank_x [expr {$top_side_strip + $bank_width + $top_channel}]
+
 set low       [expr {$core_margin + 1.0}]
 set west_half [expr {$die_width / 2.0 - 1.0}]
 set east_half [expr {$die_width / 2.0 + 1.0}]
 set high_x    [expr {$die_width - $core_margin - 1.0}]
 set high_y    [expr {$die_height - $core_margin - 1.0}]
 
-place_pin_group {b0_*} $pin_layers_ns north $low $west_half
-place_pin_group {b1_*} $pin_layers_ns north $east_half $high_x
-place_pin_group {b2_*} $pin_layers_ns south $low $west_half
-place_pin_group {b3_*} $pin_layers_ns south $east_half $high_x
+set west_from [expr {max($low, $west_bank_x + [lindex $bank_span 0] - $engine_x)}]
+set west_to   [expr {min($west_half, $west_bank_x + [lindex $bank_span 1] - $engine_x)}]
+set east_from [expr {max($east_half, $east_bank_x + $bank_width - [lindex $bank_span 1] - $engine_x)}]
+set east_to   [expr {min($high_x, $east_bank_x + $bank_width - [lindex $bank_span 0] - $engine_x)}]
+
+place_pin_group {b0_*} $pin_layers_ns north $west_from $west_to
+place_pin_group {b1_*} $pin_layers_ns north $east_from $east_to reversed
+place_pin_group {b2_*} $pin_layers_ns south $west_from $west_to
+place_pin_group {b3_*} $pin_layers_ns south $east_from $east_to reversed
 
 place_pin_group {rel_* ack* cfg_* clk rst_n scan_*} $pin_layers_we west $low $high_y
 place_pin_group {pk0_* pk1_* cpl_* epoch_* sts_*} $pin_layers_we east $low $high_y

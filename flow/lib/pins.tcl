@@ -27,14 +27,53 @@ proc ports_matching {patterns} {
     return $names
 }
 
+# Span along x, in microns, of the pins of another level's DEF whose names
+# match any of the patterns
+proc def_pin_span {def_path patterns} {
+    set handle [open $def_path]
+    set dbu 1000.0
+    set low ""
+    set high ""
+    set name ""
+    set in_pins 0
+    while {[gets $handle line] >= 0} {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> dbu
+        if {[regexp {^PINS } $line]} {
+            set in_pins 1
+        } elseif {[regexp {^END PINS} $line]} {
+            break
+        }
+        if {!$in_pins} {
+            continue
+        }
+        regexp {^\s*- (\S+) \+ NET} $line -> name
+        if {[regexp {\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \)} $line -> status x y]} {
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set x [expr {$x / double($dbu)}]
+                    if {$low eq "" || $x < $low} { set low $x }
+                    if {$high eq "" || $x > $high} { set high $x }
+                    break
+                }
+            }
+        }
+    }
+    close $handle
+    return [list $low $high]
+}
+
 # Spreads the ports evenly from one point to another along a die edge
 # (south, north, west or east), in microns. Neighbouring pins alternate over
-# the given layers, each pin on a track of its own layer.
-proc place_pin_group {patterns layers edge from to} {
+# the given layers, each pin on a track of its own layer. A reversed group
+# runs from the far end, to meet a mirrored neighbour in the same order.
+proc place_pin_group {patterns layers edge from to {order forward}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
     set names [ports_matching $patterns]
+    if {$order eq "reversed"} {
+        set names [lreverse $names]
+    }
     set count [llength $names]
     if {$count == 0} {
         utl::error FLW 10 "no ports match $patterns"
