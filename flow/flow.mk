@@ -97,6 +97,14 @@ floorplan-check-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place_detail.def
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_placed.log 2>&1; \
 	    status=$$$$?; grep -E "^(FAIL|scan|check_)" $(BUILD)/$(1)/logs/check_placed.log; test $$$$status -eq 0
 
+.PHONY: congestion-$(1)
+congestion-$(1): $(BUILD)/$(1)/clock.odb
+	@mkdir -p $(BUILD)/$(1)/reports
+	LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) THREADS=$(PNR_THREADS) CORNERS=slow \
+	ABSTRACTS="$(abspath $(ABSTRACTS))" \
+	    $(PNR) -no_init -exit flow/lib/run_congestion.tcl > $(BUILD)/$(1)/logs/congestion.log 2>&1
+	@grep -A12 "GRT-0096" $(BUILD)/$(1)/logs/congestion.log | grep -E "^(M[0-9]|Total)"
+
 .PHONY: insertion-delay-$(1)
 insertion-delay-$(1): $(BUILD)/$(1)/clock.def
 	LEVEL=$(1) SDC=$(SDC_$(1)) CLOCK_DEF=$(BUILD)/$(1)/clock.def \
