@@ -264,7 +264,7 @@ module grout_dir_tb;
     longint total_registers_sent;
     int     store_latency_max;
 
-    bit     rst_n_previous;
+    int     rst_low_edges;
 
     // ------------------------------------------------------------------------
     // clk domain: neighbours, monitors and checks
@@ -274,18 +274,24 @@ module grout_dir_tb;
         longint now;
         now = cycle;
 
+        // The partition reset pipeline puts every clk register in reset
+        // within 5 cycles of rst_n falling.
         if (!rst_n) begin
-            if (!rst_n_previous) begin
+            if (rst_low_edges >= 6) begin
                 if (e_st_valid || e_pk0_valid || e_pk1_valid)
                     fail(now, "east valid while rst_n is low");
                 if (w_st_credit || w_ln0_credit || w_ln1_credit)
                     fail(now, "west credit while rst_n is low");
             end
-            neighbours_reset();
-            model.reset_clk(now);
+            if (rst_low_edges == 0) begin
+                neighbours_reset();
+                model.reset_clk(now);
+            end
+            rst_low_edges++;
         end else begin
-            if (!rst_n_previous)
+            if (rst_low_edges > 0)
                 reset_rise_cycle = now;
+            rst_low_edges = 0;
             east_side(now);
             west_credits(now);
             neighbours(now);
@@ -293,7 +299,6 @@ module grout_dir_tb;
         end
 
         drive_next(now);
-        rst_n_previous = rst_n;
         if (now > watchdog_cycles)
             fail(now, $sformatf("watchdog: %s still running", test_name));
         cycle = cycle + 1;
@@ -1559,6 +1564,27 @@ module grout_dir_tb;
             probe_home(line_of(round, 2, 2), 5, 100);
             check_counters();
         end
+
+        // rst_n alone while hresetn holds the configuration back: never ready
+        hresetn = 0;
+        hresetn_settled = 0;
+        wait_cycles(10);
+        hold_reset(1, 0);
+        clk_reset_begin();
+        wait_cycles(400);
+        if (store_grants != 0 || lane_grants[0] != 0 || lane_grants[1] != 0)
+            fail(cycle, "credits granted before the configuration came from the hclk side");
+        #0.3;
+        hresetn = 1;
+        reset_rise_cycle = cycle;
+        expect_ctrl = 0;
+        expect_policy = 0;
+        model.set_home(0);
+        model.set_policy(0);
+        wait_hclk_load();
+        wait_ready();
+        check_config(0, 0);
+        probe_home(line_of(3, 3, 3), 6, 101);
     endtask
 
     // Reset asserted in each clk cycle of one transfer between the clocks,
@@ -1765,8 +1791,24 @@ module grout_dir_tb;
 
     initial begin
         model = new();
-        rst_n_previous = 1;
+        rst_low_edges = 0;
         hresetn_previous = 1;
+        total_stores_out = 0;
+        total_packets = 0;
+        total_acks_sent = 0;
+        total_registers_sent = 0;
+        store_latency_max = 0;
+        expect_ctrl = 0;
+        expect_policy = 0;
+        expect_message_errors = 0;
+        expect_ack_errors = 0;
+        config_write_busy = 0;
+        last_waits = 0;
+        traffic_on = 0;
+        ack_lane_next = 0;
+        reset_rise_cycle = 0;
+        for (int tile = 0; tile < 128; tile++)
+            requester_tag[tile] = 0;
         neighbours_reset();
         void'($urandom(seed));
         #0.2;

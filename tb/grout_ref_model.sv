@@ -117,6 +117,8 @@ package grout_ref_pkg;
         longint last_register;
 
         function new();
+            release_latency_max = 0;
+            uncontended_releases = 0;
             reset_clk(0);
             set_policy(16'h0000);
             set_home(0);
