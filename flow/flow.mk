@@ -67,7 +67,7 @@ $(BUILD)/$(1)/place_global.odb $(BUILD)/$(1)/place_global.def &: $(BUILD)/$(1)/f
 	$(call run_stage,$(1),place_global,run_place.tcl)
 
 $(BUILD)/$(1)/place_detail.odb $(BUILD)/$(1)/place_detail.def &: $(BUILD)/$(1)/place_global.odb \
-        flow/lib/run_detail.tcl
+        flow/lib/run_detail.tcl flow/lib/keepouts.tcl
 	$(call run_stage,$(1),place_detail,run_detail.tcl)
 
 $(BUILD)/$(1)/clock.odb $(BUILD)/$(1)/clock.def &: $(BUILD)/$(1)/place_detail.odb \

@@ -66,7 +66,6 @@ set channels [list \
     [list [expr {$side_strip + $bank_width}] $north_y $east_x $die_height]]
 foreach box $channels {
     set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
-    $blockage setSoft 0
     $blockage setMaxDensity $channel_density
 }
 

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/reports.tcl
+source $flow_dir/lib/keepouts.tcl
 
 set level $::env(LEVEL)
 set out_dir $::env(LEVEL_DIR)
@@ -30,6 +31,7 @@ estimate_parasitics -placement
 # Legal placement
 # ----------------------------------------------------------------------------
 
+remove_partial_blockages
 detailed_placement
 optimize_mirroring
 check_placement -verbose
