@@ -876,7 +876,8 @@ module grout_dir_tb;
         ahb_expect(PACKETS, 32'(model.packets_out));
         ahb_expect(ACKS, 32'(model.acks_in));
         ahb_expect(COMPLETES, 32'(model.completes_out));
-        ahb_expect(ERRORS, {16'(expect_ack_errors), 16'(expect_message_errors)});
+        ahb_expect(ERRORS, {16'(expect_ack_errors > 65535 ? 65535 : expect_ack_errors),
+                            16'(expect_message_errors > 65535 ? 65535 : expect_message_errors)});
     endtask
 
     task automatic clear_expectations();
@@ -1669,7 +1670,7 @@ module grout_dir_tb;
         int        waits;
         bit [11:0] unmapped [4] = '{12'h028, 12'h02c, 12'h100, 12'hffc};
 
-        watchdog_cycles = 12000;
+        watchdog_cycles = 80000;
         start_run(7'h00, 16'h0000);
 
         // Initial grants, exactly 16 each
@@ -1750,6 +1751,16 @@ module grout_dir_tb;
                                   inject_used[0], inject_used[1]));
         inject_stall = '{0, 0};
         wait_idle();
+
+        // Both ERRORS fields saturate
+        for (int i = 0; i < 65540; i++) begin
+            queue_message(i % 2, message_unknown(i));
+            queue_message(i % 2, message_ack(3, 7));
+        end
+        expect_message_errors += 65540;
+        expect_ack_errors += 65540;
+        wait_idle(80000);
+        check_counters();
     endtask
 
     // ------------------------------------------------------------------------
