@@ -93,7 +93,8 @@
       "+test=reset_sweep",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "macros": [
