@@ -349,8 +349,10 @@ RELEASE on lane 1 with REGISTERs     every REGISTER that reached either lane's
 queued from lane 0 or lane 1         pins in the RELEASE's cycle or earlier is
                                      merged before the walk reads its line
                                      (the registration fence)
-REGISTER after the RELEASE, same     free: the new sharer may or may not get
-line                                 a packet from this release
+REGISTER up to four cycles after     fenced as well: the new sharer gets a
+the RELEASE, same line               packet from this release (section 7.1)
+REGISTER five or more cycles after   free: the new sharer may or may not get
+the RELEASE, same line               a packet from this release
 two REGISTERs to one line back to    both bits are set (the merge bypass)
 back
 REGISTER and walk on one line in     the walk reads the vector with every
@@ -377,6 +379,20 @@ zero credits on an east packet lane  packets wait, ACKs, REGISTERs, stores
                                      and RELEASEs are still taken
 zero credits on a west lane          the mesh stop sends nothing on it
 ==================================== =========================================
+
+7.1 Registration fence
+----------------------
+
+A store that reaches the west pins in the cycle of a RELEASE is on the
+east pins four cycles later. A tile that registers in those four cycles
+can read the line from the scratchpad before the store has arrived. Its
+registration must therefore be merged before the walk reads the line,
+or the tile keeps stale data without a packet. The fence of a close
+counts every REGISTER that reaches the west pins up to and including the
+fourth cycle after the cycle of the RELEASE (or of the epoch's end that
+causes a bind). The top sends ``close_`` to the banks once that count is
+known, five cycles after the close, and the close reaches every bank at
+least two cycles before the first sharer operation of its epoch.
 
 8 Resets
 ========
@@ -515,7 +531,8 @@ reg_credit        out   1       registration queue credit, 4 credits
 close_valid       in    1       epoch close
 close_epoch       in    2       closed epoch
 close_count       in    16      registrations for this bank counted at the
-                                west pins up to the close, modulo 2^16
+                                west pins up to four cycles after the
+                                close, modulo 2^16 (section 7.1)
 walk_valid        in    1       dirty word read, one per cycle, no credit
 walk_epoch        in    2       epoch
 walk_word         in    4       dirty word (region)
@@ -542,7 +559,12 @@ set. Other marks write one bit through the write mask. The bank holds a
 sharer operation of epoch e until it has started as many merges as the
 last ``close_count`` of epoch e. Merges take every slot of a macro while
 an operation waits on the fence. Otherwise merges and sharer operations
-alternate priority on each macro.
+alternate priority on each macro. A bank starts at most one operation per
+cycle. When the head merge and the head sharer operation want two macros
+of the same read slot, the priority flag of the sharer operation's macro
+decides. The ``close_`` of epoch e always reaches the bank before any
+``sreq_`` of epoch e, so the fence never compares against the count of an
+earlier use of the epoch.
 
 11.2 Release engine partition (grout_engine)
 --------------------------------------------
