@@ -2,14 +2,14 @@
 # flow.mk : layout rules per level and stage
 # ============================================================================
 
-BUILD       ?= build
-SYNTH_OUT   ?= $(BUILD)/synth
-PNR         ?= openroad
-PNR_THREADS ?= 4
-OPENROAD    ?= openroad
+BUILD         ?= build
+SYNTH_OUT     ?= $(BUILD)/synth
+PNR           ?= openroad
+PNR_THREADS   ?= 4
+OPENROAD      ?= openroad
 
-FLOW_LIB    := $(wildcard flow/lib/*.tcl)
-PARTITIONS  := grout_bank grout_engine
+FLOW_LIB      := $(wildcard flow/lib/*.tcl)
+PARTITIONS    := grout_bank grout_engine
 LAYOUT_LEVELS := $(PARTITIONS) grout_dir
 
 NETLIST_grout_bank   ?= $(SYNTH_OUT)/grout_bank/synth.v
@@ -138,7 +138,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_level,$(level))))
 # All levels
 # ----------------------------------------------------------------------------
 
-.PHONY: place pictures floorplan-check
+.PHONY: place clock pictures floorplan-check
 place: $(foreach level,$(LAYOUT_LEVELS),place-$(level))
+clock: $(foreach level,$(LAYOUT_LEVELS),clock-$(level))
 pictures: $(foreach level,$(LAYOUT_LEVELS),pictures-$(level))
 floorplan-check: $(foreach level,$(LAYOUT_LEVELS),floorplan-check-$(level))
