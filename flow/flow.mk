@@ -8,6 +8,9 @@ PNR           ?= openroad
 PNR_THREADS   ?= 4
 OPENROAD      ?= openroad
 
+# Microns per pixel of the layout pictures
+PICTURE_RESOLUTION ?= 0.1
+
 FLOW_LIB      := $(wildcard flow/lib/*.tcl)
 PARTITIONS    := grout_bank grout_engine
 LAYOUT_LEVELS := $(PARTITIONS) grout_dir
@@ -77,7 +80,7 @@ $(BUILD)/$(1)/clock.odb $(BUILD)/$(1)/clock.def &: $(BUILD)/$(1)/place_detail.od
 $(BUILD)/$(1)/pictures/%.png: $(BUILD)/$(1)/%.def scripts/picture.tcl
 	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_PNG=$$@ \
-	PICTURE_LEFS="$(PICTURE_LEFS_$(1))" PICTURE_RESOLUTION=0.1 \
+	PICTURE_LEFS="$(PICTURE_LEFS_$(1))" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_$$*.log 2>&1
 
 .PHONY: floorplan-$(1) place_global-$(1) place-$(1) clock-$(1) pictures-$(1) floorplan-check-$(1)
