@@ -225,6 +225,29 @@ module top_epoch_table #(
     // Close to the banks
     // ========================================================================
 
+    // The close waits four cycles, so that its counts also cover every
+    // REGISTER that reaches the west pins while the RELEASE's stores are still
+    // in the store pipe. A tile registering then may read the old line.
+    reg [3:0] close_delay_valid;
+    reg [1:0] close_delay_epoch [0:3];
+
+    integer stage;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            close_delay_valid <= 4'd0;
+        end else begin
+            close_delay_valid <= {close_delay_valid[2:0], close_now};
+        end
+    end
+
+    always @(posedge clk) begin
+        close_delay_epoch[0] <= open_q;
+        for (stage = 1; stage < 4; stage = stage + 1) begin
+            close_delay_epoch[stage] <= close_delay_epoch[stage - 1];
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             bank0_close_valid <= 1'b0;
@@ -232,20 +255,18 @@ module top_epoch_table #(
             bank2_close_valid <= 1'b0;
             bank3_close_valid <= 1'b0;
         end else begin
-            bank0_close_valid <= close_now;
-            bank1_close_valid <= close_now;
-            bank2_close_valid <= close_now;
-            bank3_close_valid <= close_now;
+            bank0_close_valid <= close_delay_valid[3];
+            bank1_close_valid <= close_delay_valid[3];
+            bank2_close_valid <= close_delay_valid[3];
+            bank3_close_valid <= close_delay_valid[3];
         end
     end
 
     always @(posedge clk) begin
-        if (close_now) begin
-            bank0_close_epoch <= open_q;
-            bank1_close_epoch <= open_q;
-            bank2_close_epoch <= open_q;
-            bank3_close_epoch <= open_q;
-        end
+        bank0_close_epoch <= close_delay_epoch[3];
+        bank1_close_epoch <= close_delay_epoch[3];
+        bank2_close_epoch <= close_delay_epoch[3];
+        bank3_close_epoch <= close_delay_epoch[3];
     end
 
     // ========================================================================
@@ -254,7 +275,8 @@ module top_epoch_table #(
 
     // Each count includes the REGISTERs that are in the lane registers now,
     // so in the cycle that close_valid is on the bank pins it covers every
-    // REGISTER that reached the west pins up to the closing RELEASE.
+    // REGISTER that reached the west pins up to four cycles after the
+    // closing RELEASE.
     wire [15:0] register_count [0:3];
 
     genvar bank;
