@@ -71,6 +71,9 @@ EOF
 # -----------------------------------------------------------------------------
 # Job
 # -----------------------------------------------------------------------------
+# An x in the reference (a read past the end of a vector, say) has no one
+# value in the netlist, so such findings turn golden_x to dont_care. Without
+# that the search runs to its budget on points that cannot agree.
 {
     echo "input_paths:"
     echo "  - ['ref/reference.v', 'ref/reference.v.boxes']"
@@ -79,7 +82,11 @@ EOF
     echo "verilog_design2_top: '$level'"
     printf "liberty_files: [%s]\n" "$(printf "'%s', " "${libs[@]}" | sed 's/, $//')"
     echo "mode: replace"
-    echo "golden_x: free"
+    if grep -qE "^(x|undriven|full_case|parallel_case) " "$work/ref/findings.txt"; then
+        echo "golden_x: dont_care"
+    else
+        echo "golden_x: free"
+    fi
     echo "coarse_cells: true"
     printf "clock: [%s]\n" "$(printf "'%s', " $clocks | sed 's/, $//')"
     echo "constants: {scan_en: 0}"
