@@ -25,9 +25,11 @@ work=$(realpath "$work")
 rm -rf "$work/ref" "$work/net" "$work/report.json" "$work/equiv.log"
 mkdir -p "$work/ref" "$work/net"
 
+# The layout flow may pick SLVT cells in repair, so all three flavours are
+# read for their functions.
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=()
-for vt in LVT RVT; do
+for vt in LVT RVT SLVT; do
     libs+=("$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz")
     libs+=("$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
     libs+=("$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
