@@ -1161,9 +1161,11 @@ module grout_dir_tb;
         register_line(0, 47, fence_line[0], at + 7, 1);
         release_from(1, 102, at + 7, 1);
 
-        // REGISTER after the RELEASE on the same lines: free
+        // REGISTERs up to four cycles after the RELEASE are fenced, later ones free
         register_line(0, 60, fence_line[0], at + 8, 1);
-        register_line(1, 61, fence_line[1], at + 9, 1);
+        register_line(1, 61, fence_line[1], at + 11, 1);
+        register_line(0, 62, fence_line[2], at + 12, 1);
+        register_line(1, 63, fence_line[3], at + 13, 1);
         wait_idle();
         for (int i = 0; i < 6; i++)
             store_line(fence_line[i]);

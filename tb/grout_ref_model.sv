@@ -31,6 +31,9 @@ package grout_ref_pkg;
     localparam int KIND_UPDATE = 1;
     localparam int KIND_COMPLETE = 2;
 
+    // REGISTERs up to this many cycles after a RELEASE are fenced with it
+    localparam int FENCE_AFTER = 4;
+
     typedef struct {
         longint cycle;
         int     tile;
@@ -471,7 +474,7 @@ package grout_ref_pkg;
                 line_packets.delete();
                 if (by_line.exists(line))
                     line_packets = by_line[line];
-                fold(line, entry.arrival);
+                fold(line, entry.arrival + FENCE_AFTER);
                 foreach (line_packets[i]) begin
                     sent[line_packets[i].tile] = 1;
                     if (!could_be_sharer(line, line_packets[i].tile, line_packets[i].cycle))
@@ -506,10 +509,11 @@ package grout_ref_pkg;
         endfunction
 
         // Every store up to the group's last RELEASE has been walked by now,
-        // so each sharer set at the group's first fence got a packet.
+        // so each sharer set at the group's first fence got a packet. A bind
+        // only moves a fence later, so the first RELEASE gives a safe bound.
         function void end_fuzzy(longint cycle);
             foreach (fuzzy_store_min[line]) begin
-                fold(line, fuzzy_start);
+                fold(line, fuzzy_start + FENCE_AFTER);
                 if (fuzzy_store_min[line] <= fuzzy_last_release) begin
                     for (int tile = 0; tile < TILES; tile++) begin
                         if (sharer_set[line][tile] && !fuzzy_last.exists(line * TILES + tile))
