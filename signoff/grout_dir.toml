@@ -21,13 +21,13 @@ model = ["models/fakeregfile_64x64.v"]
 name = "grout_bank"
 lef  = "build/grout_bank/grout_bank.lef"
 gds  = "build/grout_bank/final.gds"
-lib  = { slow = "build/grout_bank/grout_bank.slow.lib", fast = "build/grout_bank/grout_bank.fast.lib" }
+lib  = { slow = "build/grout_bank/grout_bank.slow.lib", typical = "build/grout_bank/grout_bank.typical.lib", fast = "build/grout_bank/grout_bank.fast.lib" }
 
 [[macro]]
 name = "grout_engine"
 lef  = "build/grout_engine/grout_engine.lef"
 gds  = "build/grout_engine/final.gds"
-lib  = { slow = "build/grout_engine/grout_engine.slow.lib", fast = "build/grout_engine/grout_engine.fast.lib" }
+lib  = { slow = "build/grout_engine/grout_engine.slow.lib", typical = "build/grout_engine/grout_engine.typical.lib", fast = "build/grout_engine/grout_engine.fast.lib" }
 
 [[mode]]
 name = "func"
