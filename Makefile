@@ -1,0 +1,65 @@
+# ==========================================================================
+# Makefile : GROUT-DIR build, checks and sign-off
+# ==========================================================================
+
+SHELL   := /bin/bash
+BUILD   ?= build
+THREADS ?= 4
+LEVELS  := grout_bank grout_engine grout_dir
+
+# Tool commands and synthesis rules
+include tools/tools.mk
+
+# Layout flow
+include flow/flow.mk
+
+# Protocol models, run outside CI
+include protocol/protocol.mk
+
+.PHONY: help ci lock bench early floorplan-check signoff
+
+help:
+	@echo "make ci          the landing checks (what .ci/run calls)"
+	@echo "make synth       synthesis of every level"
+	@echo "make place       every level through detailed placement"
+	@echo "make model       protocol models"
+	@echo "make signoff     every level to GDS, then the sign-off command"
+
+# --------------------------------------------------------------------------
+# Sign-off command
+# --------------------------------------------------------------------------
+
+.PHONY: lock bench early-grout_bank early-grout_engine early-grout_dir
+
+lock:
+	signoff lock
+
+bench:
+	signoff run signoff/grout_dir.toml --only lock,design,bench --out $(BUILD)/signoff/ci-grout_dir
+
+# The bank is judged on its placed DEF, the others on their netlists.
+early-grout_bank: $(BUILD)/grout_bank/place_global.def
+	signoff run signoff/grout_bank.toml --early $< --out $(BUILD)/signoff/early-grout_bank
+
+early-grout_engine: $(BUILD)/synth/grout_engine/synth.v
+	signoff run signoff/grout_engine.toml --early $< --out $(BUILD)/signoff/early-grout_engine
+
+early-grout_dir: $(BUILD)/synth/grout_dir/synth.v
+	signoff run signoff/grout_dir.toml --early $< --out $(BUILD)/signoff/early-grout_dir
+
+# --------------------------------------------------------------------------
+# Landing checks
+# --------------------------------------------------------------------------
+
+.PHONY: ci ci-place ci-equiv
+
+# The bank's placed netlist, scan flops included, against the RTL.
+ci-equiv: $(BUILD)/grout_bank/place_global.def
+	$(MAKE) --no-print-directory equiv-grout_bank EQUIV_NETLIST_grout_bank=$(BUILD)/grout_bank/place_global.v
+
+ci-place: place_global-grout_bank floorplan-check-grout_bank
+
+CI_STEPS := lock bench ci-place ci-equiv early-grout_bank early-grout_engine early-grout_dir
+
+ci:
+	BUILD=$(BUILD) scripts/ci_steps.sh $(CI_STEPS)
