@@ -762,6 +762,7 @@ module grout_dir_tb;
         bit [31:0] unused;
         bit error;
         int waits;
+        bit quiet_before = model.quiet();
         if (address == CTRL || address == POLICY)
             config_write_busy = 1;
         if (address == CTRL)
@@ -775,6 +776,12 @@ module grout_dir_tb;
             expect_ctrl = value & 32'h7f;
         if (!error && address == POLICY)
             expect_policy = value & 32'hffff;
+
+        // With nothing in flight, the clk side must use the value at once
+        if (!error && quiet_before && model.quiet() && rst_n) begin
+            model.set_home(expect_ctrl[6:0]);
+            model.set_policy(expect_policy[15:0]);
+        end
         config_write_busy = 0;
     endtask
 
@@ -1098,8 +1105,18 @@ module grout_dir_tb;
 
         for (int word = 0; word < 16; word++) begin
             for (int bank = 0; bank < 4; bank++) begin
-                release_one_line(line[bank][word], sharer[bank][word], 100 + released % 8,
-                                 released % 2);
+                if (released % 4 == 1) begin
+                    longint at;
+                    wait_idle();
+                    ahb_write(released % 8 == 1 ? CTRL : POLICY, $urandom & 32'h7f7f);
+                    at = cycle + 2;
+                    store_line(line[bank][word], at, 1);
+                    release_from(released % 2, 100 + released % 8, at, 1);
+                    wait_idle();
+                end else begin
+                    release_one_line(line[bank][word], sharer[bank][word], 100 + released % 8,
+                                     released % 2);
+                end
                 released++;
                 if (model.uncontended_releases != released)
                     fail(cycle, $sformatf("release for bank %0d word %0d was not uncontended",
