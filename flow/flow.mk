@@ -11,7 +11,8 @@ OPENROAD      ?= openroad
 # Microns per pixel of the layout pictures
 PICTURE_RESOLUTION ?= 0.1
 
-FLOW_LIB      := $(wildcard flow/lib/*.tcl)
+FLOOR_LIB     := $(addprefix flow/lib/,setup.tcl checks.tcl pins.tcl keepouts.tcl scan.tcl \
+                 partition_grid.tcl run_floorplan.tcl)
 PARTITIONS    := grout_bank grout_engine
 LAYOUT_LEVELS := $(PARTITIONS) grout_dir
 
@@ -23,7 +24,7 @@ SDC_grout_engine     ?= constraints/grout_engine.func.sdc
 SDC_grout_dir        ?= constraints/grout_dir.func.sdc
 
 # The engine takes its height from the bank outline, and the top is
-# floorplanned with the abstracts of the placed partitions
+# floorplanned with the abstracts of the routed partitions
 BANK_DEF  := $(BUILD)/grout_bank/floorplan.def
 ABSTRACTS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
 FLOOR_DEPS_grout_bank   :=
@@ -35,6 +36,19 @@ MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 PICTURE_LEFS_grout_bank   := $(MACRO_LEFS)
 PICTURE_LEFS_grout_engine :=
 PICTURE_LEFS_grout_dir    := $(MACRO_LEFS) $(ABSTRACTS)
+
+# GDS merge: the kit's cells, and the routed partitions inside the top. The
+# SRAM models ship no layout, so their cells may stay empty.
+PLATFORM      := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE    ?= python3
+KLAYOUT_TECH  := $(PLATFORM)/KLayout/asap7.lyt
+CELL_LEFS     := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach flavor,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS      := $(foreach flavor,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_ALLOW_EMPTY := ^(fakeram|fakeregfile)_
+GDS_BLOCKS_grout_bank   :=
+GDS_BLOCKS_grout_engine :=
+GDS_BLOCKS_grout_dir    := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
 
 MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
@@ -55,18 +69,19 @@ define run_stage
 	BANK_DEF=$(abspath $(BANK_DEF)) ABSTRACTS="$(abspath $(ABSTRACTS))" \
 	    $(PNR) -no_init -exit flow/lib/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
 	    { rm -f $(BUILD)/$(1)/$(2).odb; grep -E "ERROR|Error" $(BUILD)/$(1)/logs/$(2).log | tail -n 20; exit 1; }
-	@grep -hE "FLW-00(0[23]|30)|^wns|^tns|^utilization" $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -hE "FLW-00(0[23]|30|4[0-9])|^wns|^tns|^utilization" $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 define layout_level
 LEVEL_SDC_$(1) := $(wildcard constraints/$(1).*.sdc constraints/grout_shared.sdc)
 
 $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(NETLIST_$(1)) $$(LEVEL_SDC_$(1)) \
-        $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl) $(FLOOR_DEPS_$(1))
+        $(FLOOR_LIB) $(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl) \
+        $(FLOOR_DEPS_$(1))
 	$(call run_stage,$(1),floorplan,run_floorplan.tcl)
 
 $(BUILD)/$(1)/place_global.odb $(BUILD)/$(1)/place_global.def &: $(BUILD)/$(1)/floorplan.odb \
-        flow/lib/run_place.tcl flow/lib/scan.tcl
+        flow/lib/run_place.tcl flow/lib/scan.tcl flow/lib/reports.tcl
 	$(call run_stage,$(1),place_global,run_place.tcl)
 
 $(BUILD)/$(1)/place_detail.odb $(BUILD)/$(1)/place_detail.def &: $(BUILD)/$(1)/place_global.odb \
@@ -77,6 +92,31 @@ $(BUILD)/$(1)/clock.odb $(BUILD)/$(1)/clock.def &: $(BUILD)/$(1)/place_detail.od
         flow/lib/run_clock.tcl flow/$(1)/clock.tcl
 	$(call run_stage,$(1),clock,run_clock.tcl)
 
+$(BUILD)/$(1)/route_global.odb: $(BUILD)/$(1)/clock.odb flow/lib/run_route_global.tcl flow/lib/reports.tcl
+	$(call run_stage,$(1),route_global,run_route_global.tcl)
+
+$(BUILD)/$(1)/route_detail.odb: $(BUILD)/$(1)/route_global.odb flow/lib/run_route_detail.tcl
+	$(call run_stage,$(1),route_detail,run_route_detail.tcl)
+
+# The ECO stage exists only for a level that has an eco.tcl, and the final
+# views are then taken from its database
+ECO_SCRIPT_$(1)   := $(wildcard flow/$(1)/eco.tcl)
+FINAL_SOURCE_$(1) := $$(if $$(ECO_SCRIPT_$(1)),eco,route_detail)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route_detail.odb flow/lib/run_eco.tcl $$(ECO_SCRIPT_$(1))
+	$(call run_stage,$(1),eco,run_eco.tcl)
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
+        $(BUILD)/$(1)/$$(FINAL_SOURCE_$(1)).odb flow/lib/run_final.tcl
+	$(call run_stage,$(1),final,run_final.tcl)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/lib/write_gds.py $(GDS_BLOCKS_$(1))
+	KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_LEFS="$(abspath $(CELL_LEFS) $(PICTURE_LEFS_$(1)))" \
+	GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS="$(abspath $(GDS_BLOCKS_$(1)))" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	    $(PYTHON_EXE) flow/lib/write_gds.py $$< $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || \
+	    { rm -f $$@; tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/logs/gds.log
+
 $(BUILD)/$(1)/pictures/%.png: $(BUILD)/$(1)/%.def scripts/picture.tcl
 	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_PNG=$$@ \
@@ -84,11 +124,22 @@ $(BUILD)/$(1)/pictures/%.png: $(BUILD)/$(1)/%.def scripts/picture.tcl
 	    $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_$$*.log 2>&1
 
 .PHONY: floorplan-$(1) place_global-$(1) place-$(1) clock-$(1) pictures-$(1) floorplan-check-$(1)
+.PHONY: route-$(1) eco-$(1) final-$(1) gds-$(1) signoff-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place_global-$(1): $(BUILD)/$(1)/place_global.odb
 place-$(1): $(BUILD)/$(1)/place_detail.odb
 clock-$(1): $(BUILD)/$(1)/clock.odb
-pictures-$(1): $(BUILD)/$(1)/pictures/floorplan.png $(BUILD)/$(1)/pictures/place_detail.png
+route-$(1): $(BUILD)/$(1)/route_detail.odb
+eco-$(1): $(BUILD)/$(1)/$$(FINAL_SOURCE_$(1)).odb
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
+pictures-$(1): $(BUILD)/$(1)/pictures/floorplan.png $(BUILD)/$(1)/pictures/place_detail.png \
+        $(BUILD)/$(1)/pictures/final.png
+
+# The whole sign-off of one level. The top's run reads the partitions' own
+# runs, so the partitions go first.
+signoff-$(1): $(BUILD)/$(1)/final.gds
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
 
 # Utilization is judged on the floorplan, keep-outs and chains on the legal
 # placement
@@ -124,9 +175,12 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 # Partition abstracts
 # ----------------------------------------------------------------------------
 
+# Taken from the routed partition, so that the top balances its tree to the
+# latencies of the extracted partition
+
 define abstract_level
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).slow.lib $(BUILD)/$(1)/$(1).fast.lib $(BUILD)/$(1)/$(1).typical.lib &: \
-        $(BUILD)/$(1)/clock.odb flow/lib/run_abstract.tcl
+        $(BUILD)/$(1)/final.odb flow/lib/run_abstract.tcl
 	$(call run_stage,$(1),abstract_slow,run_abstract.tcl,slow)
 	$(call run_stage,$(1),abstract_fast,run_abstract.tcl,fast)
 	$(call run_stage,$(1),abstract_typical,run_abstract.tcl,typical)
@@ -141,8 +195,12 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_level,$(level))))
 # All levels
 # ----------------------------------------------------------------------------
 
-.PHONY: place clock pictures floorplan-check
+.PHONY: place clock route final gds abstract pictures floorplan-check
 place: $(foreach level,$(LAYOUT_LEVELS),place-$(level))
 clock: $(foreach level,$(LAYOUT_LEVELS),clock-$(level))
+route: $(foreach level,$(LAYOUT_LEVELS),route-$(level))
+final: $(foreach level,$(LAYOUT_LEVELS),final-$(level))
+gds: $(foreach level,$(LAYOUT_LEVELS),gds-$(level))
+abstract: $(foreach level,$(PARTITIONS),abstract-$(level))
 pictures: $(foreach level,$(LAYOUT_LEVELS),pictures-$(level))
 floorplan-check: $(foreach level,$(LAYOUT_LEVELS),floorplan-check-$(level))

@@ -37,3 +37,24 @@ set scan_domains {clk {0 1}}
 # ----------------------------------------------------------------------------
 
 set place_density 0.60
+
+# ----------------------------------------------------------------------------
+# Routing repair and fill
+# ----------------------------------------------------------------------------
+
+set route_adjustment 0.25
+
+# Margins in ps. Flat timing reads hold inside a block a few ps worse than
+# the block alone, so the block keeps that much in hand.
+set setup_margin 10
+set hold_margin  8
+
+# Decap cells fill the wide gaps and keep the filler count down. One set per
+# flavor, since each gap takes the implant of its neighbours.
+set filler_cells {}
+foreach flavor {R L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend filler_cells DECAPx${size}_ASAP7_75t_$flavor
+    }
+    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}

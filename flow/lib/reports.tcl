@@ -25,6 +25,9 @@ proc write_stage_reports {stage} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match FILLER* [$master getName]]} {
+            continue
+        }
         set cell_area [expr {$cell_area + $area}]
         incr cells
         if {[string match *_ASAP7_75t_SL [$master getName]]} {

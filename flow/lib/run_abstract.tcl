@@ -9,17 +9,17 @@ set level $::env(LEVEL)
 set out_dir $::env(LEVEL_DIR)
 source $flow_dir/$level/setup.tcl
 
-read_db $out_dir/clock.odb
+read_db $out_dir/final.odb
 write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 
-# The view carries the tree's insertion delay for the top to balance against.
-# It is written without the input driving cells, which the writer would
-# otherwise count into every arc.
+# The view carries the routed tree's insertion delay for the top to balance
+# against. It is written without the input driving cells, which the writer
+# would otherwise count into every arc.
 set ::clock_tree_built 1
 set ::grout_timing_view 1
 read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_wire_models
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set corner [lindex $corners 0]
 write_timing_model -corner $corner -library_name ${level}_$corner $out_dir/$level.$corner.lib
