@@ -18,10 +18,10 @@ module top_egress (
     output            cpl_credit,
 
     output reg        e_pk0_valid,
-    output reg [63:0] e_pk0_data,
+    output     [63:0] e_pk0_data,
     input             e_pk0_credit,
     output reg        e_pk1_valid,
-    output reg [63:0] e_pk1_data,
+    output     [63:0] e_pk1_data,
     input             e_pk1_credit,
 
     output     [1:0]  packet_count,
@@ -34,51 +34,81 @@ module top_egress (
     // Stream buffers
     // ========================================================================
 
+    // Only the bits that carry a field are buffered. The engine holds the
+    // rest at zero or at the type, and flops fed from those pins would be
+    // left without a timing path.
+    wire [31:0] pk0_fields;
+    wire [31:0] pk1_fields;
+    wire [26:0] cpl_fields;
+
+    assign pk0_fields = {pk0_data[62:48], pk0_data[44:40], pk0_data[11:0]};
+    assign pk1_fields = {pk1_data[62:48], pk1_data[44:40], pk1_data[11:0]};
+    assign cpl_fields = {cpl_data[61:48], cpl_data[44:32]};
+
     wire        pk0_head_valid;
-    wire [63:0] pk0_head;
+    wire [31:0] pk0_head;
     wire        pk0_pop;
     wire        pk1_head_valid;
-    wire [63:0] pk1_head;
+    wire [31:0] pk1_head;
     wire        pk1_pop;
     wire        cpl_head_valid;
-    wire [63:0] cpl_head;
+    wire [26:0] cpl_head;
     wire        cpl_pop;
 
-    top_egress_buffer u_pk0_buffer (
+    top_egress_buffer #(
+        .WIDTH (32)
+    ) u_pk0_buffer (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .in_valid   (pk0_valid),
-        .in_data    (pk0_data),
+        .in_data    (pk0_fields),
         .in_credit  (pk0_credit),
         .head_valid (pk0_head_valid),
         .head_data  (pk0_head),
         .pop        (pk0_pop)
     );
 
-    top_egress_buffer u_pk1_buffer (
+    top_egress_buffer #(
+        .WIDTH (32)
+    ) u_pk1_buffer (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .in_valid   (pk1_valid),
-        .in_data    (pk1_data),
+        .in_data    (pk1_fields),
         .in_credit  (pk1_credit),
         .head_valid (pk1_head_valid),
         .head_data  (pk1_head),
         .pop        (pk1_pop)
     );
 
-    top_egress_buffer u_cpl_buffer (
+    top_egress_buffer #(
+        .WIDTH (27)
+    ) u_cpl_buffer (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .in_valid   (cpl_valid),
-        .in_data    (cpl_data),
+        .in_data    (cpl_fields),
         .in_credit  (cpl_credit),
         .head_valid (cpl_head_valid),
         .head_data  (cpl_head),
         .pop        (cpl_pop)
     );
+
+    // ========================================================================
+    // Carried bits of each stream
+    // ========================================================================
+
+    // Packet bits 63:48, 44:32 and 11:0, in that order
+    wire [40:0] pk0_carried;
+    wire [40:0] pk1_carried;
+    wire [40:0] cpl_carried;
+
+    assign pk0_carried = {1'b0, pk0_head[31:12], 8'd0, pk0_head[11:0]};
+    assign pk1_carried = {1'b0, pk1_head[31:12], 8'd0, pk1_head[11:0]};
+    assign cpl_carried = {TYPE_COMPLETE, cpl_head, 12'd0};
 
     // ========================================================================
     // East lane credits
@@ -170,13 +200,21 @@ module top_egress (
         end
     end
 
+    // Bits 47:45 and 31:12 are zero in every packet type and are driven as
+    // constants.
+    reg [40:0] lane0_carried;
+    reg [40:0] lane1_carried;
+
     always @(posedge lane0_clk) begin
-        e_pk0_data <= cpl_to_lane0 ? cpl_head : pk0_head;
+        lane0_carried <= cpl_to_lane0 ? cpl_carried : pk0_carried;
     end
 
     always @(posedge lane1_clk) begin
-        e_pk1_data <= cpl_to_lane1 ? cpl_head : pk1_head;
+        lane1_carried <= cpl_to_lane1 ? cpl_carried : pk1_carried;
     end
+
+    assign e_pk0_data = {lane0_carried[40:25], 3'b000, lane0_carried[24:12], 20'd0, lane0_carried[11:0]};
+    assign e_pk1_data = {lane1_carried[40:25], 3'b000, lane1_carried[24:12], 20'd0, lane1_carried[11:0]};
 
     // ========================================================================
     // Event counts at the east pins

@@ -2,27 +2,29 @@
 // top_egress_buffer.v : engine output stream buffer with bypass
 // ============================================================================
 
-module top_egress_buffer (
-    input         clk,
-    input         rst_n,
-    input         scan_en,
+module top_egress_buffer #(
+    parameter WIDTH = 64
+) (
+    input              clk,
+    input              rst_n,
+    input              scan_en,
 
-    input         in_valid,
-    input  [63:0] in_data,
-    output reg    in_credit,
+    input              in_valid,
+    input  [WIDTH-1:0] in_data,
+    output reg         in_credit,
 
-    output        head_valid,
-    output [63:0] head_data,
-    input         pop
+    output             head_valid,
+    output [WIDTH-1:0] head_data,
+    input              pop
 );
 
     // ========================================================================
     // Boundary input register
     // ========================================================================
 
-    reg        push_valid;
-    reg [63:0] push_data;
-    wire       input_clk;
+    reg             push_valid;
+    reg [WIDTH-1:0] push_data;
+    wire            input_clk;
 
     grout_clock_gate u_input_gate (
         .clk         (clk),
@@ -50,14 +52,14 @@ module top_egress_buffer (
     // The engine holds one credit per entry, so the buffer never overflows.
     // empty is a register and single comes from the count register, which
     // keeps the pointer arithmetic off the arbitration path.
-    reg  [1:0]  write_pointer;
-    reg  [1:0]  read_pointer;
-    reg  [2:0]  count;
-    reg         empty;
-    wire        single;
-    wire        store;
-    wire        take;
-    wire [63:0] entry_value [0:3];
+    reg  [1:0]       write_pointer;
+    reg  [1:0]       read_pointer;
+    reg  [2:0]       count;
+    reg              empty;
+    wire             single;
+    wire             store;
+    wire             take;
+    wire [WIDTH-1:0] entry_value [0:3];
 
     assign single     = count == 3'd1;
     assign store      = push_valid & ~(pop & empty);
@@ -93,8 +95,8 @@ module top_egress_buffer (
         for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
             localparam [1:0] SLOT = entry;
 
-            wire        entry_clk;
-            reg  [63:0] value;
+            wire             entry_clk;
+            reg  [WIDTH-1:0] value;
 
             grout_clock_gate u_entry_gate (
                 .clk         (clk),
