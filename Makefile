@@ -7,8 +7,9 @@ BUILD   ?= build
 THREADS ?= 4
 LEVELS  := grout_bank grout_engine grout_dir
 
-# Tool commands and synthesis rules
+# Tool commands, synthesis and simulation rules
 include tools/tools.mk
+include tools/sim.mk
 
 # Layout flow
 include flow/flow.mk

@@ -42,3 +42,17 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained by the layout flow after floorplan"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+    "e_pk0_data[47]", "e_pk0_data[46]", "e_pk0_data[45]", "e_pk0_data[31]", "e_pk0_data[30]", "e_pk0_data[29]",
+    "e_pk0_data[28]", "e_pk0_data[27]", "e_pk0_data[26]", "e_pk0_data[25]", "e_pk0_data[24]", "e_pk0_data[23]",
+    "e_pk0_data[22]", "e_pk0_data[21]", "e_pk0_data[20]", "e_pk0_data[19]", "e_pk0_data[18]", "e_pk0_data[17]",
+    "e_pk0_data[16]", "e_pk0_data[15]", "e_pk0_data[14]", "e_pk0_data[13]", "e_pk0_data[12]", "e_pk1_data[47]",
+    "e_pk1_data[46]", "e_pk1_data[45]", "e_pk1_data[31]", "e_pk1_data[30]", "e_pk1_data[29]", "e_pk1_data[28]",
+    "e_pk1_data[27]", "e_pk1_data[26]", "e_pk1_data[25]", "e_pk1_data[24]", "e_pk1_data[23]", "e_pk1_data[22]",
+    "e_pk1_data[21]", "e_pk1_data[20]", "e_pk1_data[19]", "e_pk1_data[18]", "e_pk1_data[17]", "e_pk1_data[16]",
+    "e_pk1_data[15]", "e_pk1_data[14]", "e_pk1_data[13]", "e_pk1_data[12]",
+]
+reason = "packet bits 47:45 and 31:12 belong to no field of any packet type and are zero by the packet format"
