@@ -274,10 +274,11 @@ module grout_dir_tb;
         longint now;
         now = cycle;
 
-        // The partition reset pipeline puts every clk register in reset
-        // within 5 cycles of rst_n falling.
+        // Every valid and credit is low from the moment rst_n falls. The
+        // first edges from power-up are not judged, because the reset
+        // synchronizer sees no falling edge there.
         if (!rst_n) begin
-            if (rst_low_edges >= 6) begin
+            if (now >= 3) begin
                 if (e_st_valid || e_pk0_valid || e_pk1_valid)
                     fail(now, "east valid while rst_n is low");
                 if (w_st_credit || w_ln0_credit || w_ln1_credit)
@@ -489,8 +490,7 @@ module grout_dir_tb;
             if (trace && valid[lane])
                 $display("cycle %0d west lane %0d %h", now, lane, data[lane]);
             if (valid[lane] && data[lane][63:62] == 2'b01)
-                void'(model.release_in(now, data[lane][61:55], data[lane][39:32],
-                                       east_credits_free()));
+                model.release_in(now, data[lane][61:55], data[lane][39:32], east_credits_free());
         end
         for (int lane = 0; lane < 2; lane++) begin
             if (valid[lane] && data[lane][63:62] == 2'b10) begin
@@ -809,8 +809,9 @@ module grout_dir_tb;
     // ------------------------------------------------------------------------
 
     task automatic hold_reset(bit clk_reset, bit hclk_reset);
-        int clk_edges = 0;
-        int hclk_edges = 0;
+        // Keep the assertion off the clk edge, where its order against the
+        // monitor is not defined
+        #0.05;
         if (clk_reset)
             rst_n = 0;
         if (hclk_reset) begin
@@ -943,7 +944,7 @@ module grout_dir_tb;
     // ------------------------------------------------------------------------
 
     // One sharer per line, registered long enough ago to be outside any fence
-    task automatic release_one_line(int line, int sharer, int requester, int lane);
+    task automatic release_one_line(int line, int requester, int lane);
         longint at;
         wait_idle();
         at = cycle + 4;
@@ -1066,7 +1067,7 @@ module grout_dir_tb;
         wait_west_idle();
         wait_cycles(80);
         for (int i = 0; i < 8; i++)
-            release_one_line(probe_line[i], 30 + i, 121 + i % 4, i % 2);
+            release_one_line(probe_line[i], 121 + i % 4, i % 2);
         if (model.uncontended_releases < 8)
             fail(cycle, $sformatf("only %0d of 8 latency releases were uncontended",
                                   model.uncontended_releases));
@@ -1114,8 +1115,7 @@ module grout_dir_tb;
                     release_from(released % 2, 100 + released % 8, at, 1);
                     wait_idle();
                 end else begin
-                    release_one_line(line[bank][word], sharer[bank][word], 100 + released % 8,
-                                     released % 2);
+                    release_one_line(line[bank][word], 100 + released % 8, released % 2);
                 end
                 released++;
                 if (model.uncontended_releases != released)
@@ -1447,7 +1447,6 @@ module grout_dir_tb;
 
     task automatic test_reset_clk();
         bit [31:0] value;
-        longint    at;
 
         watchdog_cycles = 16000;
         start_run(7'h22, 16'h0f0f);
@@ -1459,6 +1458,7 @@ module grout_dir_tb;
         join_none
         wait_cycles(200 + $urandom_range(100));
         traffic_on = 0;
+        #0.2;
         rst_n = 0;
         repeat (8) @(posedge hclk);
         ahb_read(STATUS, value, 1);

@@ -233,8 +233,7 @@ package grout_ref_pkg;
             acks_unmatched++;
         endfunction
 
-        // Returns the release so that the bench can follow its completion
-        function release_t release_in(longint cycle, int tile, int tag, bit east_free);
+        function void release_in(longint cycle, int tile, int tag, bit east_free);
             release_t entry = new();
             bit immediate;
             entry.index = release_count;
@@ -281,7 +280,6 @@ package grout_ref_pkg;
                 fuzzy_last_release = cycle;
             end
             inflight.push_back(entry);
-            return entry;
         endfunction
 
         // --------------------------------------------------------------------
