@@ -32,7 +32,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macros
 # ----------------------------------------------------------------------------
 
-# Macro supply pins are M4 bars, crossed by the core's M5 straps
+# The register file draws its current through M4 bars 8.4 um long, which the
+# core's 5.4 um pitch crosses once, so M5 straps run over it at 1.08 um. They
+# start 1 um in, clear of the pins on its west edge.
+define_pdn_grid -name register_file -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+    -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
+add_pdn_connect -grid register_file -layers {M4 M5}
+add_pdn_connect -grid register_file -layers {M5 M6}
+
+# Other macro supply pins are M4 bars, crossed by the core's M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -20,6 +20,6 @@ set ::grout_timing_view 1
 read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_wire_models
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted $out_dir/final.spef
 set corner [lindex $corners 0]
 write_timing_model -corner $corner -library_name ${level}_$corner $out_dir/$level.$corner.lib

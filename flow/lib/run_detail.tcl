@@ -22,6 +22,11 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
+# Every switching port gets a buffer of its own, which sign-off asks for.
+# Ports under case analysis are skipped here, and scan_en gets its tree from
+# the repair below.
+buffer_ports -inputs -outputs
+
 # Nets of ports under case analysis are left alone unless asked, and scan_en
 # is one of them
 repair_design -case_ports

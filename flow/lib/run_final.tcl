@@ -38,6 +38,7 @@ set_propagated_clock [all_clocks]
 set_wire_models
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final.spef
+read_extracted $out_dir/final.spef
 report_clock_latency -digits 1 > $out_dir/reports/final.latency.rpt
 report_clock_skew -digits 1 > $out_dir/reports/final.skew.rpt
 foreach corner $corners {

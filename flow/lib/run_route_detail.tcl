@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/reports.tcl
 
 set level $::env(LEVEL)
 set out_dir $::env(LEVEL_DIR)
@@ -39,6 +40,13 @@ utl::info FLW 40 "antenna violations $antenna_nets"
 # ----------------------------------------------------------------------------
 
 write_db $out_dir/route_detail.odb
+
+# Extracted after the database is written, because extraction drops the
+# router's patches. The ECO stage times the routed database from this SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/route_detail.spef
+read_extracted $out_dir/route_detail.spef
+write_stage_reports route_detail
 
 set markers 0
 if {[file exists $out_dir/reports/route_detail.drc.rpt]} {

@@ -67,6 +67,14 @@ proc set_wire_models {} {
     set_wire_rc -clock -layer M5
 }
 
+# The extractor hands its result to the timer only through a SPEF. ASAP7 has
+# one set of rules, so every corner reads the same file.
+proc read_extracted {spef} {
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Cell choice
 # ----------------------------------------------------------------------------
