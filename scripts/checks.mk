@@ -1,0 +1,122 @@
+# ============================================================================
+# checks.mk : the project's own checks beside the sign-off command
+# ============================================================================
+
+include tools/checks.mk
+
+BUILD        ?= build
+PNR          ?= openroad
+PYTHON       ?= python3
+SIGNOFF_OUT  ?= $(BUILD)/signoff
+
+# Layout stage under check: final, or an earlier one such as clock
+CHECK_STAGE  ?= final
+CHECK_OUT    := $(BUILD)/checks/$(CHECK_STAGE)
+
+# Layouts are read from the flow's folders unless a copy is named
+LAYOUT_DIR     ?= $(BUILD)
+CHECK_LEVELS   := grout_bank grout_engine grout_dir
+CHECK_PARTS    := grout_bank grout_engine
+PARTITION_LEFS := $(foreach level,$(CHECK_PARTS),$(LAYOUT_DIR)/$(level)/$(level).lef)
+CHECKS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Inputs by stage
+# ----------------------------------------------------------------------------
+
+# final: the sign-off command's routed netlist and extracted parasitics of
+# each level. route: the router's own netlist and extraction, which serves
+# both corners because the kit has one set of RC rules. Earlier stages get
+# both from their DEF, with placement estimates for the wires.
+ifeq ($(CHECK_STAGE),final)
+check_def        = $(LAYOUT_DIR)/$(1)/final.def
+check_netlist    = $(SIGNOFF_OUT)/$(1)/layout/final.v
+check_parasitics = $(SIGNOFF_OUT)/$(1)/parasitics
+check_inputs     = $(call check_netlist,$(1))
+else ifeq ($(CHECK_STAGE),route)
+check_def        = $(LAYOUT_DIR)/$(1)/final.def
+check_netlist    = $(LAYOUT_DIR)/$(1)/final.v
+check_parasitics = $(CHECK_OUT)/$(1)
+check_inputs     = $(CHECK_OUT)/$(1)/SS.spef
+
+define prepare_level
+$(CHECK_OUT)/$(1)/SS.spef: $(LAYOUT_DIR)/$(1)/final.spef $(LAYOUT_DIR)/$(1)/final.v
+	@mkdir -p $$(@D)
+	ln -sf $$(abspath $$<) $(CHECK_OUT)/$(1)/SS.spef
+	ln -sf $$(abspath $$<) $(CHECK_OUT)/$(1)/FF.spef
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call prepare_level,$(level))))
+else
+check_def        = $(LAYOUT_DIR)/$(1)/$(CHECK_STAGE).def
+check_netlist    = $(CHECK_OUT)/$(1)/netlist.v
+check_parasitics = $(CHECK_OUT)/$(1)
+check_inputs     = $(call check_netlist,$(1))
+
+define prepare_level
+$(CHECK_OUT)/$(1)/netlist.v: $(call check_def,$(1)) scripts/check_prepare.tcl scripts/check_kit.tcl
+	@mkdir -p $$(@D)
+	CHECK_OUT=$$(@D) CHECK_DEF=$$< CHECK_SDC=constraints/$(1).func.sdc \
+	PARTITION_LEFS="$(if $(filter grout_dir,$(1)),$(PARTITION_LEFS))" \
+	    $(PNR) -no_init -exit scripts/check_prepare.tcl > $$(@D)/prepare.log 2>&1 || \
+	    { tail -n 20 $$(@D)/prepare.log; exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call prepare_level,$(level))))
+endif
+
+CHECK_INPUTS   := $(foreach level,$(CHECK_LEVELS),$(call check_inputs,$(level)))
+CHECK_NETLISTS := $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+SCAN_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x128.v models/fakeregfile_64x64.v
+
+scan_netlists_grout_bank   := $(call check_netlist,grout_bank)
+scan_netlists_grout_engine := $(call check_netlist,grout_engine)
+scan_netlists_grout_dir    := $(CHECK_NETLISTS)
+scan_inputs_grout_bank     := $(call check_inputs,grout_bank)
+scan_inputs_grout_engine   := $(call check_inputs,grout_engine)
+scan_inputs_grout_dir      := $(CHECK_INPUTS)
+scan_hclk_grout_dir        := 15
+
+# The chains are traced in the netlists under test unless scan_trace_LEVEL
+# names others, such as an intact copy beside a doctored one. A fault of
+# the trace fails the check after the simulation has run.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+define scan_level
+scan_trace_$(1) ?= $$(scan_netlists_$(1))
+
+.PHONY: check-scan-$(1)
+check-scan-$(1): $$(scan_inputs_$(1))
+	@mkdir -p $(CHECK_OUT)/scan/$(1)
+	@$(PYTHON) scripts/scan_chains.py --top $(1) --out $(CHECK_OUT)/scan/$(1) --hclk-chains "$(scan_hclk_$(1))" \
+	    --chains-from $$(subst $$(space),$$(comma),$$(strip $$(scan_trace_$(1)))) \
+	    $$(foreach netlist,$$(scan_netlists_$(1)),--netlist $$(netlist)); \
+	trace=$$$$?; \
+	$(call run_scan_sim,$(CHECK_OUT)/scan/$(1),$(CHECK_OUT)/scan/$(1)/cells.v $(SCAN_MODELS) \
+	    $$(scan_netlists_$(1)) tb/scan/scan_shift_tb.sv,$(CHECK_OUT)/scan/$(1)/shift.log); \
+	simulation=$$$$?; \
+	grep -v "^warning" $(CHECK_OUT)/scan/$(1)/shift.log | grep -E "^(chain|MISMATCH|SCAN|ERROR)" | head -n 60; \
+	grep -q "SCAN PASS" $(CHECK_OUT)/scan/$(1)/shift.log && test $$$$trace -eq 0 -a $$$$simulation -eq 0
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_level,$(level))))
+
+.PHONY: check-scan
+check-scan:
+	@status=0; for level in $(CHECK_LEVELS); do $(CHECKS_MAKE) check-scan-$$level || status=1; done; exit $$status
+
+# ----------------------------------------------------------------------------
+# All own checks
+# ----------------------------------------------------------------------------
+
+# Every check runs, a failed one too, and the summary names each
+.PHONY: own-checks
+own-checks:
+	@failed=""; for target in check-scan; do \
+	    $(CHECKS_MAKE) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
