@@ -21,6 +21,10 @@ PARTITION_LEFS := $(foreach level,$(CHECK_PARTS),$(LAYOUT_DIR)/$(level)/$(level)
 CHECKS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 
+# Limits of the specification. A run may pass tighter ones to see a check
+# fail.
+FLAT_SLACK_LIMIT ?= 0
+
 # ----------------------------------------------------------------------------
 # Inputs by stage
 # ----------------------------------------------------------------------------
@@ -67,6 +71,9 @@ endif
 CHECK_INPUTS   := $(foreach level,$(CHECK_LEVELS),$(call check_inputs,$(level)))
 CHECK_NETLISTS := $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
 
+FLAT_ENV = $(foreach level,$(CHECK_LEVELS),NETLIST_$(level)=$(call check_netlist,$(level)) \
+           PARASITICS_$(level)=$(call check_parasitics,$(level)))
+
 # ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
@@ -111,12 +118,25 @@ check-scan:
 	@status=0; for level in $(CHECK_LEVELS); do $(CHECKS_MAKE) check-scan-$$level || status=1; done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Flat timing of the assembly
+# ----------------------------------------------------------------------------
+
+.PHONY: check-flat-timing
+check-flat-timing: $(CHECK_INPUTS)
+	@mkdir -p $(CHECK_OUT)/flat
+	$(FLAT_ENV) FLAT_CORNERS="slow fast" FLAT_SDC=constraints/grout_dir.func.sdc \
+	FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) FLAT_REPORT=$(CHECK_OUT)/flat/timing.txt \
+	    $(PNR) -no_init -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat/timing.log 2>&1; \
+	    status=$$?; grep -E "^(setup|hold|check|FLAT)" $(CHECK_OUT)/flat/timing.txt || tail -n 20 $(CHECK_OUT)/flat/timing.log; \
+	    test $$status -eq 0
+
+# ----------------------------------------------------------------------------
 # All own checks
 # ----------------------------------------------------------------------------
 
 # Every check runs, a failed one too, and the summary names each
 .PHONY: own-checks
 own-checks:
-	@failed=""; for target in check-scan; do \
+	@failed=""; for target in check-scan check-flat-timing; do \
 	    $(CHECKS_MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
