@@ -29,13 +29,15 @@ def read_routed_def(def_path, lyt_path, lef_paths):
     return layout, technology
 
 
-def rename_private_cells(path, keep_names, prefix):
+def rename_private_cells(path, keep_names, keep_pattern, prefix):
     """Copies a block's GDS with its own via and helper cells renamed."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     for cell in layout.each_cell():
         if cell.cell_index() == top.cell_index() or cell.name in keep_names:
+            continue
+        if keep_pattern.search(cell.name):
             continue
         cell.name = prefix + cell.name
     handle, copy_path = tempfile.mkstemp(suffix=".gds")
@@ -76,9 +78,7 @@ def main():
     copies = []
     for path in block_gds:
         block_name = os.path.basename(os.path.dirname(os.path.abspath(path)))
-        keep = set(cell_names)
-        keep.update(cell.name for cell in layout.each_cell() if allow_empty.search(cell.name))
-        copy_path = rename_private_cells(path, keep, block_name + "_")
+        copy_path = rename_private_cells(path, cell_names, allow_empty, block_name + "_")
         copies.append(copy_path)
         layout.read(copy_path, options)
     for copy_path in copies:
