@@ -82,21 +82,27 @@ module top_epoch_table #(
 
     // bind_due, admit_bound and admit_enable are registered from the next
     // state, so that the release path in the cycle after the lane register
-    // starts from flops.
+    // starts from flops. The summary clear and the release register take
+    // copies of bind_due and admit_bound (rel_bind_due, rel_admit_bound).
+    // They are placed at the west pins of the engine and the epoch state at
+    // the east pins, and a gate shared by both carried the clear across the
+    // engine and back.
     reg  [1:0] open_q;
     reg  [3:0] epoch_is_free;
     reg        epoch_wait_q;
     reg  [5:0] free_contexts_q;
     reg        bind_due;
     reg        admit_bound;
+    reg        rel_bind_due;
+    reg        rel_admit_bound;
     reg        admit_enable_q;
     wire [1:0] next_epoch;
     wire       close_now;
     wire       rel_load;
 
     assign next_epoch    = open_q + 2'd1;
-    assign close_now     = bind_due | (admit_valid & admit_bound);
-    assign rel_load      = bind_due | admit_valid;
+    assign close_now     = rel_bind_due | (admit_valid & rel_admit_bound);
+    assign rel_load      = rel_bind_due | admit_valid;
     assign admit_enable  = admit_enable_q;
 
     assign open_epoch    = open_q;
@@ -104,39 +110,74 @@ module top_epoch_table #(
     assign epoch_wait    = epoch_wait_q;
 
     // ========================================================================
-    // Epoch state
+    // Epoch state, both outcomes of the admission
     // ========================================================================
 
-    reg  [3:0] epoch_is_free_next;
-    wire [1:0] open_next;
-    wire       epoch_wait_next;
-    wire [5:0] free_contexts_next;
-    wire [1:0] next_epoch_next;
-    wire       next_epoch_free_next;
-    wire       contexts_next;
+    // Each next state is prepared from registers twice, for a cycle without
+    // an admission (hold) and for one with (admit), and admit_valid selects
+    // at the flops. admit_valid comes from the release queue beside the west
+    // pins of the engine, and the engine frees epochs and contexts at its east
+    // pins, so the select must stay the last gate of the admission loop.
+    reg  [3:0] epoch_freed;
+    reg  [3:0] epoch_is_free_closed;
+    wire [1:0] epoch_after_next;
+    wire       close_hold;
+    wire       close_admit;
+    wire       next_free_open;
+    wire       next_free_closed;
 
     always @(*) begin
-        epoch_is_free_next = epoch_is_free;
+        epoch_freed = epoch_is_free;
         if (epoch_free_q) begin
-            epoch_is_free_next[epoch_free_id_q] = 1'b1;
+            epoch_freed[epoch_free_id_q] = 1'b1;
         end
-        if (close_now) begin
-            epoch_is_free_next[next_epoch] = 1'b0;
-        end
+        epoch_is_free_closed             = epoch_freed;
+        epoch_is_free_closed[next_epoch] = 1'b0;
     end
 
-    assign open_next            = close_now ? next_epoch : open_q;
-    assign epoch_wait_next      = bind_due ? 1'b0 : (epoch_wait_q | (admit_valid & ~admit_bound));
-    assign free_contexts_next   = (admit_valid & ~context_free_q) ? free_contexts_q - 6'd1
-                                : (~admit_valid & context_free_q) ? free_contexts_q + 6'd1
-                                : free_contexts_q;
-    assign next_epoch_next      = open_next + 2'd1;
-    assign next_epoch_free_next = epoch_is_free_next[next_epoch_next];
+    assign epoch_after_next = open_q + 2'd2;
+    assign close_hold       = bind_due;
+    assign close_admit      = bind_due | admit_bound;
+    assign next_free_open   = epoch_freed[next_epoch];
+    assign next_free_closed = epoch_freed[epoch_after_next];
 
-    // Free contexts remain unless the last one is admitted now
-    assign contexts_next        = context_free_q
-                                | (free_contexts_q > 6'd1)
-                                | ((free_contexts_q == 6'd1) & ~admit_valid);
+    // Without an admission
+    wire [1:0] open_hold;
+    wire [3:0] epoch_is_free_hold;
+    wire       wait_hold;
+    wire [5:0] contexts_hold;
+    wire       next_free_hold;
+    wire       bind_hold;
+    wire       bound_hold;
+    wire       enable_hold;
+
+    assign open_hold          = close_hold ? next_epoch : open_q;
+    assign epoch_is_free_hold = close_hold ? epoch_is_free_closed : epoch_freed;
+    assign wait_hold          = ~bind_due & epoch_wait_q;
+    assign contexts_hold      = context_free_q ? free_contexts_q + 6'd1 : free_contexts_q;
+    assign next_free_hold     = close_hold ? next_free_closed : next_free_open;
+    assign bind_hold          = wait_hold & next_free_hold;
+    assign bound_hold         = ~wait_hold & next_free_hold;
+    assign enable_hold        = (context_free_q | (free_contexts_q != 6'd0)) & ~bind_hold;
+
+    // With an admission, which takes a context
+    wire [1:0] open_admit;
+    wire [3:0] epoch_is_free_admit;
+    wire       wait_admit;
+    wire [5:0] contexts_admit;
+    wire       next_free_admit;
+    wire       bind_admit;
+    wire       bound_admit;
+    wire       enable_admit;
+
+    assign open_admit          = close_admit ? next_epoch : open_q;
+    assign epoch_is_free_admit = close_admit ? epoch_is_free_closed : epoch_freed;
+    assign wait_admit          = ~bind_due & (epoch_wait_q | ~admit_bound);
+    assign contexts_admit      = context_free_q ? free_contexts_q : free_contexts_q - 6'd1;
+    assign next_free_admit     = close_admit ? next_free_closed : next_free_open;
+    assign bind_admit          = wait_admit & next_free_admit;
+    assign bound_admit         = ~wait_admit & next_free_admit;
+    assign enable_admit        = (context_free_q | (free_contexts_q > 6'd1)) & ~bind_admit;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -146,15 +187,29 @@ module top_epoch_table #(
             free_contexts_q <= RELEASE_CONTEXTS[5:0];
             bind_due        <= 1'b0;
             admit_bound     <= 1'b1;
+            rel_bind_due    <= 1'b0;
+            rel_admit_bound <= 1'b1;
             admit_enable_q  <= 1'b1;
+        end else if (admit_valid) begin
+            open_q          <= open_admit;
+            epoch_is_free   <= epoch_is_free_admit;
+            epoch_wait_q    <= wait_admit;
+            free_contexts_q <= contexts_admit;
+            bind_due        <= bind_admit;
+            admit_bound     <= bound_admit;
+            rel_bind_due    <= bind_admit;
+            rel_admit_bound <= bound_admit;
+            admit_enable_q  <= enable_admit;
         end else begin
-            open_q          <= open_next;
-            epoch_is_free   <= epoch_is_free_next;
-            epoch_wait_q    <= epoch_wait_next;
-            free_contexts_q <= free_contexts_next;
-            bind_due        <= epoch_wait_next & next_epoch_free_next;
-            admit_bound     <= ~epoch_wait_next & next_epoch_free_next;
-            admit_enable_q  <= contexts_next & ~(epoch_wait_next & next_epoch_free_next);
+            open_q          <= open_hold;
+            epoch_is_free   <= epoch_is_free_hold;
+            epoch_wait_q    <= wait_hold;
+            free_contexts_q <= contexts_hold;
+            bind_due        <= bind_hold;
+            admit_bound     <= bound_hold;
+            rel_bind_due    <= bind_hold;
+            rel_admit_bound <= bound_hold;
+            admit_enable_q  <= enable_hold;
         end
     end
 
@@ -213,8 +268,8 @@ module top_epoch_table #(
     end
 
     always @(posedge rel_clk) begin
-        rel_bind    <= bind_due;
-        rel_bound   <= ~bind_due & admit_bound;
+        rel_bind    <= rel_bind_due;
+        rel_bound   <= ~rel_bind_due & rel_admit_bound;
         rel_tile    <= admit_tile;
         rel_tag     <= admit_tag;
         rel_epoch   <= open_q;
