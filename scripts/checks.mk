@@ -23,7 +23,11 @@ PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 
 # Limits of the specification. A run may pass tighter ones to see a check
 # fail.
+INSERTION_LIMIT  ?= 595
+SKEW_LIMIT       ?= 100
+CLOCK_SLEW_LIMIT ?=
 FLAT_SLACK_LIMIT ?= 0
+TARGET_LIMITS    ?=
 
 # ----------------------------------------------------------------------------
 # Inputs by stage
@@ -131,12 +135,54 @@ check-flat-timing: $(CHECK_INPUTS)
 	    test $$status -eq 0
 
 # ----------------------------------------------------------------------------
+# Targets that the sign-off command does not measure
+# ----------------------------------------------------------------------------
+
+# Clock checks one corner and mode a session: func at SS and FF for
+# insertion delay, skew and slew, shift for slew alone
+CLOCK_RUNS := func.slow func.fast shift.slow shift.fast
+
+define clock_run
+.PHONY: check-clock-$(1)
+check-clock-$(1): $(CHECK_INPUTS)
+	@mkdir -p $(CHECK_OUT)/flat
+	$(FLAT_ENV) FLAT_CORNERS=$(word 2,$(subst ., ,$(1))) FLAT_MODE=$(word 1,$(subst ., ,$(1))) \
+	FLAT_SDC=constraints/grout_dir.$(word 1,$(subst ., ,$(1))).sdc \
+	INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) CLOCK_SLEW_LIMIT="$(CLOCK_SLEW_LIMIT)" \
+	FLAT_REPORT=$(CHECK_OUT)/flat/clock.$(1).txt \
+	    $(PNR) -no_init -exit scripts/flat_clock.tcl > $(CHECK_OUT)/flat/clock.$(1).log 2>&1; \
+	    status=$$$$?; grep -E "^(clk|hclk|clock|MISS|FLAT|worst|no set| +[0-9.]+ ps)" $(CHECK_OUT)/flat/clock.$(1).txt || \
+	    tail -n 20 $(CHECK_OUT)/flat/clock.$(1).log; test $$$$status -eq 0
+endef
+$(foreach run,$(CLOCK_RUNS),$(eval $(call clock_run,$(run))))
+
+# The insertion delay table per partition is a hand-off file of both corners
+.PHONY: check-clock
+check-clock:
+	@status=0; for run in $(CLOCK_RUNS); do $(CHECKS_MAKE) check-clock-$$run || status=1; done; \
+	{ for corner in slow fast; do sed -n '/^# clock insertion delay/,/^worst boundary/p' \
+	    $(CHECK_OUT)/flat/clock.func.$$corner.txt; echo; done; } > $(CHECK_OUT)/insertion_delay.txt; \
+	echo "insertion delay table: $(CHECK_OUT)/insertion_delay.txt"; exit $$status
+
+.PHONY: check-layout-targets
+check-layout-targets:
+	@mkdir -p $(CHECK_OUT)
+	$(PYTHON) scripts/check_targets.py --report $(CHECK_OUT)/targets.txt --lef $(PARTITION_LEFS) \
+	    $(foreach level,$(CHECK_PARTS),--floorplan $(level) $(LAYOUT_DIR)/$(level)/floorplan.def) \
+	    $(foreach level,$(CHECK_LEVELS),--layout $(level) $(call check_def,$(level))) $(TARGET_LIMITS)
+
+.PHONY: check-targets
+check-targets:
+	@status=0; for target in check-layout-targets check-clock; do \
+	    $(CHECKS_MAKE) $$target || status=1; done; exit $$status
+
+# ----------------------------------------------------------------------------
 # All own checks
 # ----------------------------------------------------------------------------
 
 # Every check runs, a failed one too, and the summary names each
 .PHONY: own-checks
 own-checks:
-	@failed=""; for target in check-scan check-flat-timing; do \
+	@failed=""; for target in check-scan check-flat-timing check-targets; do \
 	    $(CHECKS_MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"

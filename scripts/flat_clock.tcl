@@ -1,0 +1,275 @@
+# ============================================================================
+# flat_clock.tcl : insertion delay, skew and clock slew of the assembly
+# ============================================================================
+
+source [file dirname [info script]]/flat_load.tcl
+
+set corner [lindex $corners 0]
+set mode $::env(FLAT_MODE)
+set insertion_limit $::env(INSERTION_LIMIT)
+set skew_limit $::env(SKEW_LIMIT)
+set misses 0
+
+proc miss {text} {
+    report_line "MISS $text"
+    incr ::misses
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew limit of the constraints
+# ----------------------------------------------------------------------------
+
+# The number of a set_max_transition line with -clock_path, tightest first
+proc sdc_clock_slew_limit {path} {
+    set limit ""
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text \n] {
+        if {![regexp {^\s*set_max_transition\s} $line] || ![string match *-clock_path* $line]} {
+            continue
+        }
+        foreach word [lrange $line 1 end] {
+            if {[string is double -strict $word]} {
+                if {$limit eq "" || $word < $limit} {
+                    set limit $word
+                }
+                break
+            }
+        }
+    }
+    return $limit
+}
+
+# Every level's constraints count, because the partitions' trees are part
+# of the flat one. A limit given to the run can only tighten them.
+set slew_limit ""
+foreach sdc [glob [file dirname $::env(FLAT_SDC)]/*.sdc] {
+    set found [sdc_clock_slew_limit $sdc]
+    if {$found ne "" && ($slew_limit eq "" || $found < $slew_limit)} {
+        set slew_limit $found
+    }
+}
+set given $::env(CLOCK_SLEW_LIMIT)
+if {$given ne "" && ($slew_limit eq "" || $given < $slew_limit)} {
+    set slew_limit $given
+}
+
+# ----------------------------------------------------------------------------
+# Slew at every pin of the clock tree
+# ----------------------------------------------------------------------------
+
+# A pin is on the tree when a clock reaches it: buffer, gate and sink pins
+set tree_pins {}
+foreach pin [get_pins -hierarchical *] {
+    if {![get_property $pin is_hierarchical] && [llength [get_property $pin clocks]]} {
+        lappend tree_pins $pin
+    }
+}
+
+set slews {}
+foreach pin $tree_pins {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lappend slews [list $slew [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+
+report_line ""
+report_line [format "clock tree pins %d, worst slew %.1f ps at %s (%s, %s)" [llength $tree_pins] \
+    {*}[lindex $slews 0] $mode $corner]
+if {$slew_limit eq ""} {
+    report_line "no set_max_transition -clock_path in the constraints, slew not judged"
+} else {
+    set over 0
+    foreach item $slews {
+        if {[lindex $item 0] <= $slew_limit} {
+            break
+        }
+        if {[incr over] <= 10} {
+            report_line [format "  %7.1f ps  %s" {*}$item]
+        }
+    }
+    if {$over > 0} {
+        miss "$over clock tree pins over the slew limit of $slew_limit ps"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival at every sink
+# ----------------------------------------------------------------------------
+
+# Shift mode shares the tree with func mode, so only slew is read there
+if {$mode eq "func"} {
+    set sinks {}
+    set clock_pin_of {}
+    foreach pin [all_registers -clock_pins] {
+        set late [get_property $pin arrival_max_rise]
+        if {$late eq ""} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set name [get_full_name $pin]
+        dict set sinks $name [list [get_name [lindex [get_property $pin clocks] 0]] $early $late]
+        if {![dict exists $clock_pin_of [file dirname $name]]} {
+            dict set clock_pin_of [file dirname $name] $name
+        }
+    }
+
+    proc mean_arrival {name} {
+        lassign [dict get $::sinks $name] clock early late
+        return [expr {($early + $late) / 2.0}]
+    }
+
+    # Insertion is the late arrival. Skew runs from the earliest early
+    # arrival to the latest late one, so OCV is inside it without credit for
+    # the common part of the tree. The spread of mean arrivals is given too.
+    report_line ""
+    report_line [format "%-6s %8s %14s %14s %10s %12s" clock sinks "earliest ps" "latest ps" "skew ps" "mean spread"]
+    foreach clock [lsort -unique [lmap {name value} $sinks {lindex $value 0}]] {
+        set earliest ""
+        set latest ""
+        set means {}
+        dict for {name value} $sinks {
+            lassign $value sink_clock early late
+            if {$sink_clock ne $clock} {
+                continue
+            }
+            lappend means [expr {($early + $late) / 2.0}]
+            if {$earliest eq "" || $early < $earliest} {
+                set earliest $early
+                set earliest_pin $name
+            }
+            if {$latest eq "" || $late > $latest} {
+                set latest $late
+                set latest_pin $name
+            }
+        }
+        set skew [expr {$latest - $earliest}]
+        set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+        report_line [format "%-6s %8d %14.1f %14.1f %10.1f %12.1f" $clock [llength $means] $earliest $latest $skew $spread]
+        report_line "       earliest at $earliest_pin"
+        report_line "       latest at $latest_pin"
+        if {$latest > $insertion_limit} {
+            miss [format "%s insertion delay %.1f ps is over %s ps" $clock $latest $insertion_limit]
+        }
+        if {$skew > $skew_limit} {
+            miss [format "%s skew %.1f ps is over %s ps" $clock $skew $skew_limit]
+        }
+    }
+
+    # --------------------------------------------------------------------------
+    # Port registers on both sides of each boundary
+    # --------------------------------------------------------------------------
+
+    proc boundary_pins {instance} {
+        set pins {}
+        foreach pin [get_pins $instance/*] {
+            if {![regexp {^(clk|scan_)} [get_property $pin name]]} {
+                lappend pins $pin
+            }
+        }
+        return $pins
+    }
+
+    proc sink_of {pin} {
+        if {[get_property $pin is_port]} {
+            return ""
+        }
+        set instance [file dirname [get_full_name $pin]]
+        if {[dict exists $::clock_pin_of $instance]} {
+            return [dict get $::clock_pin_of $instance]
+        }
+        return ""
+    }
+
+    proc summary {label names} {
+        if {[llength $names] == 0} {
+            return [format "%-40s %6d" $label 0]
+        }
+        set values [lsort -real [lmap name $names {mean_arrival $name}]]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        return [format "%-40s %6d %8.1f %8.1f %8.1f" $label [llength $values] [lindex $values 0] $mean [lindex $values end]]
+    }
+
+    set table {}
+    set worst_pair 0.0
+    foreach instance $partition_instances {
+        set inside_inputs {}
+        set inside_outputs {}
+        set facing {}
+        set paths [find_timing_paths -through [boundary_pins $instance] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1]
+        foreach path $paths {
+            set launch [sink_of [get_property $path startpoint]]
+            set capture [sink_of [get_property $path endpoint]]
+            if {$launch eq "" || $capture eq ""} {
+                continue
+            }
+            foreach {sink list_inside} [list $capture inside_inputs $launch inside_outputs] {
+                if {[string match $instance/* $sink]} {
+                    lappend $list_inside $sink
+                } else {
+                    lappend facing $sink
+                }
+            }
+            set pair [expr {abs([mean_arrival $capture] - [mean_arrival $launch])}]
+            if {$pair > $worst_pair} {
+                set worst_pair $pair
+                set worst_pair_text "[file dirname $launch] to [file dirname $capture]"
+            }
+        }
+
+        set macros {}
+        set flops {}
+        dict for {name value} $sinks {
+            if {![string match $instance/* $name]} {
+                continue
+            }
+            if {[regexp {/(clk|rclk|wclk)$} $name]} {
+                lappend macros $name
+            } else {
+                lappend flops $name
+            }
+        }
+        lappend table [summary "$instance input port registers" [lsort -unique $inside_inputs]]
+        lappend table [summary "$instance output port registers" [lsort -unique $inside_outputs]]
+        lappend table [summary "$instance macro clock pins" $macros]
+        lappend table [summary "$instance all flip-flops" $flops]
+        lappend table [summary "registers facing $instance" [lsort -unique $facing]]
+    }
+
+    foreach clock {clk hclk} {
+        set top_flops {}
+        dict for {name value} $sinks {
+            if {[lindex $value 0] eq $clock && ![regexp {^u_(bank[0-3]|engine)/} $name]} {
+                lappend top_flops $name
+            }
+        }
+        lappend table [summary "top flip-flops on $clock" $top_flops]
+    }
+
+    report_line ""
+    report_line "# clock insertion delay at $corner, mean of early and late, ps"
+    report_line [format "%-40s %6s %8s %8s %8s" sinks count min mean max]
+    foreach line $table {
+        report_line $line
+    }
+    report_line ""
+    report_line [format "worst boundary pair %.1f ps, %s" $worst_pair $worst_pair_text]
+    if {$worst_pair > $skew_limit} {
+        miss [format "boundary port registers %.1f ps apart, over %s ps" $worst_pair $skew_limit]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+report_line ""
+if {$misses > 0} {
+    report_line "FLAT CLOCK FAIL: $misses misses ($mode, $corner)"
+    close $report
+    exit 1
+}
+report_line "FLAT CLOCK PASS ($mode, $corner)"
+close $report
