@@ -9,9 +9,12 @@ PNR          ?= openroad
 PYTHON       ?= python3
 SIGNOFF_OUT  ?= $(BUILD)/signoff
 
-# Layout stage under check: final, or an earlier one such as clock
+# Layout stage under check: final, route, or an earlier one such as clock.
+# CHECK_STAGE_<level> sets one level apart, and the reports of such a run
+# go to the folder named by CHECK_RUN.
 CHECK_STAGE  ?= final
-CHECK_OUT    := $(BUILD)/checks/$(CHECK_STAGE)
+CHECK_RUN    ?= $(CHECK_STAGE)
+CHECK_OUT    := $(BUILD)/checks/$(CHECK_RUN)
 
 # Layouts are read from the flow's folders unless a copy is named
 LAYOUT_DIR     ?= $(BUILD)
@@ -37,40 +40,34 @@ TARGET_LIMITS    ?=
 # each level. route: the router's own netlist and extraction, which serves
 # both corners because the kit has one set of RC rules. Earlier stages get
 # both from their DEF, with placement estimates for the wires.
-ifeq ($(CHECK_STAGE),final)
-check_def        = $(LAYOUT_DIR)/$(1)/final.def
-check_netlist    = $(SIGNOFF_OUT)/$(1)/layout/final.v
-check_parasitics = $(SIGNOFF_OUT)/$(1)/parasitics
-check_inputs     = $(call check_netlist,$(1))
-else ifeq ($(CHECK_STAGE),route)
-check_def        = $(LAYOUT_DIR)/$(1)/final.def
-check_netlist    = $(LAYOUT_DIR)/$(1)/final.v
-check_parasitics = $(CHECK_OUT)/$(1)
-check_inputs     = $(CHECK_OUT)/$(1)/SS.spef
+stage_of = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
+stage_dir = $(BUILD)/checks/$(call stage_of,$(1))/$(1)
+routed = $(filter final route,$(call stage_of,$(1)))
 
-define prepare_level
-$(CHECK_OUT)/$(1)/SS.spef: $(LAYOUT_DIR)/$(1)/final.spef $(LAYOUT_DIR)/$(1)/final.v
+check_def        = $(LAYOUT_DIR)/$(1)/$(if $(call routed,$(1)),final,$(call stage_of,$(1))).def
+check_netlist    = $(if $(filter final,$(call stage_of,$(1))),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(if \
+                   $(call routed,$(1)),$(LAYOUT_DIR)/$(1)/final.v,$(call stage_dir,$(1))/netlist.v))
+check_parasitics = $(if $(filter final,$(call stage_of,$(1))),$(SIGNOFF_OUT)/$(1)/parasitics,$(call stage_dir,$(1)))
+check_inputs     = $(if $(filter route,$(call stage_of,$(1))),$(call stage_dir,$(1))/SS.spef,$(call check_netlist,$(1)))
+
+define prepare_routed
+$(call stage_dir,$(1))/SS.spef: $(LAYOUT_DIR)/$(1)/final.spef $(LAYOUT_DIR)/$(1)/final.v
 	@mkdir -p $$(@D)
-	ln -sf $$(abspath $$<) $(CHECK_OUT)/$(1)/SS.spef
-	ln -sf $$(abspath $$<) $(CHECK_OUT)/$(1)/FF.spef
+	ln -sf $$(abspath $$<) $$(@D)/SS.spef
+	ln -sf $$(abspath $$<) $$(@D)/FF.spef
 endef
-$(foreach level,$(CHECK_LEVELS),$(eval $(call prepare_level,$(level))))
-else
-check_def        = $(LAYOUT_DIR)/$(1)/$(CHECK_STAGE).def
-check_netlist    = $(CHECK_OUT)/$(1)/netlist.v
-check_parasitics = $(CHECK_OUT)/$(1)
-check_inputs     = $(call check_netlist,$(1))
 
-define prepare_level
-$(CHECK_OUT)/$(1)/netlist.v: $(call check_def,$(1)) scripts/check_prepare.tcl scripts/check_kit.tcl
+define prepare_placed
+$(call stage_dir,$(1))/netlist.v: $(call check_def,$(1)) scripts/check_prepare.tcl scripts/check_kit.tcl
 	@mkdir -p $$(@D)
 	CHECK_OUT=$$(@D) CHECK_DEF=$$< CHECK_SDC=constraints/$(1).func.sdc \
 	PARTITION_LEFS="$(if $(filter grout_dir,$(1)),$(PARTITION_LEFS))" \
 	    $(PNR) -no_init -exit scripts/check_prepare.tcl > $$(@D)/prepare.log 2>&1 || \
 	    { tail -n 20 $$(@D)/prepare.log; exit 1; }
 endef
-$(foreach level,$(CHECK_LEVELS),$(eval $(call prepare_level,$(level))))
-endif
+
+$(foreach level,$(CHECK_LEVELS),$(if $(filter route,$(call stage_of,$(level))),$(eval $(call prepare_routed,$(level))),$(if \
+    $(filter final,$(call stage_of,$(level))),,$(eval $(call prepare_placed,$(level))))))
 
 CHECK_INPUTS   := $(foreach level,$(CHECK_LEVELS),$(call check_inputs,$(level)))
 CHECK_NETLISTS := $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
@@ -128,7 +125,7 @@ check-scan:
 .PHONY: check-flat-timing
 check-flat-timing: $(CHECK_INPUTS)
 	@mkdir -p $(CHECK_OUT)/flat
-	$(FLAT_ENV) FLAT_CORNERS="slow fast" FLAT_SDC=constraints/grout_dir.func.sdc \
+	@$(FLAT_ENV) FLAT_CORNERS="slow fast" FLAT_SDC=constraints/grout_dir.func.sdc \
 	FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) FLAT_REPORT=$(CHECK_OUT)/flat/timing.txt \
 	    $(PNR) -no_init -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat/timing.log 2>&1; \
 	    status=$$?; grep -E "^(setup|hold|check|FLAT)" $(CHECK_OUT)/flat/timing.txt || tail -n 20 $(CHECK_OUT)/flat/timing.log; \
@@ -146,7 +143,7 @@ define clock_run
 .PHONY: check-clock-$(1)
 check-clock-$(1): $(CHECK_INPUTS)
 	@mkdir -p $(CHECK_OUT)/flat
-	$(FLAT_ENV) FLAT_CORNERS=$(word 2,$(subst ., ,$(1))) FLAT_MODE=$(word 1,$(subst ., ,$(1))) \
+	@$(FLAT_ENV) FLAT_CORNERS=$(word 2,$(subst ., ,$(1))) FLAT_MODE=$(word 1,$(subst ., ,$(1))) \
 	FLAT_SDC=constraints/grout_dir.$(word 1,$(subst ., ,$(1))).sdc \
 	INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) CLOCK_SLEW_LIMIT="$(CLOCK_SLEW_LIMIT)" \
 	FLAT_REPORT=$(CHECK_OUT)/flat/clock.$(1).txt \
