@@ -56,3 +56,36 @@ names  = [
     "e_pk1_data[15]", "e_pk1_data[14]", "e_pk1_data[13]", "e_pk1_data[12]",
 ]
 reason = "packet bits 47:45 and 31:12 belong to no field of any packet type and are zero by the packet format"
+
+# Scan ports sit on the north edge and take the west budget. Shift mode
+# keeps the functional budgets of every interface.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "w_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "e_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
