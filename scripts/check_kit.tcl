@@ -7,6 +7,8 @@ set liberty_dir $platform/lib/NLDM
 set macro_names {fakeram_256x128 fakeregfile_64x64}
 array set corner_tag {slow SS fast FF typical TT}
 
+set_thread_count $::env(THREADS)
+
 proc read_kit_lefs {{extra {}}} {
     read_lef $::platform/lef/asap7_tech_1x_201209.lef
     foreach flavor {R L SL} {

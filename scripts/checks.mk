@@ -23,6 +23,7 @@ CHECK_PARTS    := grout_bank grout_engine
 PARTITION_LEFS := $(foreach level,$(CHECK_PARTS),$(LAYOUT_DIR)/$(level)/$(level).lef)
 CHECKS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+PNR_THREADS    ?= 4
 
 # Limits of the specification. A run may pass tighter ones to see a check
 # fail.
@@ -60,7 +61,7 @@ endef
 define prepare_placed
 $(call stage_dir,$(1))/netlist.v: $(call check_def,$(1)) scripts/check_prepare.tcl scripts/check_kit.tcl
 	@mkdir -p $$(@D)
-	CHECK_OUT=$$(@D) CHECK_DEF=$$< CHECK_SDC=constraints/$(1).func.sdc \
+	THREADS=$(PNR_THREADS) CHECK_OUT=$$(@D) CHECK_DEF=$$< CHECK_SDC=constraints/$(1).func.sdc \
 	PARTITION_LEFS="$(if $(filter grout_dir,$(1)),$(PARTITION_LEFS))" \
 	    $(PNR) -no_init -exit scripts/check_prepare.tcl > $$(@D)/prepare.log 2>&1 || \
 	    { tail -n 20 $$(@D)/prepare.log; exit 1; }
@@ -72,7 +73,7 @@ $(foreach level,$(CHECK_LEVELS),$(if $(filter route,$(call stage_of,$(level))),$
 CHECK_INPUTS   := $(foreach level,$(CHECK_LEVELS),$(call check_inputs,$(level)))
 CHECK_NETLISTS := $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
 
-FLAT_ENV = $(foreach level,$(CHECK_LEVELS),NETLIST_$(level)=$(call check_netlist,$(level)) \
+FLAT_ENV = THREADS=$(PNR_THREADS) $(foreach level,$(CHECK_LEVELS),NETLIST_$(level)=$(call check_netlist,$(level)) \
            PARASITICS_$(level)=$(call check_parasitics,$(level)))
 
 # ----------------------------------------------------------------------------
