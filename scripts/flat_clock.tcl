@@ -100,19 +100,35 @@ if {$slew_limit eq ""} {
 
 # Shift mode shares the tree with func mode, so only slew is read there
 if {$mode eq "func"} {
+    # Register clock pins, and every clock pin of the macros, whose write
+    # and read clocks are not both taken as register clocks
+    set sink_pins [all_registers -clock_pins]
+    foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+        foreach pin [get_pins -of_objects $macro] {
+            if {[get_property $pin is_clock]} {
+                lappend sink_pins $pin
+            }
+        }
+    }
+
     set sinks {}
     set clock_pin_of {}
-    foreach pin [all_registers -clock_pins] {
+    set unclocked 0
+    foreach pin $sink_pins {
+        set name [get_full_name $pin]
         set late [get_property $pin arrival_max_rise]
         if {$late eq ""} {
+            incr unclocked
             continue
         }
         set early [get_property $pin arrival_min_rise]
-        set name [get_full_name $pin]
         dict set sinks $name [list [get_name [lindex [get_property $pin clocks] 0]] $early $late]
         if {![dict exists $clock_pin_of [file dirname $name]]} {
             dict set clock_pin_of [file dirname $name] $name
         }
+    }
+    if {$unclocked > 0} {
+        miss "$unclocked register or macro clock pins have no clock arrival"
     }
 
     proc mean_arrival {name} {
