@@ -584,7 +584,7 @@ module grout_dir_tb;
     end
 
     // ------------------------------------------------------------------------
-    // Stimulus helpers
+    // Stimulus tasks
     // ------------------------------------------------------------------------
 
     task automatic queue_store(bit [12:0] addr, longint not_before = 0, bit exact = 0);
@@ -1253,6 +1253,9 @@ module grout_dir_tb;
         wait_idle();
         ack_delay = 5;
 
+        // A stream of merges on one macro does not starve a walk there
+        test_merge_stream();
+
         // ACK with nothing outstanding, unknown message
         queue_message(0, message_ack(5, 3));
         expect_ack_errors++;
@@ -1279,6 +1282,37 @@ module grout_dir_tb;
         wait_idle();
 
         test_policy_during_walk();
+    endtask
+
+    // Merges saturate the walked line's macro, before and after the RELEASE
+    task automatic test_merge_stream();
+        for (int bank = 0; bank < 4; bank++) begin
+            int     line_x = line_of(bank, 9, 4 + bank);
+            longint arrival;
+            longint packets_before;
+            register_line(0, 7, line_x);
+            store_line(line_x);
+            wait_idle();
+            wait_cycles(70);
+            for (int step = 0; step < 600; step++) begin
+                register_line(step % 2, 20 + step % 90,
+                              line_of(bank, 10 + step % 4, 4 * ((step / 4) % 16) + bank));
+                if (step == 199)
+                    release_from(1, 115);
+            end
+            packets_before = total_packets;
+            while (model.in_flight() == 0)
+                @(posedge clk);
+            arrival = model.inflight[0].arrival;
+            wait_packets(packets_before + 1);
+            if (trace)
+                $display("cycle %0d merge stream on bank %0d: first packet %0d cycles after the RELEASE",
+                         cycle, bank, cycle - arrival);
+            if (cycle - arrival > 200)
+                fail(cycle, $sformatf("walk on bank %0d waited %0d cycles behind merges on its macro",
+                                      bank, cycle - arrival));
+            wait_idle();
+        end
     endtask
 
     // POLICY write during a walk, checked by a second release
