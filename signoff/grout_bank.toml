@@ -39,3 +39,8 @@ input_ns  = [-0.040, 0.640]
 output_ns = [-0.040, 0.640]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "scan_mode is a scan port of every level; the bank has no reset synchronizer or test mux that it would select"

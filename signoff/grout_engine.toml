@@ -55,3 +55,8 @@ names  = [
     "cpl_data[4]", "cpl_data[3]", "cpl_data[2]", "cpl_data[1]", "cpl_data[0]",
 ]
 reason = "packet bits that no field of the packet type uses, and the type bits of the streams, are constants of the packet format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode", "b0_dirty_epoch", "b1_dirty_epoch", "b2_dirty_epoch", "b3_dirty_epoch"]
+reason = "scan_mode selects nothing in the engine, which has no reset synchronizer; the engine walks one epoch at a time, so the epoch that a bank returns with each dirty word is not needed"
