@@ -136,35 +136,130 @@ if {$mode eq "func"} {
         return [expr {($early + $late) / 2.0}]
     }
 
-    # Insertion is the late arrival. Skew runs from the earliest early
-    # arrival to the latest late one, so OCV is inside it without credit for
-    # the common part of the tree. The spread of mean arrivals is given too.
+    # --------------------------------------------------------------------------
+    # Clock tree above each sink
+    # --------------------------------------------------------------------------
+
+    # Driver pin of the net at a pin, across partition ports. A net inside a
+    # partition that meets its port carries the port's name.
+    proc tree_driver {pin} {
+        set net [get_nets -of_objects $pin]
+        for {set hop 0} {$hop < 4} {incr hop} {
+            set key [get_full_name $net]
+            if {[dict exists $::driver_of_net $key]} {
+                return [dict get $::driver_of_net $key]
+            }
+            foreach other [get_pins -of_objects $net] {
+                if {[get_property $other direction] eq "output" && ![get_property $other is_hierarchical]} {
+                    dict set ::driver_of_net $key $other
+                    return $other
+                }
+            }
+            set port_pin [get_pins -quiet $key]
+            if {[llength $port_pin] != 1 || ![get_property $port_pin is_hierarchical]} {
+                return ""
+            }
+            set net [get_nets -of_objects $port_pin]
+        }
+        return ""
+    }
+
+    proc clock_input_of {output} {
+        foreach pin [get_pins -of_objects [get_cells -of_objects $output]] {
+            if {[get_property $pin direction] eq "input" && [llength [get_property $pin clocks]]} {
+                return $pin
+            }
+        }
+        return ""
+    }
+
+    # Each sink and tree cell output hangs under the output that drives it,
+    # or under the clock port at the root
+    set driver_of_net {}
+    set children {}
+    set node_arrival {}
+    dict for {name value} $sinks {
+        set child $name
+        set driver [tree_driver [get_pins $name]]
+        while {1} {
+            set parent [expr {$driver eq "" ? "root:[lindex $value 0]" : [get_full_name $driver]}]
+            set known [dict exists $children $parent]
+            dict lappend children $parent $child
+            if {$known || $driver eq ""} {
+                break
+            }
+            dict set node_arrival $parent [list [get_property $driver arrival_min_rise] [get_property $driver arrival_max_rise]]
+            set child $parent
+            set input [clock_input_of $driver]
+            set driver [expr {$input eq "" ? "" : [tree_driver $input]}]
+        }
+    }
+
+    # Latest late and earliest early arrival under a node, and the worst
+    # pair of sinks under it, less the OCV of the path they share
+    proc subtree {node} {
+        if {![dict exists $::children $node]} {
+            lassign [dict get $::sinks $node] clock early late
+            return [list $late $node $early $node -1e9 {}]
+        }
+        set credit 0.0
+        if {[dict exists $::node_arrival $node]} {
+            lassign [dict get $::node_arrival $node] early late
+            set credit [expr {$late - $early}]
+        }
+        set lates {}
+        set earlies {}
+        set worst -1e9
+        set worst_pair {}
+        foreach child [dict get $::children $node] {
+            lassign [subtree $child] late late_sink early early_sink skew pair
+            lappend lates [list $late $late_sink $child]
+            lappend earlies [list $early $early_sink $child]
+            if {$skew > $worst} {
+                set worst $skew
+                set worst_pair $pair
+            }
+        }
+        set lates [lsort -real -decreasing -index 0 $lates]
+        set earlies [lsort -real -index 0 $earlies]
+        foreach latest [lrange $lates 0 1] {
+            foreach earliest [lrange $earlies 0 1] {
+                if {[lindex $latest 2] eq [lindex $earliest 2]} {
+                    continue
+                }
+                set skew [expr {[lindex $latest 0] - [lindex $earliest 0] - $credit}]
+                if {$skew > $worst} {
+                    set worst $skew
+                    set worst_pair [list [lindex $latest 1] [lindex $earliest 1]]
+                }
+            }
+        }
+        return [list {*}[lrange [lindex $lates 0] 0 1] {*}[lrange [lindex $earlies 0] 0 1] $worst $worst_pair]
+    }
+
+    # --------------------------------------------------------------------------
+    # Insertion delay and skew
+    # --------------------------------------------------------------------------
+
+    # Insertion is the late arrival. Skew is the latest late arrival against
+    # the earliest early one over any two sinks, less the OCV of their
+    # common path. The plain spread of mean arrivals is given too.
     report_line ""
     report_line [format "%-6s %8s %14s %14s %10s %12s" clock sinks "earliest ps" "latest ps" "skew ps" "mean spread"]
     foreach clock [lsort -unique [lmap {name value} $sinks {lindex $value 0}]] {
-        set earliest ""
-        set latest ""
+        lassign [subtree "root:$clock"] latest latest_pin earliest earliest_pin skew pair
         set means {}
         dict for {name value} $sinks {
             lassign $value sink_clock early late
-            if {$sink_clock ne $clock} {
-                continue
-            }
-            lappend means [expr {($early + $late) / 2.0}]
-            if {$earliest eq "" || $early < $earliest} {
-                set earliest $early
-                set earliest_pin $name
-            }
-            if {$latest eq "" || $late > $latest} {
-                set latest $late
-                set latest_pin $name
+            if {$sink_clock eq $clock} {
+                lappend means [expr {($early + $late) / 2.0}]
             }
         }
-        set skew [expr {$latest - $earliest}]
         set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
         report_line [format "%-6s %8d %14.1f %14.1f %10.1f %12.1f" $clock [llength $means] $earliest $latest $skew $spread]
         report_line "       earliest at $earliest_pin"
         report_line "       latest at $latest_pin"
+        report_line "       skew between [lindex $pair 0] and [lindex $pair 1]"
         if {$latest > $insertion_limit} {
             miss [format "%s insertion delay %.1f ps is over %s ps" $clock $latest $insertion_limit]
         }
