@@ -41,25 +41,25 @@ TARGET_LIMITS    ?=
 # each level. route: the router's own netlist and extraction, which serves
 # both corners because the kit has one set of RC rules. Earlier stages get
 # both from their DEF, with placement estimates for the wires.
-stage_of = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
-stage_dir = $(BUILD)/checks/$(call stage_of,$(1))/$(1)
-routed = $(filter final route,$(call stage_of,$(1)))
+check_stage_of = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
+check_stage_dir = $(BUILD)/checks/$(call check_stage_of,$(1))/$(1)
+check_routed = $(filter final route,$(call check_stage_of,$(1)))
 
-check_def        = $(LAYOUT_DIR)/$(1)/$(if $(call routed,$(1)),final,$(call stage_of,$(1))).def
-check_netlist    = $(if $(filter final,$(call stage_of,$(1))),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(if \
-                   $(call routed,$(1)),$(LAYOUT_DIR)/$(1)/final.v,$(call stage_dir,$(1))/netlist.v))
-check_parasitics = $(if $(filter final,$(call stage_of,$(1))),$(SIGNOFF_OUT)/$(1)/parasitics,$(call stage_dir,$(1)))
-check_inputs     = $(if $(filter route,$(call stage_of,$(1))),$(call stage_dir,$(1))/SS.spef,$(call check_netlist,$(1)))
+check_def        = $(LAYOUT_DIR)/$(1)/$(if $(call check_routed,$(1)),final,$(call check_stage_of,$(1))).def
+check_netlist    = $(if $(filter final,$(call check_stage_of,$(1))),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(if \
+                   $(call check_routed,$(1)),$(LAYOUT_DIR)/$(1)/final.v,$(call check_stage_dir,$(1))/netlist.v))
+check_parasitics = $(if $(filter final,$(call check_stage_of,$(1))),$(SIGNOFF_OUT)/$(1)/parasitics,$(call check_stage_dir,$(1)))
+check_inputs     = $(if $(filter route,$(call check_stage_of,$(1))),$(call check_stage_dir,$(1))/SS.spef,$(call check_netlist,$(1)))
 
 define prepare_routed
-$(call stage_dir,$(1))/SS.spef: $(LAYOUT_DIR)/$(1)/final.spef $(LAYOUT_DIR)/$(1)/final.v
+$(call check_stage_dir,$(1))/SS.spef: $(LAYOUT_DIR)/$(1)/final.spef $(LAYOUT_DIR)/$(1)/final.v
 	@mkdir -p $$(@D)
 	ln -sf $$(abspath $$<) $$(@D)/SS.spef
 	ln -sf $$(abspath $$<) $$(@D)/FF.spef
 endef
 
 define prepare_placed
-$(call stage_dir,$(1))/netlist.v: $(call check_def,$(1)) scripts/check_prepare.tcl scripts/check_kit.tcl
+$(call check_stage_dir,$(1))/netlist.v: $(call check_def,$(1)) scripts/check_prepare.tcl scripts/check_kit.tcl
 	@mkdir -p $$(@D)
 	THREADS=$(PNR_THREADS) CHECK_OUT=$$(@D) CHECK_DEF=$$< CHECK_SDC=constraints/$(1).func.sdc \
 	PARTITION_LEFS="$(if $(filter grout_dir,$(1)),$(PARTITION_LEFS))" \
@@ -67,8 +67,8 @@ $(call stage_dir,$(1))/netlist.v: $(call check_def,$(1)) scripts/check_prepare.t
 	    { tail -n 20 $$(@D)/prepare.log; exit 1; }
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(if $(filter route,$(call stage_of,$(level))),$(eval $(call prepare_routed,$(level))),$(if \
-    $(filter final,$(call stage_of,$(level))),,$(eval $(call prepare_placed,$(level))))))
+$(foreach level,$(CHECK_LEVELS),$(if $(filter route,$(call check_stage_of,$(level))),$(eval $(call prepare_routed,$(level))),$(if \
+    $(filter final,$(call check_stage_of,$(level))),,$(eval $(call prepare_placed,$(level))))))
 
 CHECK_INPUTS   := $(foreach level,$(CHECK_LEVELS),$(call check_inputs,$(level)))
 CHECK_NETLISTS := $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
