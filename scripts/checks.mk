@@ -40,15 +40,18 @@ TARGET_LIMITS    ?=
 # final: the sign-off command's routed netlist and extracted parasitics of
 # each level. route: the router's own netlist and extraction, which serves
 # both corners because the kit has one set of RC rules. Earlier stages get
-# both from their DEF, with placement estimates for the wires.
+# both from their DEF, with placement estimates for the wires. Where an ECO
+# has its own sign-off configuration, SIGNOFF_NAME_<level> names its run
+# and CHECK_DEF_<level> its DEF.
 check_stage_of = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
+check_signoff_dir = $(SIGNOFF_OUT)/$(or $(SIGNOFF_NAME_$(1)),$(1))
 check_stage_dir = $(BUILD)/checks/$(call check_stage_of,$(1))/$(1)
 check_routed = $(filter final route,$(call check_stage_of,$(1)))
 
-check_def        = $(LAYOUT_DIR)/$(1)/$(if $(call check_routed,$(1)),final,$(call check_stage_of,$(1))).def
-check_netlist    = $(if $(filter final,$(call check_stage_of,$(1))),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(if \
+check_def        = $(or $(CHECK_DEF_$(1)),$(LAYOUT_DIR)/$(1)/$(if $(call check_routed,$(1)),final,$(call check_stage_of,$(1))).def)
+check_netlist    = $(if $(filter final,$(call check_stage_of,$(1))),$(call check_signoff_dir,$(1))/layout/final.v,$(if \
                    $(call check_routed,$(1)),$(LAYOUT_DIR)/$(1)/final.v,$(call check_stage_dir,$(1))/netlist.v))
-check_parasitics = $(if $(filter final,$(call check_stage_of,$(1))),$(SIGNOFF_OUT)/$(1)/parasitics,$(call check_stage_dir,$(1)))
+check_parasitics = $(if $(filter final,$(call check_stage_of,$(1))),$(call check_signoff_dir,$(1))/parasitics,$(call check_stage_dir,$(1)))
 check_inputs     = $(if $(filter route,$(call check_stage_of,$(1))),$(call check_stage_dir,$(1))/SS.spef,$(call check_netlist,$(1)))
 
 define prepare_routed
