@@ -249,6 +249,7 @@ def main():
     parser.add_argument("--netlist", action="append", required=True, help="netlists, partitions first")
     parser.add_argument("--hclk-chains", default="", help="chains that shift on hclk")
     parser.add_argument("--chains-from", help="trace the chains in these netlists instead")
+    parser.add_argument("--through", default="", help="CHAIN:INSTANCE/BIT of each chain that passes a partition")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
@@ -269,6 +270,16 @@ def main():
         if name != arguments.top:
             partitions[name] = trace_level(module, {}, faults)
     description = trace_level(top, partitions, faults)
+
+    # Chains that pass a partition must pass the one assigned to them, and
+    # the others none
+    if partitions:
+        wanted = dict(item.split(":") for item in arguments.through.split())
+        for index, chain in description["chains"].items():
+            expected = [wanted[str(index)]] if str(index) in wanted else []
+            if chain["passes"] != expected:
+                found = " ".join(chain["passes"]) or "no partition"
+                faults.append(f"{top.name}: chain {index} passes {found}, not {' '.join(expected) or 'no partition'}")
 
     report = [f"# {arguments.top}: scan chains traced in {', '.join(arguments.chains_from.split(',') if arguments.chains_from else arguments.netlist)}",
               f"{'chain':>5} {'flops':>6} {'inverts':>7}  through"]
