@@ -164,7 +164,8 @@ $(foreach run,$(CLOCK_RUNS),$(eval $(call clock_run,$(run))))
 .PHONY: check-clock
 check-clock:
 	@status=0; for run in $(CLOCK_RUNS); do $(CHECKS_MAKE) check-clock-$$run || status=1; done; \
-	{ for corner in slow fast; do sed -n '/^# clock insertion delay/,/^worst boundary/p' \
+	{ sed -n '2,7p' $(CHECK_OUT)/flat/clock.func.slow.txt; echo; \
+	  for corner in slow fast; do sed -n '/^# clock insertion delay/,/^worst boundary/p' \
 	    $(CHECK_OUT)/flat/clock.func.$$corner.txt; echo; done; } > $(CHECK_OUT)/insertion_delay.txt; \
 	echo "insertion delay table: $(CHECK_OUT)/insertion_delay.txt"; exit $$status
 
