@@ -45,10 +45,12 @@ set channel_density 25
 
 set route_adjustment 0.25
 
-# Margins in ps. Flat timing reads hold inside a block a few ps worse than
-# the block alone, so the block keeps that much in hand.
+# Setup and hold margins in ps, slew and load margin in percent. Flat timing
+# reads hold inside a block a few ps worse than the block alone, so the block
+# keeps that much in hand.
 set setup_margin 10
 set hold_margin  8
+set slew_margin  10
 
 # Decap cells fill the wide gaps and keep the filler count down. One set per
 # flavor, since each gap takes the implant of its neighbours.

@@ -37,8 +37,13 @@ global_route -congestion_iterations 100 \
 estimate_parasitics -global_routing
 write_stage_reports route_global_before_repair
 
+# The timer holds scan_en constant and computes no slew on its tree, while
+# sign-off judges that slew in every mode. The case analysis is lifted for
+# the slew and load repair, which keeps a margin for the extracted wires.
 global_route -start_incremental
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
