@@ -217,9 +217,15 @@ module grout_dir_tb;
     ack_t     ack_pending [$];
     ack_t     ack_held [$];
 
-    // Mesh stop credits
+    // Mesh stop credits, usable a set number of cycles after their pulse
     int store_credits;
     int lane_credits [2];
+    int store_usable;
+    int lane_usable [2];
+    longint store_credit_due [$];
+    longint lane_credit_due [2][$];
+    int store_credit_lag = 0;
+    int lane_credit_lag = 0;
     int store_grants;
     int lane_grants [2];
     longint reset_rise_cycle;
@@ -315,6 +321,12 @@ module grout_dir_tb;
         store_credits = 0;
         lane_credits[0] = 0;
         lane_credits[1] = 0;
+        store_usable = 0;
+        lane_usable[0] = 0;
+        lane_usable[1] = 0;
+        store_credit_due.delete();
+        lane_credit_due[0].delete();
+        lane_credit_due[1].delete();
         store_grants = 0;
         lane_grants[0] = 0;
         lane_grants[1] = 0;
@@ -407,6 +419,7 @@ module grout_dir_tb;
         end
         if (w_st_credit) begin
             store_credits++;
+            store_credit_due.push_back(now + store_credit_lag);
             store_grants++;
             if (first_grant_cycle < 0)
                 first_grant_cycle = now;
@@ -415,6 +428,7 @@ module grout_dir_tb;
         end
         if (w_ln0_credit) begin
             lane_credits[0]++;
+            lane_credit_due[0].push_back(now + lane_credit_lag);
             lane_grants[0]++;
             if (first_grant_cycle < 0)
                 first_grant_cycle = now;
@@ -423,6 +437,7 @@ module grout_dir_tb;
         end
         if (w_ln1_credit) begin
             lane_credits[1]++;
+            lane_credit_due[1].push_back(now + lane_credit_lag);
             lane_grants[1]++;
             if (first_grant_cycle < 0)
                 first_grant_cycle = now;
@@ -533,11 +548,23 @@ module grout_dir_tb;
             end
         end
 
+        while (store_credit_due.size() > 0 && store_credit_due[0] <= now) begin
+            void'(store_credit_due.pop_front());
+            store_usable++;
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+            while (lane_credit_due[lane].size() > 0 && lane_credit_due[lane][0] <= now) begin
+                void'(lane_credit_due[lane].pop_front());
+                lane_usable[lane]++;
+            end
+        end
+
         if (store_queue.size() > 0 && store_queue[0].not_before <= next) begin
-            if (store_queue[0].exact && (store_queue[0].not_before < next || store_credits == 0))
+            if (store_queue[0].exact && (store_queue[0].not_before < next || store_usable == 0))
                 fail(now, "bench could not send a store in its planned cycle");
-            if (store_credits > 0) begin
+            if (store_usable > 0) begin
                 store_t entry = store_queue.pop_front();
+                store_usable--;
                 store_credits--;
                 entry.sent = next;
                 store_expect.push_back(entry);
@@ -552,12 +579,13 @@ module grout_dir_tb;
         for (int lane = 0; lane < 2; lane++) begin
             if (lane_queue[lane].size() > 0 && lane_queue[lane][0].not_before <= next) begin
                 if (lane_queue[lane][0].exact &&
-                    (lane_queue[lane][0].not_before < next || lane_credits[lane] == 0))
+                    (lane_queue[lane][0].not_before < next || lane_usable[lane] == 0))
                     fail(now, $sformatf("bench could not send %h on lane %0d in cycle %0d, credits %0d",
                                         lane_queue[lane][0].data, lane, lane_queue[lane][0].not_before,
-                                        lane_credits[lane]));
-                if (lane_credits[lane] > 0) begin
+                                        lane_usable[lane]));
+                if (lane_usable[lane] > 0) begin
                     message_t entry = lane_queue[lane].pop_front();
+                    lane_usable[lane]--;
                     lane_credits[lane]--;
                     drive_ln_valid[lane] <= 1;
                     if (lane == 0)
@@ -1013,11 +1041,15 @@ module grout_dir_tb;
 
         watchdog_cycles = 16000;
         start_run(7'h15, 16'h0000);
-        scratch_delay = 1;
         inject_delay = '{1, 1};
         ack_delay = 4;
 
-        // Stores every cycle, registrations at full lane rate
+        // Stores every cycle, registrations at full lane rate. The credit
+        // round trips outside the directory are the longest that the
+        // interface allows for full rate: 8 cycles for stores, 12 for lanes.
+        scratch_delay = 3;
+        store_credit_lag = 3;
+        lane_credit_lag = 11;
         for (int i = 0; i < registrations / 2; i++)
             store_line(i % lines);
         for (int j = 0; j < registrations; j++)
@@ -1032,6 +1064,9 @@ module grout_dir_tb;
         registers_rate = (total_registers_sent - packets_before) * 1000 / (cycle - start_cycle);
         wait_west_idle();
         wait_idle();
+        scratch_delay = 1;
+        store_credit_lag = 0;
+        lane_credit_lag = 0;
 
         // Expansion over the registered lines, ACKs held
         ack_hold = 1;
