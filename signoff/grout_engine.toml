@@ -9,6 +9,15 @@ synth = "build/synth/grout_engine/synth.v"
 def   = "build/grout_engine/final.def"
 gds   = "build/grout_engine/final.gds"
 
+# The top's testbench runs the engine where it stands, beside the banks'
+# memories.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/grout_engine.func.sdc"]
