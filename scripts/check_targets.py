@@ -26,7 +26,7 @@ def read_sizes(lef_paths):
         with open(path) as handle:
             for line in handle:
                 words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
                     macro = words[1]
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
@@ -43,9 +43,6 @@ def read_def(path):
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 design["units"] = float(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
-                design["die"] = numbers[:4]
             elif line.startswith("ROW "):
                 design["rows"].append(line.split())
             elif line.startswith("COMPONENTS"):
@@ -75,7 +72,7 @@ def core_area(design, sizes):
     xs = []
     ys = []
     for row in design["rows"]:
-        site_width, site_height = sizes.get(row[2], (0.054, 0.27))
+        site_width, site_height = sizes[row[2]]
         x, y = float(row[3]) / units, float(row[4]) / units
         count_x = int(row[7])
         count_y = int(row[9])
@@ -179,7 +176,6 @@ def main():
     kit_lefs += sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
     kit_lefs += [os.path.join(platform, name + ".lef") for name in ("fakeram_256x128", "fakeregfile_64x64")]
     sizes = read_sizes(kit_lefs + arguments.lef)
-    sizes.setdefault("asap7sc7p5t", (0.054, 0.27))
 
     lines = []
     misses = []
