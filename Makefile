@@ -14,10 +14,13 @@ include tools/sim.mk
 # Layout flow
 include flow/flow.mk
 
+# Own checks beside the sign-off command
+include scripts/checks.mk
+
 # Protocol models, run outside CI
 include protocol/protocol.mk
 
-.PHONY: help ci lock bench early floorplan-check signoff
+.PHONY: help signoff
 
 help:
 	@echo "make ci          the landing checks (what .ci/run calls)"
@@ -64,3 +67,15 @@ CI_STEPS := lock bench ci-place ci-equiv early-grout_bank early-grout_engine ear
 
 ci:
 	BUILD=$(BUILD) scripts/ci_steps.sh $(CI_STEPS)
+
+# --------------------------------------------------------------------------
+# Full sign-off
+# --------------------------------------------------------------------------
+
+# Every level from the committed files to GDS, partitions first, then the
+# sign-off command on each level and the own checks on the result.
+signoff:
+	$(MAKE) --no-print-directory signoff-grout_bank
+	$(MAKE) --no-print-directory signoff-grout_engine
+	$(MAKE) --no-print-directory signoff-grout_dir
+	$(MAKE) --no-print-directory own-checks
