@@ -160,8 +160,8 @@ congestion-$(1): $(BUILD)/$(1)/clock.odb
 	@grep -A12 "GRT-0096" $(BUILD)/$(1)/logs/congestion.log | grep -E "^(M[0-9]|Total)"
 
 .PHONY: insertion-delay-$(1)
-insertion-delay-$(1): $(BUILD)/$(1)/clock.def
-	LEVEL=$(1) SDC=$(SDC_$(1)) CLOCK_DEF=$(BUILD)/$(1)/clock.def \
+insertion-delay-$(1): $(BUILD)/$(1)/final.def
+	LEVEL=$(1) SDC=$(SDC_$(1)) CLOCK_DEF=$(BUILD)/$(1)/final.def SPEF=$(BUILD)/$(1)/final.spef \
 	EXTRA_LEFS="$(PICTURE_LEFS_$(1))" EXTRA_LIBS="$(TIMING_LIBS_$(1))" \
 	REPORT=$(BUILD)/$(1)/reports/insertion_delay.txt \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/insertion_delay.tcl > $(BUILD)/$(1)/logs/insertion_delay.log 2>&1 || \

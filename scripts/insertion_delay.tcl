@@ -31,7 +31,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 source [file dirname [info script]]/../flow/lib/scan.tcl
@@ -147,7 +151,8 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $::env(REPORT) w]
-puts $report "# $level: clock insertion delay at SS, ps, mean of early and late"
+set source [expr {[info exists ::env(SPEF)] ? "extracted" : "placement estimate"}]
+puts $report "# $level: clock insertion delay at SS, ps, mean of early and late, $source"
 puts $report [format "%-34s %6s %8s %8s %8s" sinks count min mean max]
 foreach label [lsort [dict keys $sinks]] {
     puts $report [summary $label [dict get $sinks $label]]

@@ -40,10 +40,11 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
+repair_timing -setup
+
 # Hold cells come from the kit's delay cells, which the xp ban would bar
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -setup
-repair_timing -hold -hold_margin 0.005
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

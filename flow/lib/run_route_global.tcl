@@ -16,7 +16,6 @@ read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_wire_models
 set_dont_use $dont_use_cells
-unset_dont_use {HB*xp67_ASAP7_75t_*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
@@ -45,6 +44,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
+
+# The kit's delay cells serve hold repair alone, because as buffers they are
+# too weak for the long nets of the slew and setup repairs
+unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
