@@ -1249,11 +1249,28 @@ module grout_dir_tb;
         release_from(1, 106, at, 1);
         wait_idle();
 
-        // Two RELEASEs and a store in one cycle
+        // Two RELEASEs and a store in one cycle, and a store in the next
+        register_line(0, 24, line_a);
+        wait_idle();
         at = cycle + 4;
         store_line(line_n, at, 1);
+        store_line(line_a, at + 1, 1);
         release_from(0, 107, at, 1);
         release_from(1, 108, at, 1);
+        wait_idle();
+        release_from(0, 109);
+        wait_idle();
+
+        // A lone RELEASE on lane 1 closes in its own cycle
+        register_line(0, 25, line_m);
+        register_line(1, 26, line_b);
+        wait_idle();
+        at = cycle + 4;
+        store_line(line_m, at, 1);
+        store_line(line_b, at + 1, 1);
+        release_from(1, 110, at, 1);
+        wait_idle();
+        release_from(0, 111);
         wait_idle();
 
         // R4 burst of REGISTERs to one line just before a RELEASE
@@ -1862,6 +1879,8 @@ module grout_dir_tb;
             ack_delay = 1 + $urandom_range(40);
             ack_lane_mode = $urandom_range(3);
             scratch_delay = 1 + $urandom_range(8);
+            store_credit_lag = $urandom_range(6);
+            lane_credit_lag = $urandom_range(12);
             inject_delay = '{1 + $urandom_range(6), 1 + $urandom_range(6)};
             fork
                 traffic(500, 20 + $urandom_range(80), 10 + $urandom_range(90),

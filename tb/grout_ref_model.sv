@@ -90,6 +90,12 @@ package grout_ref_pkg;
         release_t inflight [$];
         int       release_count;
 
+        // The second RELEASE of a cycle may close its epoch one cycle late,
+        // so a store of the next cycle may belong to either epoch.
+        release_t late_release;
+        longint   late_cycle;
+        longint   last_release_cycle;
+
         // While closes cannot be placed in time, the walks are checked as one
         // group when the last release of the group completes.
         bit      fuzzy;
@@ -146,6 +152,9 @@ package grout_ref_pkg;
                 epoch_walker[epoch] = null;
             inflight.delete();
             release_count = 0;
+            late_release = null;
+            late_cycle = -1;
+            last_release_cycle = -1;
             fuzzy = 0;
             fuzzy_store_min.delete();
             fuzzy_store_max.delete();
@@ -198,6 +207,15 @@ package grout_ref_pkg;
                 if (!fuzzy_store_min.exists(line) || fuzzy_store_min[line] == NEVER)
                     fuzzy_store_min[line] = cycle;
                 fuzzy_store_max[line] = cycle;
+                return;
+            end
+            if (late_release != null && cycle == late_cycle) begin
+                if (!late_release.dirty.exists(line))
+                    late_release.dirty[line] = 1;
+                if (open_dirty[line] == 0) begin
+                    open_lines.push_back(line);
+                    open_dirty[line] = 1;
+                end
                 return;
             end
             if (open_dirty[line] == 0)
@@ -261,6 +279,10 @@ package grout_ref_pkg;
                 open_lines.delete();
                 epoch_walker[open_epoch] = entry;
                 open_epoch = (open_epoch + 1) % 4;
+                if (cycle == last_release_cycle) begin
+                    late_release = entry;
+                    late_cycle = cycle + 1;
+                end
 
                 // The latency holds only when every walked line has a sharer
                 if (entry.uncontended) begin
@@ -279,6 +301,7 @@ package grout_ref_pkg;
                     start_fuzzy(cycle);
                 fuzzy_last_release = cycle;
             end
+            last_release_cycle = cycle;
             inflight.push_back(entry);
         endfunction
 
