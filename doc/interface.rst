@@ -361,7 +361,10 @@ the same bank                        registration that the fence holds for
                                      removes a later registration's bit
 RELEASE and REGISTER in one cycle    the REGISTER is before the RELEASE
 on the two lanes
-two RELEASEs in one cycle            the lane 0 release is the older
+two RELEASEs in one cycle            the lane 0 release is the older. When
+                                     both close an epoch, the lane 1 release
+                                     closes one cycle later and also walks
+                                     the stores of that cycle
 store and the walk's first read of   a store on the pins in the RELEASE's
 its epoch                            cycle or earlier is walked
 ACK with nothing outstanding         dropped, ERRORS.ack_count incremented
@@ -404,8 +407,9 @@ least two cycles before the first sharer operation of its epoch.
 epochs, every release context, the dirty bitmaps (by the epoch summary)
 and the clk-side copy of the configuration. The mesh stop and the
 scratchpad share ``rst_n``. They send nothing while it is low and start
-from the credits that the directory grants afterwards. While the clk
-domain is in reset no credit is granted and every east valid is low.
+from the credits that the directory grants afterwards. From the first
+clk edge after ``rst_n`` falls until the directory is ready, no credit is
+granted and every east valid is low.
 
 While the clk domain is in reset, AHB writes complete at once into the
 hclk registers, and AHB reads of clk-side registers (STATUS and the
