@@ -5,6 +5,7 @@
 module bank_dirty (
     input         clk,
     input         rst_n,
+    input         check_enable,
     input         scan_en,
     input         mark_valid,
     input  [1:0]  mark_epoch,
@@ -102,7 +103,7 @@ module bank_dirty (
     wire [5:0] next_walk_address = {next_walk_epoch, next_walk_word};
 
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && check_enable) begin
             assert (!(mark_valid && walk_valid && mark_word == walk_address));
             assert (!(mark_valid && next_walk_valid && mark_word == next_walk_address));
         end

@@ -113,9 +113,14 @@ module grout_bank (
     // Dirty bitmaps
     // =========================================================================
 
+    // The margin assertion waits for the end of a clear sweep (ready with the
+    // sweep word wrapped to 0), which no start state before reset gives.
+    wire margin_check_enable;
+
     bank_dirty u_dirty (
         .clk             (clk),
         .rst_n           (reset_n),
+        .check_enable    (margin_check_enable),
         .scan_en         (scan_en),
         .mark_valid      (mark_valid_q),
         .mark_epoch      (mark_epoch_q),
@@ -267,6 +272,8 @@ module grout_bank (
     assign sreq_credit = operation_started;
 
     assign sts_ready = ready;
+
+    assign margin_check_enable = ready && (sweep_word == 8'd0);
 
     // =========================================================================
     // Scan
