@@ -116,8 +116,8 @@ e_pk1_data      out   64      packet lane 1 data
 e_pk1_credit    in    1       packet lane 1 credit pulse
 =============== ===== ======= ====================================================
 
-The source tile of a store is used for the event counters only and does
-not leave the east edge.
+The directory does not use the source tile of a store, and it does not
+leave the east edge.
 
 3.4 North edge
 --------------
