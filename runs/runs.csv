@@ -4,7 +4,12 @@ synth-1,2026-12-25,grout_engine,synthesis,-0.059,,,,,3427.0,24352,16 release con
 synth-1,2026-12-25,grout_dir,synthesis,-0.324,,,,,3081.7,15932,top cells only; partitions as black boxes; rst_n to east outputs and the scan pass-through not yet excepted
 place-1,2026-12-25,grout_bank,place_detail,0.077,0.000,-0.046,,,495.9,4426,cells after scan swap and repair; utilization 54.2%
 place-1,2026-12-25,grout_engine,place_detail,-0.024,-0.046,-0.049,,,3951.3,26780,utilization 55.6%
-place-1,2026-12-25,grout_dir,place_detail,0.056,0.000,,,,4119.3,26463,run without the unconstrained-endpoint check (101 egress bits held constant by the engine)
+place-1,2026-12-25,grout_dir,place_detail,0.056,0.000,,,,4119.3,26463,stopped by the unconstrained-endpoint check (101 egress bits held constant by the engine); figures from an unchecked copy
 clock-1,2026-12-25,grout_bank,clock,0.081,0.000,0.005,0,,528.8,4764,trial global route without overflow; hold 4.0% of cell area
 clock-1,2026-12-25,grout_engine,clock,0.022,0.000,0.005,17,,4256.1,29350,trial global route overflow 17
 clock-1,2026-12-25,grout_dir,clock,0.080,0.000,0.000,69,,4310.6,27834,trial global route overflow 69
+route-1,2026-12-25,grout_bank,signoff,0.102,0.000,0.007,0,0,489.2,3170,whole sign-off run; static drop 1.20% at the register file against the 1% share; 4 inputs without port buffers
+route-1b,2026-12-25,grout_bank,signoff,0.119,0.000,0.009,0,0,,,ir electrical slack and routing only; register file strapped on M5 at 1.08 um and every port buffered; drop 0.49%
+route-2,2026-12-25,grout_engine,signoff,0.038,0.000,0.006,0,0,4318.8,30050,whole sign-off run; 10 SE pins of one scan_en branch at 0.326 ns against 0.32; bench not built for want of the SRAM macros in the configuration
+route-3,2026-12-25,grout_dir,signoff,0.121,0.000,0.006,0,0,4736.5,36383,whole run stopped at 748 s in drc; 101 scan_en tree pins over the slew limit behind an HB1 cell used as a buffer; flow figures
+place-2,2026-12-25,grout_dir,place_detail,0.037,0.000,-0.001,,,,,egress registers only carried fields; epoch table next states precomputed (see place-2.rst)
