@@ -92,7 +92,8 @@ $(BUILD)/$(1)/clock.odb $(BUILD)/$(1)/clock.def &: $(BUILD)/$(1)/place_detail.od
         flow/lib/run_clock.tcl flow/$(1)/clock.tcl
 	$(call run_stage,$(1),clock,run_clock.tcl)
 
-$(BUILD)/$(1)/route_global.odb: $(BUILD)/$(1)/clock.odb flow/lib/run_route_global.tcl flow/lib/reports.tcl
+$(BUILD)/$(1)/route_global.odb: $(BUILD)/$(1)/clock.odb flow/lib/run_route_global.tcl flow/lib/reports.tcl \
+        flow/lib/ports.tcl
 	$(call run_stage,$(1),route_global,run_route_global.tcl)
 
 $(BUILD)/$(1)/route_detail.odb: $(BUILD)/$(1)/route_global.odb flow/lib/run_route_detail.tcl

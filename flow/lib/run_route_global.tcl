@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/reports.tcl
+source $flow_dir/lib/ports.tcl
 
 set level $::env(LEVEL)
 set out_dir $::env(LEVEL_DIR)
@@ -49,6 +50,7 @@ repair_timing -setup -setup_margin $setup_margin
 # too weak for the long nets of the slew and setup repairs
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports BUFx2_ASAP7_75t_R
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
