@@ -1400,43 +1400,46 @@ module grout_dir_tb;
 
     task automatic test_contexts();
         bit [31:0] status;
-        int        group_line [20][4];
+        int        groups;
+        int        group_line [36][4];
         int        credits_low;
 
-        watchdog_cycles = 20000;
+        watchdog_cycles = 40000;
         start_run(7'h41, 16'h5555);
         ack_delay = 40;
 
-        // R2, R3: 20 releases against 16 contexts and 4 epochs, no east credit
-        for (int group = 0; group < 20; group++) begin
+        // R2, R3: four releases more than contexts, no east credit. Sharers
+        // are tiles 0 to 59, requesters 60 and up.
+        groups = contexts + 4;
+        for (int group = 0; group < groups; group++) begin
             for (int bank = 0; bank < 4; bank++) begin
-                group_line[group][bank] = line_of(bank, group % 16, 3 * group + 1);
+                group_line[group][bank] = line_of(bank, group % 16, (3 * group + 1) % 64);
                 for (int tile = 0; tile < 3; tile++)
-                    register_line((group + tile) % 2, (7 * group + 3 * bank + tile) % 100,
+                    register_line((group + tile) % 2, (7 * group + 3 * bank + tile) % 60,
                                   group_line[group][bank]);
             end
         end
         wait_idle();
         inject_stall = '{1, 1};
         ack_hold = 1;
-        for (int group = 0; group < 16; group++) begin
+        for (int group = 0; group < contexts; group++) begin
             for (int bank = 0; bank < 4; bank++)
                 store_line(group_line[group][bank]);
-            release_from(group % 2, 100 + group);
+            release_from(group % 2, 60 + group);
             wait_cycles(3);
         end
 
         // Two RELEASEs, then every ACK behind them on both lanes
         wait_west_idle();
-        for (int group = 16; group < 20; group++) begin
+        for (int group = contexts; group < groups; group++) begin
             for (int bank = 0; bank < 4; bank++)
                 store_line(group_line[group][bank]);
         end
         wait_west_idle();
-        release_from(0, 116, cycle + 3, 1);
-        release_from(1, 117, cycle + 3, 1);
-        release_from(0, 118);
-        release_from(1, 119);
+        release_from(0, 60 + contexts, cycle + 3, 1);
+        release_from(1, 61 + contexts, cycle + 3, 1);
+        release_from(0, 62 + contexts);
+        release_from(1, 63 + contexts);
         ack_hold = 0;
         release_held_acks();
         wait_west_idle();
