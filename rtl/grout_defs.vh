@@ -6,6 +6,6 @@
 `define GROUT_DEFS_VH
 
 // Release contexts, 8 to 32 accepted
-`define GROUT_RELEASE_CONTEXTS 16
+`define GROUT_RELEASE_CONTEXTS 32
 
 `endif
