@@ -283,7 +283,7 @@ are spread evenly over the banks.
 ------------
 
 A RELEASE is admitted when the engine has a free release context. Up to
-RELEASE_CONTEXTS (16) releases are in flight at once. A RELEASE that
+RELEASE_CONTEXTS (32) releases are in flight at once. A RELEASE that
 finds no free context waits in the release queue, which holds one entry
 per requester tile and admits in arrival order. A tile has at most one
 release in flight to the directory, so the queue never overflows. A
