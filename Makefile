@@ -79,3 +79,33 @@ signoff:
 	$(MAKE) --no-print-directory signoff-grout_engine
 	$(MAKE) --no-print-directory signoff-grout_dir
 	$(MAKE) --no-print-directory own-checks
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of each
+# level, taken from its layout and from its sign-off run.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) \
+         $(foreach level,grout_bank grout_engine,$(BUILD)/$(level)/$(level).lef)
+	@for level in $(LEVELS); do \
+	    out=$(HANDOFF)/$$level; \
+	    run=$(BUILD)/signoff/$$level; \
+	    mkdir -p $$out; \
+	    cp $(BUILD)/$$level/final.gds $$out/$$level.gds || exit 1; \
+	    cp $$run/layout/final.v $$out/$$level.v || exit 1; \
+	    for corner in SS TT FF; do \
+	        cp $$run/parasitics/$$corner.spef $$out/$$level.$$corner.spef || exit 1; \
+	    done; \
+	    cp constraints/$$level.*.sdc constraints/grout_shared.sdc $$out/ || exit 1; \
+	    if [ $$level != grout_dir ]; then \
+	        cp $(BUILD)/$$level/$$level.lef $$out/ || exit 1; \
+	        for corner in slow typical fast; do \
+	            cp $(BUILD)/$$level/$$level.$$corner.lib $$out/ || exit 1; \
+	        done; \
+	    fi; \
+	    echo "$$out"; \
+	done
