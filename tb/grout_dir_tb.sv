@@ -270,6 +270,14 @@ module grout_dir_tb;
     longint total_registers_sent;
     int     store_latency_max;
 
+    // Packet spacing of one context, lane 0 credit pulses
+    int     gap_context = -1;
+    longint gap_first;
+    longint gap_last;
+    longint gap_max;
+    bit     credit_record = 0;
+    longint credit_pulses [$];
+
     int     rst_low_edges;
 
     // ------------------------------------------------------------------------
@@ -405,6 +413,13 @@ module grout_dir_tb;
                     else
                         ack_pending.push_back(ack);
                     total_packets++;
+                    if (ack.context_id == gap_context) begin
+                        if (gap_last >= 0 && now - gap_last > gap_max)
+                            gap_max = now - gap_last;
+                        if (gap_last < 0)
+                            gap_first = now;
+                        gap_last = now;
+                    end
                 end
             end
         end
@@ -426,6 +441,8 @@ module grout_dir_tb;
             if (store_credits > 16)
                 fail(now, "store credit overrun: 17 credits granted");
         end
+        if (w_ln0_credit && credit_record)
+            credit_pulses.push_back(now);
         if (w_ln0_credit) begin
             lane_credits[0]++;
             lane_credit_due[0].push_back(now + lane_credit_lag);
@@ -1039,7 +1056,7 @@ module grout_dir_tb;
         longint acks_rate;
         int     probe_line [8];
 
-        watchdog_cycles = 16000;
+        watchdog_cycles = 60000;
         start_run(7'h15, 16'h0000);
         inject_delay = '{1, 1};
         ack_delay = 4;
@@ -1114,6 +1131,242 @@ module grout_dir_tb;
         print_figure("store_latency_cycles", store_latency_max);
         print_figure("release_latency_cycles", model.release_latency_max);
         print_figure("cycles", cycle);
+
+        // Partition checks, which the partitions' own mutant runs also use
+        check_dense_vectors();
+        for (int bank = 0; bank < 4; bank++)
+            check_deep_fence(bank);
+        check_address_bits();
+        for (int round = 0; round < 4; round++)
+            check_walk_beside_merges(round);
+        check_every_context();
+        check_random_phases(3);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Partition checks
+    // ------------------------------------------------------------------------
+
+    // Sharer vectors from one tile to all 128, in four overlapping releases
+    task automatic check_dense_vectors();
+        int         line [64];
+        bit [127:0] sharers;
+        int         expected = 0;
+        longint     packets_before = total_packets;
+
+        ack_delay = 3;
+        ack_lane_mode = 3;
+        for (int i = 0; i < 64; i++) begin
+            line[i] = line_of(i % 4, i / 4, (5 * i + 1) % 64);
+            case (i % 8)
+                0: sharers = '1;
+                1: sharers = 128'd1 << (127 - i / 8);
+                2: sharers = {64{2'b01}} << (i / 8);
+                3: sharers = {32'hffff_ffff, 96'd0};
+                4: sharers = {96'd0, 32'hffff_ffff} << (i / 8);
+                default: begin
+                    for (int tile = 0; tile < 128; tile++)
+                        sharers[tile] = $urandom_range(99) < 12 * (i % 8);
+                end
+            endcase
+            for (int tile = 0; tile < 128; tile++) begin
+                if (sharers[tile]) begin
+                    register_line(tile % 2, tile, line[i]);
+                    expected++;
+                end
+            end
+        end
+        wait_west_idle(12000);
+        wait_cycles(70);
+        for (int group = 0; group < 4; group++) begin
+            for (int i = 16 * group; i < 16 * group + 16; i++)
+                store_line(line[i]);
+            wait_west_idle();
+            release_from(group % 2, 124 + group);
+            wait_cycles(40);
+        end
+        wait_idle(12000);
+        if (total_packets - packets_before != expected)
+            fail(cycle, $sformatf("dense vectors sent %0d packets for %0d registrations",
+                                  total_packets - packets_before, expected));
+        ack_lane_mode = 0;
+    endtask
+
+    // A fenced REGISTER behind a full bank queue gets its packet. The fillers
+    // all use even macros, so the bank merges one every other cycle and the
+    // walk reaches the line long before the last REGISTER is merged.
+    task automatic check_deep_fence(int bank);
+        int     line = line_of(bank, 1, 0);
+        int     filler [11];
+        longint at;
+
+        ack_delay = 4;
+        for (int i = 0; i < 11; i++) begin
+            filler[i] = line_of(bank, 2, 2 * i);
+            store_line(filler[i]);
+        end
+        store_line(line);
+        wait_idle();
+        at = cycle + 4;
+        for (int step = 0; step < 11; step++) begin
+            register_line(0, 2 * step, filler[step], at + step, 1);
+            register_line(1, 2 * step + 1, filler[10 - step], at + step, 1);
+        end
+        for (int k = -2; k <= 4; k++) begin
+            if (k == 0)
+                release_from(0, 100 + bank, at + 13, 1);
+            register_line(k & 1 ? 0 : 1, 42 + k, line, at + 13 + k, 1);
+        end
+        wait_idle();
+    endtask
+
+    // Each sharer word address bit on every macro of every bank: lines that
+    // differ in one bit have their own sharer. A second release over the
+    // same lines then finds the UPDATE regions' sharers kept and the
+    // INVALIDATE regions' sharers cleared.
+    task automatic check_address_bits();
+        int        line [4][4][9];
+        bit [15:0] policy = 16'h0014;
+        int        kept = 0;
+        longint    packets_before;
+
+        ack_delay = 2;
+        ahb_write(POLICY, policy);
+        for (int bank = 0; bank < 4; bank++) begin
+            for (int macro = 0; macro < 4; macro++) begin
+                line[bank][macro][0] = line_of(bank, 0, macro);
+                for (int bit_number = 0; bit_number < 4; bit_number++)
+                    line[bank][macro][1 + bit_number] = line_of(bank, 0, macro | (4 << bit_number));
+                for (int bit_number = 0; bit_number < 4; bit_number++)
+                    line[bank][macro][5 + bit_number] = line_of(bank, 1 << bit_number, macro);
+                for (int j = 0; j < 9; j++) begin
+                    register_line(j % 2, 10 * j + (4 * bank + macro) % 10, line[bank][macro][j]);
+                    if (policy[line[bank][macro][j] >> 8])
+                        kept++;
+                end
+            end
+        end
+        wait_west_idle();
+        wait_cycles(70);
+        for (int pass = 0; pass < 2; pass++) begin
+            foreach (line[bank, macro, j])
+                store_line(line[bank][macro][j]);
+            wait_west_idle();
+            packets_before = total_packets;
+            release_from(pass, 110);
+            wait_idle();
+            if (pass == 0 && total_packets - packets_before != 144)
+                fail(cycle, $sformatf("address bit lines sent %0d packets, 144 expected",
+                                      total_packets - packets_before));
+            if (pass == 1 && total_packets - packets_before != kept)
+                fail(cycle, $sformatf("second release sent %0d packets, %0d UPDATE sharers kept",
+                                      total_packets - packets_before, kept));
+        end
+        ahb_write(POLICY, 0);
+    endtask
+
+    // A walk on bank 0 beside a merge stream on the same macro, with the
+    // next epoch closed in the middle of the walk. Its fence is met, so ops
+    // and merges alternate on the macro, a packet and a merge every four
+    // cycles, and the walk must not wait for the later close's
+    // registrations. The clean release after each round moves the walked
+    // epoch on by three, so the four rounds walk every epoch.
+    task automatic check_walk_beside_merges(int round);
+        int     line [24];
+        longint arrival;
+        longint credit_gap = 0;
+
+        ack_delay = 3;
+        for (int i = 0; i < 24; i++) begin
+            line[i] = line_of(0, 3 + i / 16, 4 * (i % 16));
+            register_line(i % 2, (i + 7 * round) % 100, line[i]);
+        end
+        wait_idle();
+        wait_cycles(70);
+        for (int i = 0; i < 24; i++)
+            store_line(line[i]);
+        wait_west_idle();
+
+        // Stream on lane 0, both RELEASEs on lane 1
+        gap_context = model.release_count % model.contexts;
+        gap_last = -1;
+        gap_max = 0;
+        credit_pulses.delete();
+        credit_record = 1;
+        for (int step = 0; step < 240; step++)
+            register_line(0, step % 100, line_of(0, 5 + step % 3, 4 * ((step / 3) % 16)));
+        while (lane_queue[0].size() > 220)
+            @(posedge clk);
+        release_from(1, 100);
+        while (gap_last < 0)
+            @(posedge clk);
+        wait_cycles(20);
+        release_from(1, 101);
+        while (model.in_flight() == 0)
+            @(posedge clk);
+        arrival = model.inflight[0].arrival;
+        wait_idle();
+        credit_record = 0;
+        gap_context = -1;
+
+        for (int i = 1; i < credit_pulses.size(); i++) begin
+            if (credit_pulses[i] > gap_first && credit_pulses[i - 1] < gap_last &&
+                credit_pulses[i] - credit_pulses[i - 1] > credit_gap)
+                credit_gap = credit_pulses[i] - credit_pulses[i - 1];
+        end
+        if (trace)
+            $display("cycle %0d walk beside merges round %0d: packets %0d to %0d after RELEASE, gaps %0d, merges %0d",
+                     cycle, round, gap_first - arrival, gap_last - arrival, gap_max, credit_gap);
+        if (gap_last - arrival > 300)
+            fail(cycle, $sformatf("walk beside merges, round %0d: last packet %0d cycles after its RELEASE",
+                                  round, gap_last - arrival));
+        if (gap_max > 16)
+            fail(cycle, $sformatf("walk beside merges, round %0d: %0d cycles between two packets",
+                                  round, gap_max));
+        if (credit_gap > 16)
+            fail(cycle, $sformatf("walk beside merges, round %0d: no merge for %0d cycles during the walk",
+                                  round, credit_gap));
+        release_from(1, 102);
+        wait_idle();
+    endtask
+
+    // Every context twice, with ACKs on lane 0, lane 1, alternating and at
+    // random, and two packets per cycle for one context
+    task automatic check_every_context();
+        int line [2];
+        for (int round = 0; round < 2 * contexts + 2; round++) begin
+            ack_lane_mode = round % 4;
+            ack_delay = 1 + round % 5;
+            for (int j = 0; j < 2; j++) begin
+                int index = 2 * round + j;
+                line[j] = line_of(index % 4, 6 + (index / 4) % 10, 7 * (index / 40) + 1);
+                for (int tile = 0; tile < 5; tile++)
+                    register_line(tile % 2, $urandom_range(127), line[j]);
+            end
+            wait_west_idle();
+            wait_cycles(70);
+            store_line(line[0]);
+            store_line(line[1]);
+            wait_west_idle();
+            release_from(round % 2, 100 + round % 20);
+            wait_idle();
+        end
+        ack_lane_mode = 0;
+    endtask
+
+    task automatic check_random_phases(int phases);
+        for (int phase = 0; phase < phases; phase++) begin
+            ack_delay = 1 + $urandom_range(30);
+            ack_lane_mode = $urandom_range(3);
+            inject_delay = '{1 + $urandom_range(4), 1 + $urandom_range(4)};
+            fork
+                traffic(400, 60, 60, 4, 0, 4096, 32);
+            join_none
+            wait (!traffic_on);
+            wait_idle(10000);
+        end
+        ack_lane_mode = 0;
+        inject_delay = '{1, 1};
     endtask
 
     // ------------------------------------------------------------------------
