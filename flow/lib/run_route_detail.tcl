@@ -43,7 +43,9 @@ write_db $out_dir/route_detail.odb
 
 # Extracted after the database is written, because extraction drops the
 # router's patches. The ECO stage times the routed database from this SPEF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# A short left by the router would stop the extraction, so it is kept and
+# left to the ECO stage.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $out_dir/route_detail.spef
 read_extracted $out_dir/route_detail.spef
 write_stage_reports route_detail
