@@ -24,7 +24,7 @@ module engine_completion #(
     output reg                      epoch_context_free
 );
 
-    localparam [4:0] LAST = RELEASE_CONTEXTS - 1;
+    localparam integer LAST = RELEASE_CONTEXTS - 1;
 
     // =========================================================================
     // Completion buffer credits
@@ -63,7 +63,7 @@ module engine_completion #(
         if (!rst_n) begin
             complete_context <= 5'd0;
         end else if (complete) begin
-            complete_context <= (complete_context == LAST) ? 5'd0 : complete_context + 5'd1;
+            complete_context <= (complete_context == LAST[4:0]) ? 5'd0 : complete_context + 5'd1;
         end
     end
 

@@ -32,7 +32,7 @@ module engine_contexts #(
     localparam [1:0] BOUND   = 2'd2;
     localparam [1:0] DONE    = 2'd3;
 
-    localparam [4:0] LAST = RELEASE_CONTEXTS - 1;
+    localparam integer LAST = RELEASE_CONTEXTS - 1;
 
     // =========================================================================
     // Admission and bind
@@ -51,7 +51,7 @@ module engine_contexts #(
         if (!rst_n) begin
             allocate_pointer <= 5'd0;
         end else if (new_release) begin
-            allocate_pointer <= (allocate_pointer == LAST) ? 5'd0 : allocate_pointer + 5'd1;
+            allocate_pointer <= (allocate_pointer == LAST[4:0]) ? 5'd0 : allocate_pointer + 5'd1;
         end
     end
 
