@@ -10,8 +10,10 @@ module grout_engine #(
     input          clk,
     input          rst_n,
     input          scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input          scan_mode,
     input  [1:0]   scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output [1:0]   scan_out,
 
     input          rel_valid,
@@ -49,7 +51,9 @@ module grout_engine #(
     output [1:0]   b0_walk_epoch,
     output [3:0]   b0_walk_word,
     input          b0_dirty_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [1:0]   b0_dirty_epoch,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  [3:0]   b0_dirty_word,
     input  [63:0]  b0_dirty_data,
     output         b0_sreq_valid,
@@ -68,7 +72,9 @@ module grout_engine #(
     output [1:0]   b1_walk_epoch,
     output [3:0]   b1_walk_word,
     input          b1_dirty_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [1:0]   b1_dirty_epoch,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  [3:0]   b1_dirty_word,
     input  [63:0]  b1_dirty_data,
     output         b1_sreq_valid,
@@ -87,7 +93,9 @@ module grout_engine #(
     output [1:0]   b2_walk_epoch,
     output [3:0]   b2_walk_word,
     input          b2_dirty_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [1:0]   b2_dirty_epoch,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  [3:0]   b2_dirty_word,
     input  [63:0]  b2_dirty_data,
     output         b2_sreq_valid,
@@ -106,7 +114,9 @@ module grout_engine #(
     output [1:0]   b3_walk_epoch,
     output [3:0]   b3_walk_word,
     input          b3_dirty_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [1:0]   b3_dirty_epoch,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  [3:0]   b3_dirty_word,
     input  [63:0]  b3_dirty_data,
     output         b3_sreq_valid,
@@ -264,10 +274,6 @@ module grout_engine #(
     // Line finders
     // =========================================================================
 
-    // The walk's epoch is known, so the returned dirty_epoch is not needed
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [7:0]   dirty_epoch   = {b3_dirty_epoch, b2_dirty_epoch, b1_dirty_epoch, b0_dirty_epoch};
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0]   dirty_valid   = {b3_dirty_valid, b2_dirty_valid, b1_dirty_valid, b0_dirty_valid};
     wire [15:0]  dirty_word    = {b3_dirty_word, b2_dirty_word, b1_dirty_word, b0_dirty_word};
     wire [255:0] dirty_data    = {b3_dirty_data, b2_dirty_data, b1_dirty_data, b0_dirty_data};
@@ -408,10 +414,6 @@ module grout_engine #(
     // =========================================================================
 
     // Chains are stitched in the layout flow
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire scan_unused = scan_mode | (|scan_in);
-    /* verilator lint_on UNUSEDSIGNAL */
-
     assign scan_out = 2'b00;
 
 endmodule
