@@ -278,6 +278,9 @@ module grout_dir_tb;
     bit     credit_record = 0;
     longint credit_pulses [$];
 
+    // Packets per line and tile since reset
+    int     packet_count [int];
+
     int     rst_low_edges;
 
     // ------------------------------------------------------------------------
@@ -350,6 +353,7 @@ module grout_dir_tb;
         end
         for (int tile = 0; tile < 128; tile++)
             requester_busy[tile] = 0;
+        packet_count.delete();
     endtask
 
     task automatic east_side(longint now);
@@ -413,6 +417,10 @@ module grout_dir_tb;
                     else
                         ack_pending.push_back(ack);
                     total_packets++;
+                    if (packet_count.exists(data[lane][11:0] * 128 + ack.tile))
+                        packet_count[data[lane][11:0] * 128 + ack.tile]++;
+                    else
+                        packet_count[data[lane][11:0] * 128 + ack.tile] = 1;
                     if (ack.context_id == gap_context) begin
                         if (gap_last >= 0 && now - gap_last > gap_max)
                             gap_max = now - gap_last;
@@ -1140,6 +1148,8 @@ module grout_dir_tb;
         for (int round = 0; round < 4; round++)
             check_walk_beside_merges(round);
         check_every_context();
+        check_dense_dirty_words();
+        check_walk_rate_after_reset();
         check_random_phases(3);
     endtask
 
@@ -1352,6 +1362,91 @@ module grout_dir_tb;
             wait_idle();
         end
         ack_lane_mode = 0;
+    endtask
+
+    // Dirty words from one line to all 64, one sharer per line
+    task automatic check_dense_dirty_words();
+        bit [63:0] dirty;
+        int        lines [$];
+
+        ack_delay = 2;
+        for (int bank = 0; bank < 4; bank++) begin
+            for (int word = 10; word < 12; word++) begin
+                case ((2 * bank + word) % 4)
+                    0: dirty = '1;
+                    1: dirty = 64'd1 << (63 - 9 * bank);
+                    2: dirty = {32{2'b10}};
+                    default: dirty = {$urandom, $urandom} & {$urandom, $urandom};
+                endcase
+                for (int position = 0; position < 64; position++) begin
+                    if (dirty[position])
+                        lines.push_back(line_of(bank, word, position));
+                end
+            end
+        end
+        foreach (lines[i])
+            register_line(i % 2, (3 * i) % 128, lines[i]);
+        wait_west_idle();
+        wait_cycles(70);
+        foreach (lines[i])
+            store_line(lines[i]);
+        wait_west_idle();
+        release_from(0, 111);
+        wait_idle();
+    endtask
+
+    // Each bank alone walks 128 lines of one sharer each
+    task automatic measure_bank_walks(output longint rate [4]);
+        for (int i = 0; i < 512; i++)
+            register_line(i % 2, i % 128, line_of(i % 4, 8 + (i / 256), (i / 4) % 64));
+        wait_west_idle();
+        wait_cycles(70);
+        for (int bank = 0; bank < 4; bank++) begin
+            for (int i = 0; i < 128; i++)
+                store_line(line_of(bank, 8 + i / 64, i % 64));
+            wait_west_idle();
+            gap_context = model.release_count % model.contexts;
+            gap_last = -1;
+            release_from(1, 113);
+            wait_idle();
+            gap_context = -1;
+            rate[bank] = 127 * 1000 / (gap_last - gap_first);
+            if (trace)
+                $display("cycle %0d bank %0d alone: %0d packets per kcycle", cycle, bank, rate[bank]);
+        end
+    endtask
+
+    // rst_n alone during a walk on every bank. Afterwards every bank must
+    // walk as fast as before, so no sharer operation credit or pipeline
+    // valid may survive the reset.
+    task automatic check_walk_rate_after_reset();
+        longint rate_first [4];
+        longint rate_reset [4];
+        longint packets_before;
+
+        ack_delay = 3;
+        measure_bank_walks(rate_first);
+        for (int i = 0; i < 128; i++)
+            register_line(i % 2, i % 128, line_of(i % 4, 12, i / 4));
+        wait_west_idle();
+        wait_cycles(70);
+        for (int i = 0; i < 128; i++)
+            store_line(line_of(i % 4, 12, i / 4));
+        wait_west_idle();
+        packets_before = total_packets;
+        release_from(0, 112);
+        wait_packets(packets_before + 1);
+        hold_reset(1, 0);
+        clk_reset_begin();
+        wait_ready();
+
+        measure_bank_walks(rate_reset);
+        for (int bank = 0; bank < 4; bank++) begin
+            if (rate_reset[bank] < rate_first[bank])
+                fail(cycle, $sformatf("bank %0d walks %0d lines per kcycle after a clk reset, %0d before",
+                                      bank, rate_reset[bank], rate_first[bank]));
+        end
+        print_figure("bank_walk_per_kcycle", rate_first[0]);
     endtask
 
     task automatic check_random_phases(int phases);
@@ -1587,6 +1682,111 @@ module grout_dir_tb;
         wait_idle();
 
         test_policy_during_walk();
+        test_protocol_cases();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Protocol model counterexamples T1 to T5
+    // ------------------------------------------------------------------------
+
+    function automatic int packets_to(int line, int tile);
+        int key = line * 128 + tile;
+        return packet_count.exists(key) ? packet_count[key] : 0;
+    endfunction
+
+    task automatic expect_packets(string name, int line, int tile, int count);
+        if (packets_to(line, tile) != count)
+            fail(cycle, $sformatf("%s: tile %0d got %0d packets for line %0d, expected %0d",
+                                  name, tile, packets_to(line, tile), line, count));
+    endtask
+
+    task automatic test_protocol_cases();
+        longint at;
+        int     line;
+
+        ack_delay = 4;
+        ahb_write(POLICY, 0);
+
+        // T1 REGISTER k cycles after the RELEASE, bank queue filled before it
+        for (int k = 1; k <= 6; k++) begin
+            line = line_of(0, 13, 4 * k);
+            wait_idle();
+            wait_cycles(70);
+            at = cycle + 8;
+            for (int i = 0; i < 8; i++)
+                register_line(i % 2, 30 + i, line_of(0, 14, 8 * i + 2), at - 4 + i / 2, 1);
+            store_line(line, at, 1);
+            release_from(0, 100, at, 1);
+            register_line(1, 90 + k, line, at + k, 1);
+            wait_idle();
+            if (k <= 4)
+                expect_packets($sformatf("T1 k=%0d", k), line, 90 + k, 1);
+        end
+
+        // T2 store in the RELEASE's cycle, then in the cycle after
+        for (int late = 0; late < 2; late++) begin
+            line = line_of(1, 13, 5 + late);
+            register_line(0, 70 + late, line);
+            wait_idle();
+            wait_cycles(70);
+            at = cycle + 4;
+            store_line(line, at + late, 1);
+            release_from(0, 101, at, 1);
+            wait_idle();
+            expect_packets($sformatf("T2 store in cycle %0d", late), line, 70 + late, 1 - late);
+            if (late == 1) begin
+                release_from(1, 102);
+                wait_idle();
+                expect_packets("T2 next epoch", line, 71, 1);
+            end
+        end
+
+        // T3 REGISTER on lane 1 in the RELEASE's cycle, then one cycle later
+        for (int late = 0; late < 2; late++) begin
+            line = line_of(2, 13, 9 + late);
+            wait_idle();
+            wait_cycles(70);
+            at = cycle + 4;
+            store_line(line, at - 1, 1);
+            release_from(0, 103, at, 1);
+            register_line(1, 72 + late, line, at + late, 1);
+            wait_idle();
+            expect_packets($sformatf("T3 REGISTER in cycle %0d", late), line, 72 + late, 1);
+        end
+
+        // T4 third sharer racing the walk of an INVALIDATE line
+        for (int k = 6; k <= 16; k++) begin
+            line = line_of(3, 13, k);
+            wait_idle();
+            wait_cycles(70);
+            at = cycle + 12;
+            register_line(0, 74, line, at - 8, 1);
+            register_line(0, 75, line, at - 7, 1);
+            store_line(line, at - 1, 1);
+            release_from(1, 104, at, 1);
+            register_line(0, 76, line, at + k, 1);
+            wait_idle();
+            store_line(line);
+            wait_west_idle();
+            release_from(1, 105);
+            wait_idle();
+            expect_packets($sformatf("T4 k=%0d tile A", k), line, 74, 1);
+            expect_packets($sformatf("T4 k=%0d tile B", k), line, 75, 1);
+            expect_packets($sformatf("T4 k=%0d tile C", k), line, 76, 1);
+        end
+
+        // T5 eight REGISTERs in the four cycles before the RELEASE
+        line = line_of(0, 15, 21);
+        wait_idle();
+        wait_cycles(70);
+        at = cycle + 8;
+        for (int i = 0; i < 8; i++)
+            register_line(i % 2, 110 + i, line, at - 4 + i / 2, 1);
+        store_line(line, at - 1, 1);
+        release_from(0, 106, at, 1);
+        wait_idle();
+        for (int i = 0; i < 8; i++)
+            expect_packets("T5", line, 110 + i, 1);
     endtask
 
     // Merges saturate the walked line's macro, before and after the RELEASE
