@@ -13,19 +13,27 @@ module engine_vector_queue (
     input      [4:0] sresp_context,
     input    [127:0] sresp_vector,
 
-    input            selected,
-    input            emit_one,
-    input            emit_two,
+    input            take_one,
+    input            take_two,
+    input            take_next,
 
     output           eligible,
     output     [6:0] first_index,
     output           second_valid,
     output     [6:0] second_index,
+    output           more,
     output     [9:0] line_index,
     output           line_clear,
     output     [4:0] line_context,
-    output           finish,
-    output     [1:0] vectors_done
+
+    output           next_valid,
+    output     [6:0] next_index,
+    output           next_more,
+    output     [9:0] next_line_index,
+    output           next_clear,
+    output     [4:0] next_context,
+
+    output reg [1:0] vectors_done
 );
 
     // =========================================================================
@@ -59,46 +67,7 @@ module engine_vector_queue (
     wire [143:0] response_entry = {response_index, response_clear, response_context, response_vector};
 
     // =========================================================================
-    // Current vector and its source
-    // =========================================================================
-
-    reg          current_valid;
-    reg  [143:0] current_entry;
-
-    wire [143:0] source = current_valid ? current_entry : response_entry;
-
-    assign eligible     = current_valid | response_live;
-    assign line_index   = source[143:134];
-    assign line_clear   = source[133];
-    assign line_context = source[132:128];
-
-    wire         more;
-    wire [127:0] rest_one;
-    wire [127:0] rest_two;
-
-    // A live source always has a first sharer
-    /* verilator lint_off PINCONNECTEMPTY */
-    engine_find_two u_find (
-        .vector       (source[127:0]),
-        .first_valid  (),
-        .first_index  (first_index),
-        .second_valid (second_valid),
-        .second_index (second_index),
-        .more         (more),
-        .rest_one     (rest_one),
-        .rest_two     (rest_two)
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-
-    wire used = selected & emit_one;
-
-    // The expander only takes the second packet when second_valid is set
-    assign finish = used & (~second_valid | (emit_two & ~more));
-
-    assign vectors_done = {1'b0, finish} + {1'b0, response_empty};
-
-    // =========================================================================
-    // Vector queue
+    // Queue storage
     // =========================================================================
 
     // Three queued vectors and the current one cover the line finder's
@@ -108,11 +77,15 @@ module engine_vector_queue (
     reg  [1:0]   queue_head;
     reg  [1:0]   queue_tail;
     reg  [1:0]   queue_count;
+    wire         queue_push;
+    wire         queue_pop_one;
+    wire         queue_pop_two;
 
     wire         queue_empty = (queue_count == 2'd0);
-    wire         queue_pop   = current_valid & finish & ~queue_empty;
-    wire         queue_push  = response_live & current_valid & ~(finish & queue_empty);
-    wire [143:0] head_entry  = queue_entries[144*queue_head +: 144];
+    wire         queue_single = (queue_count == 2'd1);
+    wire [1:0]   queue_second = (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
+    wire [143:0] head_entry   = queue_entries[144*queue_head +: 144];
+    wire [143:0] second_entry = queue_entries[144*queue_second +: 144];
 
     genvar slot;
 
@@ -137,6 +110,105 @@ module engine_vector_queue (
         end
     endgenerate
 
+    // =========================================================================
+    // Current, next and following vectors
+    // =========================================================================
+
+    // While no vector is current the queue is empty and the response is
+    // the only vector of the bank.
+
+    reg          current_valid;
+    reg  [143:0] current_entry;
+
+    wire [143:0] source      = current_valid ? current_entry : response_entry;
+    wire [143:0] next_entry  = queue_empty ? response_entry : head_entry;
+    wire [143:0] after_entry = queue_single ? response_entry : second_entry;
+
+    assign eligible   = current_valid | response_live;
+    assign next_valid = current_valid & (~queue_empty | response_live);
+
+    wire after_valid = current_valid & ~queue_empty & (~queue_single | response_live);
+
+    assign line_index      = source[143:134];
+    assign line_clear      = source[133];
+    assign line_context    = source[132:128];
+    assign next_line_index = next_entry[143:134];
+    assign next_clear      = next_entry[133];
+    assign next_context    = next_entry[132:128];
+
+    // =========================================================================
+    // Sharer search
+    // =========================================================================
+
+    wire [127:0] rest_one;
+    wire [127:0] rest_two;
+    wire [127:0] next_rest;
+
+    // A live source always has a first sharer
+    /* verilator lint_off PINCONNECTEMPTY */
+    engine_find_two u_find (
+        .vector       (source[127:0]),
+        .first_valid  (),
+        .first_index  (first_index),
+        .second_valid (second_valid),
+        .second_index (second_index),
+        .more         (more),
+        .rest_one     (rest_one),
+        .rest_two     (rest_two)
+    );
+
+    engine_find_first #(
+        .WIDTH       (128),
+        .INDEX_WIDTH (7)
+    ) u_find_next (
+        .vector   (next_entry[127:0]),
+        .found    (),
+        .multiple (next_more),
+        .index    (next_index),
+        .rest     (next_rest)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // =========================================================================
+    // Finished vectors
+    // =========================================================================
+
+    // A pairing with the next vector takes the last packet of the current one
+    wire finish      = (take_one & ~second_valid) | (take_two & ~more) | take_next;
+    wire finish_next = take_next & ~next_more;
+
+    // Counted a cycle late to keep the count off the search path. The line
+    // finder then frees its reservation later, which only delays the walk end.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            vectors_done <= 2'd0;
+        end else begin
+            vectors_done <= {1'b0, finish} + {1'b0, finish_next} + {1'b0, response_empty};
+        end
+    end
+
+    // =========================================================================
+    // Queue pointers
+    // =========================================================================
+
+    wire response_current = ~current_valid | (finish & queue_empty) | (finish_next & queue_single);
+
+    assign queue_push    = response_live & ~response_current;
+    assign queue_pop_one = finish & ~queue_empty;
+    assign queue_pop_two = finish_next & ~queue_empty & ~queue_single;
+
+    wire [1:0] pop_count = {queue_pop_two, queue_pop_one & ~queue_pop_two};
+
+    reg [1:0] head_next;
+
+    always @* begin
+        case ({queue_pop_two, queue_pop_one})
+            2'b01: head_next = queue_second;
+            2'b11: head_next = (queue_second == 2'd2) ? 2'd0 : queue_second + 2'd1;
+            default: head_next = queue_head;
+        endcase
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             queue_head  <= 2'd0;
@@ -146,10 +218,8 @@ module engine_vector_queue (
             if (queue_push) begin
                 queue_tail <= (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
             end
-            if (queue_pop) begin
-                queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
-            end
-            queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+            queue_head  <= head_next;
+            queue_count <= queue_count + {1'b0, queue_push} - pop_count;
         end
     end
 
@@ -163,19 +233,20 @@ module engine_vector_queue (
     always @* begin
         current_valid_next = current_valid;
         current_entry_next = source;
-        if (finish) begin
-            if (current_valid & ~queue_empty) begin
-                current_entry_next = head_entry;
-            end else if (current_valid & response_live) begin
-                current_entry_next = response_entry;
-            end else begin
-                current_valid_next = 1'b0;
-            end
+        if (finish_next) begin
+            current_valid_next = after_valid;
+            current_entry_next = after_entry;
+        end else if (take_next) begin
+            current_valid_next = 1'b1;
+            current_entry_next = {next_entry[143:128], next_rest};
+        end else if (finish) begin
+            current_valid_next = next_valid;
+            current_entry_next = next_entry;
         end else if (eligible) begin
             current_valid_next = 1'b1;
-            if (emit_two & selected) begin
+            if (take_two) begin
                 current_entry_next[127:0] = rest_two;
-            end else if (used) begin
+            end else if (take_one) begin
                 current_entry_next[127:0] = rest_one;
             end
         end
