@@ -44,7 +44,7 @@ The findings of the first review are listed below.
        and sends it with the release. The walker reads touched words only,
        and an empty summary ends the walk at once.
      - Directed latency run sweeping one dirty line over every bank and
-       word, and a clean-epoch release (planned). Workload run,
+       word, and a clean-epoch release (latency run). Workload run,
        release_latency_cycles.
    * - R2
      - The epoch closed before the engine knew whether a context was
@@ -56,8 +56,9 @@ The findings of the first review are listed below.
        count. A release with no free context waits in the release queue
        (one entry per tile). One with no free epoch waits in its context
        and is bound at the next close with the others then waiting.
-     - Directed run with 17 and more releases in flight and more pending
-       walks than epochs (planned). Message model.
+     - Contexts run, with four releases more than the contexts that
+       STATUS reports and more pending walks than epochs, and the
+       workload run's check of every context. Message model.
    * - R3
      - A RETRY completion needed an east lane credit. With both east lanes
        out of credits, the RETRY blocked its lane and the ACKs behind it,
@@ -67,7 +68,7 @@ The findings of the first review are listed below.
        release queue, so accepting one needs no egress.
      - Directed run with zero east credits, all contexts busy and RELEASEs
        ahead of ACKs on both lanes, checking that the lanes drain
-       (planned). Deadlock check of the message model.
+       (contexts run). Deadlock check of the message model.
    * - R4
      - A release could overtake registrations that reached the pins before
        it. Eight REGISTERs of one line in the four cycles before a RELEASE
@@ -77,8 +78,8 @@ The findings of the first review are listed below.
      - Each close carries the registration count of every bank, and the
        bank holds the epoch's sharer operations until it has started that
        many merges (the registration fence).
-     - Directed run with a burst of REGISTERs to one line just before a
-       RELEASE (planned). Bank pipeline model.
+     - Ordering run (R4 burst, T1 and T5), and the workload run's fence
+       behind a full bank queue on every bank. Bank pipeline model.
    * - R5
      - A context could complete before its packets were issued. With its
        only dirty line in the last word, the walk cursor finished before
@@ -90,7 +91,7 @@ The findings of the first review are listed below.
        flight.
      - Assertion in all runs that no COMPLETE leaves before the last
        packet of its walk. Directed run with a delayed sharer read and
-       fast ACKs (planned).
+       fast ACKs (ordering run, R5).
    * - R6
      - The AHB crossing waited on a clk domain in reset. A register write
        during a long rst_n held ``ahb_hreadyout`` low for the whole reset.
@@ -106,7 +107,7 @@ The findings of the first review are listed below.
      - Directed reset run, clk reset alone during an AHB write and during a
        transfer, hclk reset alone in mid-traffic, both together, at the
        minimum lengths, with an access in the first cycle after each reset
-       (planned).
+       (reset_clk, reset_hclk, reset_both and reset_sweep runs).
    * - R7
      - The sharer macros were never initialized. After reset a walk read a
        random vector (unknown in four-state simulation), packet valids went
@@ -116,8 +117,8 @@ The findings of the first review are listed below.
        sharer macros, and credits are granted only once all banks are
        ready. The time from reset to ready is specified.
      - Four-state simulation with no control output unknown after reset
-       (planned). Directed run with a first access after each reset
-       (planned).
+       (four-state check). Reset runs with a first access after each
+       reset (reset_clk, reset_both).
    * - R8
      - Boundary paths are flip-flop to flip-flop with only wire. With
        engine port registers clocked at 410 ps and bank port registers at
@@ -159,7 +160,8 @@ The findings of the first review are listed below.
      - The mesh stop and the scratchpad share rst_n, send nothing while it
        is low and start from the credits granted after ready. The credit
        loops are stated in the interface specification.
-     - Directed reset and credit runs on the store channel (planned).
+     - Reset_clk run (first messages in the first cycle the credits
+       allow) and contexts run (store channel starvation).
        Workload run at one store per cycle.
    * - R12
      - The first die estimate (225 x 340 um) left out the top's channels.
@@ -189,7 +191,7 @@ The points below were raised and not taken, for the reason given.
      - Kept, because they are ceilings and synthesis settings alone move
        the count by half. RELEASE_CONTEXTS is sized against the estimates,
        and the measured counts are reported.
-     - First synthesis run record (planned).
+     - First synthesis run record (runs, synthesis run 1).
    * - N2
      - The partitions' locked limits hold no port budgets.
      - none
@@ -237,7 +239,7 @@ The findings of the second review are listed below.
        count, so the fence covers every registration buffered in the top.
      - Directed ordering run with a RELEASE on lane 1 while REGISTERs for
        the same line are queued from lane 0, the sharer getting its packet
-       (planned). Message model.
+       (ordering run, registration fence). Message model.
    * - S2
      - An hclk reset alone sent the reset values of the hclk registers
        across and overwrote the live configuration in clk, in the middle
@@ -247,7 +249,7 @@ The findings of the second review are listed below.
        copy, which stays unchanged. AHB transfers wait until the reload is
        done.
      - Directed reset run with hresetn alone during a long release, whose
-       remaining packets keep the programmed home id (planned).
+       remaining packets keep the programmed home id (reset_hclk run).
    * - S3
      - Initial store and packet credits could be lost or granted twice
        after reset, when a receiver pulsed credits for its initial entries
@@ -257,8 +259,8 @@ The findings of the second review are listed below.
        credits after ready and loads its east packet counters when reset
        ends. The scratchpad and the injection port pulse only for entries
        freed later.
-     - Directed credit run after each reset, with the credit overrun
-       assertion in all runs (planned).
+     - Registers run (initial grants, exactly 16 each) and the reset
+       runs, with the credit overrun checks in every run.
    * - S4
      - The clock insertion budget (about 510 ps) against the east output
        time. Counted from the clock pin, an east output had to be valid
@@ -281,4 +283,5 @@ The findings of the second review are listed below.
        (``sreq_clear``, ``sresp_clear``).
      - Directed run with a POLICY write during a walk, checking each line's
        packet type against whether a second release finds its vector
-       cleared (planned).
+       cleared (ordering run). Workload run, kept and cleared vectors of
+       the address bit check.
