@@ -252,7 +252,10 @@ cycles.
 ---------------------
 
 The engine's packets alternate between the two east lanes, and each lane
-leaves one packet per cycle while it has credits. COMPLETE packets take
+leaves one packet per cycle while it has credits. Of two packets issued in
+one cycle, the earlier in the order of section 6.3 takes the lane whose
+turn it is, and the last packet of a line can share its cycle with the
+first packet of the next line, of the same release or of the next. COMPLETE packets take
 whichever lane is free, lane 0 first. A packet lane with no credit holds
 its packets, and the engine then stops issuing packets. Stores,
 registrations, acknowledgments and releases are still accepted.
