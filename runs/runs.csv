@@ -13,3 +13,6 @@ route-1b,2026-12-25,grout_bank,signoff,0.119,0.000,0.009,0,0,,,ir electrical sla
 route-2,2026-12-25,grout_engine,signoff,0.038,0.000,0.006,0,0,4318.8,30050,whole sign-off run; 10 SE pins of one scan_en branch at 0.326 ns against 0.32; bench not built for want of the SRAM macros in the configuration
 route-3,2026-12-25,grout_dir,signoff,0.121,0.000,0.006,0,0,4736.5,36383,whole run stopped at 748 s in drc; 101 scan_en tree pins over the slew limit behind an HB1 cell used as a buffer; flow figures
 place-2,2026-12-25,grout_dir,place_detail,0.037,0.000,-0.001,,,,,egress registers only carried fields; epoch table next states precomputed (see place-2.rst)
+route-4,2026-12-25,grout_bank,signoff,0.122,0.000,0.009,0,0,496.9,3210,whole sign-off run; every layout and timing check passes; drop 0.49%
+route-4,2026-12-25,grout_engine,signoff,0.034,0.000,0.009,0,0,4806.8,33062,whole sign-off run; every layout and timing check passes; drop 0.18%
+route-4,2026-12-25,grout_dir,signoff,0.141,0.000,0.009,0,0,4430.6,27413,whole sign-off run; M7 at 5.4 um and partition halo of 1 um; drop 1.53%; only levels and goals fail
