@@ -30,7 +30,7 @@ def read_routed_def(def_path, lyt_path, lef_paths):
 
 
 def rename_private_cells(path, keep_names, keep_pattern, prefix):
-    """Copies a block's GDS with its own via and helper cells renamed."""
+    """Copies a block's GDS with its own via cells renamed."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
