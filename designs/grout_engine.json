@@ -80,7 +80,10 @@
     ],
     "instance": "dut.u_engine"
   },
-  "macros": [],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
