@@ -39,7 +39,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run signoff/grout_dir.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci-grout_dir
+	signoff run signoff/grout_dir.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-grout_dir
 
 # The bank is judged on its placed DEF, the others on their netlists.
 early-grout_bank: $(BUILD)/grout_bank/place_global.def

@@ -76,7 +76,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=contexts",
+      "+test=reset_clk",
+      "+test=reset_hclk",
+      "+test=reset_both",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "instance": "dut.u_bank0"
   },
