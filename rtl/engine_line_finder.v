@@ -129,7 +129,9 @@ module engine_line_finder (
     wire         queue_empty = (queue_count == 2'd0);
     wire         queue_pop   = current_valid & finish & ~queue_empty;
     wire         queue_push  = dirty_valid_q & current_valid & ~(finish & queue_empty);
-    wire [67:0]  head_entry  = queue_entries[68*queue_head +: 68];
+    wire [67:0]  head_entry  = (queue_head == 2'd2) ? queue_entries[203:136] :
+                               (queue_head == 2'd1) ? queue_entries[135:68] :
+                                                      queue_entries[67:0];
 
     genvar slot;
 

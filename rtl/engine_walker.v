@@ -50,7 +50,9 @@ module engine_walker (
     wire         queue_pop   = start & ~queue_empty;
 
     wire [70:0]  push_entry  = {push_context, push_epoch, push_summary};
-    wire [70:0]  head_entry  = queue_entries[71*queue_head +: 71];
+    wire [70:0]  head_entry  = (queue_head == 2'd2) ? queue_entries[212:142] :
+                               (queue_head == 2'd1) ? queue_entries[141:71] :
+                                                      queue_entries[70:0];
     wire [70:0]  start_entry = queue_empty ? push_entry : head_entry;
 
     genvar slot;
