@@ -435,55 +435,52 @@ FF with extracted parasitics checks the result.
 8.1 Cell area
 -------------
 
-The first synthesis of all three levels, at 16 release contexts, gave the
-figures below. Flip-flops are counted before the scan swap, and the area
-is the Liberty area of the standard cells alone.
+The RTL was frozen at commit f37fab3 with 32 release contexts. Its
+synthesis at 937.5 MHz gave the figures below (run synth-2). Flip-flops
+are counted before the scan swap, and the area is the Liberty area of the
+standard cells alone.
 
-============ ============= ============= =========== ============= ==============
-level        planned cells cells         flip-flops  cell area     area per cell
-============ ============= ============= =========== ============= ==============
-bank         19,000        2,225         728         356.3 um2     0.160 um2
-engine       21,000        24,330        5,597       3,433.8 um2   0.141 um2
-top own      12,000        15,889        7,543       3,069.0 um2   0.193 um2
-============ ============= ============= =========== ============= ==============
+============ ============= ============= =========== =============
+level        planned cells cells         flip-flops  cell area
+============ ============= ============= =========== =============
+bank         19,000        2,230         728         356 um2
+engine       21,000        32,508        6,213       4,397 um2
+top own      12,000        15,031        7,066       2,879 um2
+============ ============= ============= =========== =============
 
-The RTL was still in progress for the engine and the top, and these
-figures will be replaced at RTL freeze. The whole design holds about
-49,100 cells, 0.161 um2 per cell on average. The bank is much smaller than
-planned. Its logic is little more than the sharer read, merge and write
-registers and small queues, and its area is set by its macros. The planned total of 109,000 cells is therefore
-not reached. Logic is not added to reach a size, and the number of release
-contexts is chosen at RTL freeze to bring the total nearest the plan.
-
-From the first synthesis to detailed placement the bank's cell area grew
-from 356.3 to 498.7 um2 (1.40 times), through the scan swap, port buffers,
-taps and timing repair. The same factor is applied to the engine and the
-top until they are placed (estimate).
+The whole design holds 56,459 synthesized cells against the 109,000
+estimated. The bank's logic is the sharer read, merge and write registers,
+the dirty path and small queues, and its area is set by its five macros.
+The release-context count adds about 100 cells a context, so 32 contexts,
+the most accepted, bring the total nearest the estimate. Logic is not added
+to reach a size. The engine grew by 6,100 cells when its expander learned
+to pair packets across sharer vectors, which the packet rate needs.
 
 8.2 Partition areas
 -------------------
 
 The starting utilization of 54% counts cells and macros over the core
-area. The macro areas come from the LEF sizes, fakeram_256x128 at
-16.72 x 84 um (1,404.5 um2) and fakeregfile_64x64 at 8.36 x 28 um
-(234.1 um2), 5,852.0 um2 per bank.
+area at the floorplan, after the scan swap. The macro areas come from the
+LEF sizes, fakeram_256x128 at 16.72 x 84 um (1,404.5 um2) and
+fakeregfile_64x64 at 8.36 x 28 um (234.1 um2), 5,852.0 um2 per bank. The
+measured figures of the frozen RTL are listed below (run route-5).
 
-============ ============= ============ ============ =======================
-level        cell area     macro area   core at 54%  outline
-============ ============= ============ ============ =======================
-bank         498.7 um2     5,852.0 um2  11,760 um2   105.2 x 120.4 um
-engine       4,807 um2     none         8,902 um2    120.0 x 74.2 um
-top regions  4,297 um2     none         7,956 um2    two of 53.0 x 74.2 um
-============ ============= ============ ============ =======================
+============ ============= ============ ============ =============== ==============
+level        cell area at  macro area   core         outline         utilization at
+             floorplan                                               floorplan, final
+============ ============= ============ ============ =============== ==============
+bank         about 468 um2 5,852.0 um2  11,717.5 um2 105.2 x 120.4   53.9%, 54.6%
+engine       4,850 um2     none         8,983.6 um2  132.8 x 74.25   54.0%, 60.6%
+============ ============= ============ ============ =============== ==============
 
-The bank's figures are measured at detailed placement (utilization
-54.2%), and the others are estimates. The bank is bounded by its macros.
-Its core must be at least 84 + 28 + 4 x 1 = 116 um high for a sharer
-macro, the dirty macro and their halos, and at least 4 x 16.72 + 2 x 16 +
-2 = 100.9 um wide for two facing pairs with their merge channels. At 54%
-its core is about 101 x 116 um, and a margin of 2.16 um on each side
-gives the outline. The specification sets no utilization for the top, and its
-regions are sized at 54% too.
+The bank is bounded by its macros. Its core must be at least 84 + 28 +
+4 x 1 = 116 um high for a sharer macro, the dirty macro and their halos,
+and at least 4 x 16.72 + 2 x 16 + 2 = 100.9 um wide for two facing pairs
+with their merge channels, which at 54% gives a core of 100.9 x 116.1 um
+and, with a margin of 2.16 um on each side, the outline. The engine's
+height is the engine row of the die, and its width follows from its cell
+area at 54%: 4,850 / 0.54 / 69.93 = 128.5 um of core. Timing repair, the
+clock tree and hold repair take the final utilization above the start.
 
 8.3 Outline
 -----------
@@ -491,19 +488,19 @@ regions are sized at 54% too.
 The die is a rectangle 1.5 times taller than wide, so the long west and
 east edges carry the wide channels. From south to north it holds a row of
 two banks, a channel, the engine row, the store channel and a second row
-of two banks. A channel separates the two banks of a row. With each top
-channel at its 12 um limit, the die height H and width W must satisfy the
-following.
+of two banks. A channel separates the two banks of a row. The width is
+set by the bank columns: W = 2 x 105.25 + 11.88 + 2 x 1.8 = 226.0 um. The
+height is then H = 1.5 W = 339.0 um, and the engine row takes what the
+bank rows and channels leave: 338.85 - 2 x 120.42 - 2 x 11.88 = 74.25 um.
+The die is 225.99 x 338.85 um (76,577 um2, aspect 1.499). The channels are
+11.87 to 11.89 um wide, set to whole rows under the 12 um limit.
 
-- Rows: H = 2 x 120.4 + 2 x 12 + engine row height = 264.8 um + engine row height.
-- Engine row: engine row height = (8,902 + 7,956) um2 / W.
-- Shape: H = 1.5 W.
-
-This gives 1.5 W^2 - 264.8 W - 16,858 = 0, so W = 226.2 um and H = 339.3
-um. The die is set at 226 x 339 um (76,614 um2), with an engine row of
-74.2 um. The two bank columns take 2 x 105.2 + 12 = 222.4 um, and the
-remaining 3.6 um is left as 1.8 um strips at the west and east edges of
-the bank rows. The outline is an estimate until RTL freeze.
+The engine sits at the centre of its row. The top's own cells take the
+two regions beside it, 46.6 x 74.25 um each, and the channels. The top's
+own cell area is 4,846 um2 in the final layout, in 6,920 um2 of regions
+and about 10,400 um2 of channels, so the top is denser than the partitions
+(its utilization, partitions counted as macros, is 85.4%). The top has no
+utilization target of its own.
 
 8.4 Placement
 -------------
@@ -539,26 +536,25 @@ are listed below.
 ============== ============= =================== =============
 object         orientation   lower left          size
 ============== ============= =================== =============
-u_bank2        MX            (1.8, 0)            105.2 x 120.4
-u_bank3        R180          (119.0, 0)          105.2 x 120.4
-south channel  none          (0, 120.4)          226.0 x 12.0
-ingress region none          (0, 132.4)          53.0 x 74.2
-u_engine       R0            (53.0, 132.4)       120.0 x 74.2
-egress region  none          (173.0, 132.4)      53.0 x 74.2
-store channel  none          (0, 206.6)          226.0 x 12.0
-u_bank0        R0            (1.8, 218.6)        105.2 x 120.4
-u_bank1        MY            (119.0, 218.6)      105.2 x 120.4
+u_bank2        MX            (1.82, 0)           105.25 x 120.42
+u_bank3        R180          (118.94, 0)         105.25 x 120.42
+south channel  none          (0, 120.42)         225.99 x 11.87
+ingress region none          (0, 132.29)         46.61 x 74.25
+u_engine       R0            (46.61, 132.29)     132.79 x 74.25
+egress region  none          (179.40, 132.29)    46.59 x 74.25
+store channel  none          (0, 206.54)         225.99 x 11.89
+u_bank0        R0            (1.82, 218.43)      105.25 x 120.42
+u_bank1        MY            (118.94, 218.43)    105.25 x 120.42
 ============== ============= =================== =============
 
 The banks are one hardened block in four orientations. The mirrored
 copies bring each bank's engine-facing ports to the side nearer the die's
 centre line. The engine, centred on that line, then meets each bank
-across a channel over 54 um of its north or south edge. A bank must
-therefore place its engine groups on the inner 54 um of its port edge,
-which is the east end in its own coordinates, and its top groups on the
-rest. The ingress holds about 69% of the top's flip-flops (lanes,
-registration queues, release queue and epoch table). It runs at about 75%
-while the egress runs at about 27% (estimates).
+across a channel over 60 um of its north or south edge. A bank places
+its engine groups on the inner 44 um of its port edge, which is the east
+end in its own coordinates, and its top groups on the rest. The ingress
+holds about 69% of the top's flip-flops (lanes, registration queues,
+release queue and epoch table), so the west region is the denser one.
 
 8.5 Macros inside a bank
 ------------------------
@@ -582,7 +578,7 @@ edge                    ports                            pins     span and layer
 top west                ``w_*``, clk, rst_n              444      86.2 um on M4 and M6
 top east                ``e_*``                          435      86.2 um on M4 and M6
 top north               ``ahb_*``, hclk, hresetn, scan   122      M5 and M7
-bank, engine side       walk, dirty, sreq, sresp         243      inner 54 um, M5
+bank, engine side       walk, dirty, sreq, sresp         243      inner 44 um, M5
 bank, top side          mark, reg, close, status, clock, 61       rest of the same edge, M5
                         reset, scan
 engine north and south  one ``bb_`` group per bank       4 x 243  facing each bank, M5
@@ -663,22 +659,23 @@ rail (an assumption).
 The top has 16 chains, assigned by level in the interface specification
 (section Clocks, resets and scan). Chains are stitched by location after
 the first global placement. No chain mixes clk and hclk, and none ends on
-the first stage of a synchronizer. The chain lengths below follow from the
-first synthesis (the hclk count is an estimate) and will be replaced by the counts of the stitched
-netlist.
+the first stage of a synchronizer. The chain lengths of the frozen RTL
+are listed below (the top's own chains as stitched, 32 release contexts).
 
 ============= ======== ======== ============================
 level         chains   flops    flops per chain
 ============= ======== ======== ============================
 bank          2        728      364
-engine        2        5,597    2,799
-top clk       5        7,440    1,488
-top hclk      1        100      100
+engine        2        6,213    3,106 and 3,107
+top clk       5        6,961    1,392
+top hclk      1        105      105
 ============= ======== ======== ============================
 
-Because the chain count per level is fixed, the engine's chains set the
-shift length. At 100 MHz, 2,799 shift cycles take 28.0 us per pattern load
-(estimate). ``scan_en`` gets a buffer tree of its own in each level.
+Chains are balanced inside each level but not across levels, because the
+chain count of each level is fixed by its ports. The engine's chains set
+the shift length: at 100 MHz, 3,107 shift cycles take 31.1 us per pattern
+load. Giving the engine more of the top's 16 chains would halve that, and
+is left open. ``scan_en`` gets a buffer tree of its own in each level.
 
 11 Cells
 ========
