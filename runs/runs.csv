@@ -16,3 +16,6 @@ place-2,2026-12-25,grout_dir,place_detail,0.037,0.000,-0.001,,,,,egress register
 route-4,2026-12-25,grout_bank,signoff,0.122,0.000,0.009,0,0,496.9,3210,whole sign-off run; every layout and timing check passes; drop 0.49%
 route-4,2026-12-25,grout_engine,signoff,0.034,0.000,0.009,0,0,4806.8,33062,whole sign-off run; every layout and timing check passes; drop 0.18%
 route-4,2026-12-25,grout_dir,signoff,0.141,0.000,0.009,0,0,4430.6,27413,whole sign-off run; M7 at 5.4 um and partition halo of 1 um; drop 1.53%; only levels and goals fail
+synth-2,2026-12-25,grout_bank,synthesis,,,,,,6089.4,2230,frozen RTL f37fab3; area includes the macros
+synth-2,2026-12-25,grout_engine,synthesis,,,,,,4397.0,32508,frozen RTL f37fab3; 32 release contexts and packet pairing
+synth-2,2026-12-25,grout_dir,synthesis,,,,,,2879.1,15031,frozen RTL f37fab3; top cells only
