@@ -19,3 +19,5 @@ route-4,2026-12-25,grout_dir,signoff,0.141,0.000,0.009,0,0,4430.6,27413,whole si
 synth-2,2026-12-25,grout_bank,synthesis,,,,,,6089.4,2230,frozen RTL f37fab3; area includes the macros
 synth-2,2026-12-25,grout_engine,synthesis,,,,,,4397.0,32508,frozen RTL f37fab3; 32 release contexts and packet pairing
 synth-2,2026-12-25,grout_dir,synthesis,,,,,,2879.1,15031,frozen RTL f37fab3; top cells only
+route-5,2026-12-25,grout_bank,signoff,0.122,0.000,0.009,0,0,496.9,3210,frozen RTL; SIGNOFF OPEN (mutants 24 of 30)
+route-5,2026-12-25,grout_engine,signoff,0.037,0.000,0.010,0,0,5414.1,38743,frozen RTL; SIGNOFF PASS

@@ -1,7 +1,8 @@
 name,figure,value
 grout_bank,bench_ack_per_kcycle,2000
-grout_bank,bench_cycles,5407
-grout_bank,bench_packet_per_kcycle,1965
+grout_bank,bench_bank_walk_per_kcycle,505
+grout_bank,bench_cycles,5371
+grout_bank,bench_packet_per_kcycle,2000
 grout_bank,bench_register_per_kcycle,2000
 grout_bank,bench_release_latency_cycles,17
 grout_bank,bench_store_latency_cycles,4
@@ -13,7 +14,7 @@ grout_bank,excepted_endpoints,0
 grout_bank,exceptions,2
 grout_bank,hold_slack_ns,0.008679
 grout_bank,period_ns,1.0666
-grout_bank,power_mw,34.0547
+grout_bank,power_mw,34.0519
 grout_bank,setup_slack_ns,0.122017
 grout_bank,synth_cells,2225
 grout_bank,timed_endpoints,4774
@@ -40,21 +41,22 @@ grout_dir,synth_cells,15026
 grout_dir,timed_endpoints,32352
 grout_dir,wire_length_um,351874
 grout_engine,bench_ack_per_kcycle,2000
-grout_engine,bench_cycles,5407
-grout_engine,bench_packet_per_kcycle,1965
+grout_engine,bench_bank_walk_per_kcycle,505
+grout_engine,bench_cycles,5371
+grout_engine,bench_packet_per_kcycle,2000
 grout_engine,bench_register_per_kcycle,2000
 grout_engine,bench_release_latency_cycles,17
 grout_engine,bench_store_latency_cycles,4
 grout_engine,bench_store_per_kcycle,1000
-grout_engine,cell_area_um2,4806.78
-grout_engine,core_area_um2,7858.31
-grout_engine,die_area_um2,8664.53
+grout_engine,cell_area_um2,5414.06
+grout_engine,core_area_um2,8983.63
+grout_engine,die_area_um2,9859.36
 grout_engine,excepted_endpoints,0
 grout_engine,exceptions,2
-grout_engine,hold_slack_ns,0.009004
+grout_engine,hold_slack_ns,0.010459
 grout_engine,period_ns,1.0666
-grout_engine,power_mw,3.02903
-grout_engine,setup_slack_ns,0.033591
-grout_engine,synth_cells,26926
-grout_engine,timed_endpoints,25446
-grout_engine,wire_length_um,258879
+grout_engine,power_mw,3.15034
+grout_engine,setup_slack_ns,0.037268
+grout_engine,synth_cells,32508
+grout_engine,timed_endpoints,25478
+grout_engine,wire_length_um,322740
