@@ -12,6 +12,18 @@ bank's ended in SIGNOFF OPEN, with its mutant bar as the only open item::
     SIGNOFF OPEN grout_bank (not signed off): 26 passed; open: mutants
     SIGNOFF PASS grout_engine: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
+The top's run followed, on the partitions' routed views, and ended in
+SIGNOFF OPEN with only the levels check open, because the bank's own run
+is open::
+
+    SIGNOFF OPEN grout_dir (not signed off): 28 passed; open: levels
+
+Its figures: setup slack 0.148 ns at SS, hold slack 0.0091 ns, no router
+violation, a static drop of 1.52% (limit 2%, fed along the M9 pin shapes),
+clock latency 0.373 ns, skew 0.041 ns over the top's own registers, port
+register skew 0.014 ns, power 143.0 mW on the workload at TT, and 56,263
+cells over all levels. Every goal passed (the six workload figures).
+
 The six bank survivors change no output for any input that the top can
 give a bank (signoff/pending gives each one's reason). They stay open,
 because the bank is tested only where it stands in the top.

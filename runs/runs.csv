@@ -21,3 +21,5 @@ synth-2,2026-12-25,grout_engine,synthesis,,,,,,4397.0,32508,frozen RTL f37fab3; 
 synth-2,2026-12-25,grout_dir,synthesis,,,,,,2879.1,15031,frozen RTL f37fab3; top cells only
 route-5,2026-12-25,grout_bank,signoff,0.122,0.000,0.009,0,0,496.9,3210,frozen RTL; SIGNOFF OPEN (mutants 24 of 30)
 route-5,2026-12-25,grout_engine,signoff,0.037,0.000,0.010,0,0,5414.1,38743,frozen RTL; SIGNOFF PASS
+route-5,2026-12-25,grout_dir,signoff,0.148,0.000,0.009,0,0,4632.8,28606,frozen RTL; SIGNOFF OPEN (levels: the bank's run is open)
+checks-5,2026-12-25,flat,own checks,0.050,0.000,0.0075,,,12034.4,80189,flat setup and hold at SS and FF; skew 94.7 ps at SS; scan 16 chains clean

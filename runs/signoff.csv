@@ -20,26 +20,26 @@ grout_bank,synth_cells,2225
 grout_bank,timed_endpoints,4774
 grout_bank,wire_length_um,65466.4
 grout_dir,bench_ack_per_kcycle,2000
-grout_dir,bench_bank_walk_per_kcycle,671
-grout_dir,bench_cycles,5407
-grout_dir,bench_packet_per_kcycle,1965
+grout_dir,bench_bank_walk_per_kcycle,505
+grout_dir,bench_cycles,5371
+grout_dir,bench_packet_per_kcycle,2000
 grout_dir,bench_register_per_kcycle,2000
 grout_dir,bench_release_latency_cycles,17
 grout_dir,bench_store_latency_cycles,4
 grout_dir,bench_store_per_kcycle,1000
-grout_dir,cell_area_um2,4430.56
+grout_dir,cell_area_um2,4632.77
 grout_dir,core_area_um2,76576.7
 grout_dir,die_area_um2,76576.7
 grout_dir,excepted_endpoints,728
 grout_dir,exceptions,10
-grout_dir,hold_slack_ns,0.008455
+grout_dir,hold_slack_ns,0.009117
 grout_dir,max_delays_ns,5.0666
 grout_dir,period_ns,1.0666
-grout_dir,power_mw,139.601
-grout_dir,setup_slack_ns,0.140576
+grout_dir,power_mw,143.013
+grout_dir,setup_slack_ns,0.148009
 grout_dir,synth_cells,15026
 grout_dir,timed_endpoints,32352
-grout_dir,wire_length_um,351874
+grout_dir,wire_length_um,410811
 grout_engine,bench_ack_per_kcycle,2000
 grout_engine,bench_bank_walk_per_kcycle,505
 grout_engine,bench_cycles,5371
