@@ -50,4 +50,5 @@ cells (engine 4.90%), hold buffers 3.79% of the flat cell area (bank
 84.0 ps at SS) but not judged.
 
 Skew is the one tight figure. It is 94.7 ps against the 100 ps limit with
-the common path credited, and about 20 ps more without that credit.
+the common path credited. Without that credit the figure was 106.7 ps on
+the route-4 layouts; it was not computed for these.
