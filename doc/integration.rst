@@ -116,32 +116,37 @@ limits static IR drop to 3% per rail from the bumps to the cells. The
 block uses 2% of that at the top and 1% inside each partition, so any
 drop outside the block (package and bumps) is outside this limit. The IR
 analysis takes 4 mW per fakeram_256x128 and 1.5 mW per fakeregfile_64x64.
-Until the tile's bump map is known, the block is analysed with feed points
-on a 50 um grid per rail.
+No bump map is given, so the analysis feeds each rail along the top's M9
+pin shapes (run route-5: 1.52% at the top, 0.49% in a bank, 0.18% in the
+engine). The integrator must repeat it with the tile's bump points.
 
 7 Clock insertion delay
 =======================
 
-The insertion delay from the clk pin is reported per level below, at the
-port registers and at the macro clock pins. The planned mean is about
-510 ps at SS, against the specification's limit of 595 ps. The table will
-be filled from the routed runs, each with its run name.
+The insertion delay from the clk pin of the flat assembly is listed
+below, at the port registers and at the macro clock pins, in ps (mean of
+early and late arrival, run checks-5 on the route-5 layouts). The table is
+written by ``make own-checks`` into ``build/checks/<run>/insertion_delay.txt``.
+The banks differ by a few ps only, so bank 0 stands for all four.
 
-============ ===================== ================= ================= ======
-level        sinks                 SS min/mean/max   FF min/mean/max   run
-============ ===================== ================= ================= ======
-grout_bank   port registers        pending           pending           none
-grout_bank   macro clock pins      pending           pending           none
-grout_bank   all sinks             pending           pending           none
-grout_engine port registers        pending           pending           none
-grout_engine all sinks             pending           pending           none
-grout_dir    west port registers   pending           pending           none
-grout_dir    east port registers   pending           pending           none
-grout_dir    partition-facing      pending           pending           none
-grout_dir    all sinks, flat       pending           pending           none
-============ ===================== ================= ================= ======
+=============================== ======================= =======================
+sinks                           SS min / mean / max     FF min / mean / max
+=============================== ======================= =======================
+bank input port registers       354.8 / 357.2 / 359.4   211.9 / 214.0 / 215.8
+bank output port registers      355.5 / 360.0 / 361.5   212.6 / 217.7 / 220.0
+bank macro clock pins           355.7 / 361.9 / 366.5   215.5 / 218.7 / 220.8
+top registers facing a bank     348.4 / 356.0 / 376.8   208.6 / 215.4 / 225.1
+engine input port registers     347.2 / 352.9 / 358.8   208.4 / 213.9 / 217.9
+engine output port registers    347.4 / 354.9 / 359.4   208.9 / 214.9 / 218.9
+top registers facing the engine 355.6 / 362.9 / 387.6   212.1 / 220.1 / 236.2
+top flip-flops on clk           358.8 / 373.3 / 399.4   213.6 / 224.2 / 242.9
+top flip-flops on hclk          143.5 / 144.7 / 146.6   87.3 / 88.7 / 90.1
+=============================== ======================= =======================
 
-No routed run exists yet, so no figure is given.
+Every clk sink lies within 317 to 426 ps at SS, against the limit of 595
+ps, with a skew of 94.7 ps against 100 ps (common clock path credited).
+The worst pair of port registers across a boundary is 37.5 ps apart at
+SS.
 
 8 Scan
 ======
@@ -149,10 +154,9 @@ No routed run exists yet, so no figure is given.
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 with ``scan_en`` and ``scan_mode`` on the north edge. Their assignment to
 the levels is given in the interface specification (section Clocks,
-resets and scan). The chains shift at 100 MHz. Their planned lengths are
-given in the design specification (section Scan), and the longest is
-about 2,800 flip-flops (estimate), so a pattern load takes about 28 us.
-The measured lengths will replace these figures. ASAP7's scan flip-flop
+resets and scan). The chains shift at 100 MHz. Their lengths are
+given in the design specification (section Scan). The longest, the
+engine's, holds 3,107 flip-flops, so a pattern load takes 31.1 us. ASAP7's scan flip-flop
 has an inverted output only, so a chain may invert the data between its
 input and output. The parity of each chain is taken from the stitched
 netlist.
@@ -188,7 +192,7 @@ are estimates.
 ================
 
 The number of release contexts is set by ``GROUT_RELEASE_CONTEXTS`` in
-``rtl/grout_defs.vh`` (16 planned, 8 to 32 accepted). It is a build-time
+``rtl/grout_defs.vh`` (32, with 8 to 32 accepted). It is a build-time
 choice that changes the netlist and every view, and the partitions are
 instantiated with no parameter override. STATUS reports the free contexts
 in a 6-bit field, which holds the full range.

@@ -39,9 +39,9 @@ The plan holds 109,000 cells and 20 macros in all. The planned cell
 counts are the requirements' estimates, and the first synthesis is
 compared with them in section 8.1. The number of release contexts
 (``GROUT_RELEASE_CONTEXTS`` in ``rtl/grout_defs.vh``, 16 planned, 8 to 32
-accepted) moves the size most, and the number of releases in flight
-follows it. It is set at RTL freeze to bring the measured total nearest
-109,000 cells. The top instantiates the partitions with no parameter
+accepted) was expected to move the size most, and the number of releases
+in flight follows it. It is set to 32, which brings the measured total
+nearest 109,000 cells (section 8.1). The top instantiates the partitions with no parameter
 override.
 
 2 Units
@@ -649,9 +649,11 @@ and about 0.05 uW per other cell. This gives about 18.7 mW per bank
 (1.5 W/mm2 over its outline), 9.3 mW for the engine and 11.7 mW for the
 top's cells, about 96 mW in all, or 1.3 W/mm2 over the die (estimates).
 At that density one feed point per bump is expected to exceed the top's
-2%, so the mesh is fed along the M9 straps under each bump. Until the bump
-map is known, the top is analysed with feed points on a 50 um grid per
-rail (an assumption).
+2%, so the mesh is fed along the M9 straps under each bump. No bump map is
+given, so the top's analysis (run route-5) feeds each rail along the whole
+of its M9 pin shapes, which reads lower than feed points at bumps would.
+The measured power on the workload was 143.0 mW at the top with all
+levels (route-5).
 
 10 Scan
 =======
@@ -744,5 +746,7 @@ scan shift                          all 16 chains flush          scan shift simu
 no unknown control output           after reset                  four-state simulation
 =================================== ============================ ==================================
 
-All figures in this document that rest on estimates will be replaced by
-measured ones, each with the name of the run that gave it.
+Sections 8.1 to 8.4 and 10 give measured figures with their runs. The
+power, IR and hold-buffer estimates of sections 9 and 11 were made before
+layout, and the measured results are in the run records (route-5 and
+checks-5).
