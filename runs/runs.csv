@@ -23,3 +23,4 @@ route-5,2026-12-25,grout_bank,signoff,0.122,0.000,0.009,0,0,496.9,3210,frozen RT
 route-5,2026-12-25,grout_engine,signoff,0.037,0.000,0.010,0,0,5414.1,38743,frozen RTL; SIGNOFF PASS
 route-5,2026-12-25,grout_dir,signoff,0.148,0.000,0.009,0,0,4632.8,28606,frozen RTL; SIGNOFF OPEN (levels: the bank's run is open)
 checks-5,2026-12-25,flat,own checks,0.050,0.000,0.0075,,,12034.4,80189,flat setup and hold at SS and FF; skew 94.7 ps at SS; scan 16 chains clean
+xcheck-1,2026-12-25,grout_dir,four-state,,,,,,,,fails on a copy with the credit counter's reset removed; passes on the unchanged copy
