@@ -25,7 +25,9 @@ sign-off command (run route-5). The engine partition is signed off
 bar (24 of 30 mutants caught against 26). The top is SIGNOFF OPEN on its
 levels check alone, which needs a passing bank run. **The design is not
 signed off.** The open items are listed, with their figures and
-causes, in `signoff/pending`, and the open points below the table.
+causes, in `signoff/pending` (with the project's own open rows: scan chain
+balance, the top's IR feed and the top abstract), and the open points
+below the table.
 
 The design is smaller than the 109,000 cells estimated: 56,459 cells
 synthesized (bank 2,230 each, engine 32,508, top 15,031). The bank's size is
@@ -46,12 +48,12 @@ scripts are unchanged since.
 | hold, SS and FF, 8 ps | slack >= 0 | bank +8.7 ps, engine +10.5 ps, top +9.1 ps; flat FF +7.5 ps | route-5, checks-5 |
 | port budgets | west 375 ps, east 530 ps, AHB 2.2 ns | met (sdc and slack checks pass) | route-5 |
 | modes | func and shift | both timed at SS, TT, FF | route-5 |
-| store latency | at most 5 cycles | 4 | workload |
-| first packet of a release | at most 18 cycles | 17 | workload |
-| stores per kcycle | at least 1000 | 1000 | workload |
-| packets per kcycle | at least 2000 | 2000 | workload |
-| acknowledgments per kcycle | at least 2000 | 2000 | workload |
-| registrations per kcycle | at least 2000 | 2000 | workload |
+| store latency | at most 5 cycles | 4 | route-5, bench run workload |
+| first packet of a release | at most 18 cycles | 17 | route-5, bench run workload |
+| stores per kcycle | at least 1000 | 1000 | route-5, bench run workload |
+| packets per kcycle | at least 2000 | 2000 | route-5, bench run workload |
+| acknowledgments per kcycle | at least 2000 | 2000 | route-5, bench run workload |
+| registrations per kcycle | at least 2000 | 2000 | route-5, bench run workload |
 | outline | 1.5 times taller than wide | 225.99 x 338.85 um (1.499) | route-5 |
 | starting utilization | 54% in both partitions | bank 53.89%, engine 54.37% | checks-5 |
 | top channels | at most 12 um | 11.87 to 11.89 um | checks-5 |
