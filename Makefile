@@ -69,7 +69,7 @@ ci-equiv: $(BUILD)/grout_bank/place_global.def
 
 ci-place: place_global-grout_bank floorplan-check-grout_bank
 
-CI_STEPS := lock bench bench-grout_bank ci-place ci-equiv early-grout_bank early-grout_engine early-grout_dir
+CI_STEPS := lock check-bump-sources bench bench-grout_bank ci-place ci-equiv early-grout_bank early-grout_engine early-grout_dir
 
 ci:
 	BUILD=$(BUILD) scripts/ci_steps.sh $(CI_STEPS)
@@ -100,6 +100,23 @@ release:
 	$(MAKE) --no-print-directory -k -j 2 release-grout_bank release-grout_engine || status=1; \
 	$(MAKE) --no-print-directory release-grout_dir || status=1; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# IR feed points at the bumps
+# --------------------------------------------------------------------------
+
+# The top's die as its floorplan stage prints it
+BUMP_DIE     := 225.99 338.85
+BUMP_SOURCES := signoff/grout_dir.sources.toml
+
+.PHONY: bump-sources check-bump-sources
+bump-sources:
+	python3 scripts/bump_sources.py --rule flow/grout_dir/bumps.tcl --die $(BUMP_DIE) --out $(BUMP_SOURCES)
+
+check-bump-sources:
+	@scratch=$$(mktemp) && trap 'rm -f $$scratch' EXIT && \
+	python3 scripts/bump_sources.py --rule flow/grout_dir/bumps.tcl --die $(BUMP_DIE) --out $$scratch && \
+	diff -u $(BUMP_SOURCES) $$scratch || { echo "$(BUMP_SOURCES) differs from the bump rule: run make bump-sources"; exit 1; }
 
 # --------------------------------------------------------------------------
 # Hand-off views

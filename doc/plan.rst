@@ -824,6 +824,11 @@ the bank at the power of its own bench.
 grid                         feed           VDD     VSS     worst node
 ============================ ============== ======= ======= ===================================
 route-5, whole run           all M9 pins    1.52%   1.52%   u_bank3 (VDD), u_bank0 (VSS)
+From release 1.1 the bump rule (pitch, pad size, first pad, straps and
+feed offsets) is written once in the top's flow settings. The power grid
+script places the supply pins from it, and a project script writes the
+324 feed points of the sign-off configuration from it, which a CI step
+compares with the committed list.
 route-5, store phase         bumps          3.68%   3.80%   east edge (VDD), u_bank0 (VSS)
 section 9.1, store phase     bumps          1.39%   1.24%   east edge (VDD), u_bank3 (VSS)
 route-6, store phase         bumps          1.59%   1.28%   east edge (VDD), u_bank3 (VSS)

@@ -82,7 +82,7 @@ define layout_level
 LEVEL_SDC_$(1) := $(wildcard constraints/$(1).*.sdc constraints/grout_shared.sdc)
 
 $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(NETLIST_$(1)) $$(LEVEL_SDC_$(1)) \
-        $(FLOOR_LIB) $(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl) \
+        $(FLOOR_LIB) $(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl flow/$(1)/bumps.tcl) \
         $(FLOOR_DEPS_$(1))
 	$(call run_stage,$(1),floorplan,run_floorplan.tcl)
 

@@ -1,7 +1,7 @@
 # ==========================================================================
 # grout_dir.toml : sign-off configuration of the top level
 # ==========================================================================
-include = "signoff/grout_dir.limits.toml"
+include = ["signoff/grout_dir.limits.toml", "signoff/grout_dir.sources.toml"]
 design  = "designs/grout_dir.json"
 patience = 3
 
@@ -35,67 +35,8 @@ workload = "test=workload"
 from_ns  = "store_start_ns"
 to_ns    = "store_end_ns"
 
-# Feed points at the tile's bumps, two on each M9 strap under a pad, 4 um
-# either side of the pad's centre, one pad a line
-[power.sources]
-VDD = [
-    ["M9", 6.75, 5.4], ["M9", 6.75, 13.4], ["M9", 11.75, 5.4], ["M9", 11.75, 13.4], ["M9", 16.75, 5.4], ["M9", 16.75, 13.4],
-    ["M9", 86.75, 5.4], ["M9", 86.75, 13.4], ["M9", 91.75, 5.4], ["M9", 91.75, 13.4], ["M9", 96.75, 5.4], ["M9", 96.75, 13.4],
-    ["M9", 166.75, 5.4], ["M9", 166.75, 13.4], ["M9", 171.75, 5.4], ["M9", 171.75, 13.4], ["M9", 176.75, 5.4], ["M9", 176.75, 13.4],
-    ["M9", 46.75, 45.4], ["M9", 46.75, 53.4], ["M9", 51.75, 45.4], ["M9", 51.75, 53.4], ["M9", 56.75, 45.4], ["M9", 56.75, 53.4],
-    ["M9", 126.75, 45.4], ["M9", 126.75, 53.4], ["M9", 131.75, 45.4], ["M9", 131.75, 53.4], ["M9", 136.75, 45.4], ["M9", 136.75, 53.4],
-    ["M9", 206.75, 45.4], ["M9", 206.75, 53.4], ["M9", 211.75, 45.4], ["M9", 211.75, 53.4], ["M9", 216.75, 45.4], ["M9", 216.75, 53.4],
-    ["M9", 6.75, 85.4], ["M9", 6.75, 93.4], ["M9", 11.75, 85.4], ["M9", 11.75, 93.4], ["M9", 16.75, 85.4], ["M9", 16.75, 93.4],
-    ["M9", 86.75, 85.4], ["M9", 86.75, 93.4], ["M9", 91.75, 85.4], ["M9", 91.75, 93.4], ["M9", 96.75, 85.4], ["M9", 96.75, 93.4],
-    ["M9", 166.75, 85.4], ["M9", 166.75, 93.4], ["M9", 171.75, 85.4], ["M9", 171.75, 93.4], ["M9", 176.75, 85.4], ["M9", 176.75, 93.4],
-    ["M9", 46.75, 125.4], ["M9", 46.75, 133.4], ["M9", 51.75, 125.4], ["M9", 51.75, 133.4], ["M9", 56.75, 125.4], ["M9", 56.75, 133.4],
-    ["M9", 126.75, 125.4], ["M9", 126.75, 133.4], ["M9", 131.75, 125.4], ["M9", 131.75, 133.4], ["M9", 136.75, 125.4], ["M9", 136.75, 133.4],
-    ["M9", 206.75, 125.4], ["M9", 206.75, 133.4], ["M9", 211.75, 125.4], ["M9", 211.75, 133.4], ["M9", 216.75, 125.4], ["M9", 216.75, 133.4],
-    ["M9", 6.75, 165.4], ["M9", 6.75, 173.4], ["M9", 11.75, 165.4], ["M9", 11.75, 173.4], ["M9", 16.75, 165.4], ["M9", 16.75, 173.4],
-    ["M9", 86.75, 165.4], ["M9", 86.75, 173.4], ["M9", 91.75, 165.4], ["M9", 91.75, 173.4], ["M9", 96.75, 165.4], ["M9", 96.75, 173.4],
-    ["M9", 166.75, 165.4], ["M9", 166.75, 173.4], ["M9", 171.75, 165.4], ["M9", 171.75, 173.4], ["M9", 176.75, 165.4], ["M9", 176.75, 173.4],
-    ["M9", 46.75, 205.4], ["M9", 46.75, 213.4], ["M9", 51.75, 205.4], ["M9", 51.75, 213.4], ["M9", 56.75, 205.4], ["M9", 56.75, 213.4],
-    ["M9", 126.75, 205.4], ["M9", 126.75, 213.4], ["M9", 131.75, 205.4], ["M9", 131.75, 213.4], ["M9", 136.75, 205.4], ["M9", 136.75, 213.4],
-    ["M9", 206.75, 205.4], ["M9", 206.75, 213.4], ["M9", 211.75, 205.4], ["M9", 211.75, 213.4], ["M9", 216.75, 205.4], ["M9", 216.75, 213.4],
-    ["M9", 6.75, 245.4], ["M9", 6.75, 253.4], ["M9", 11.75, 245.4], ["M9", 11.75, 253.4], ["M9", 16.75, 245.4], ["M9", 16.75, 253.4],
-    ["M9", 86.75, 245.4], ["M9", 86.75, 253.4], ["M9", 91.75, 245.4], ["M9", 91.75, 253.4], ["M9", 96.75, 245.4], ["M9", 96.75, 253.4],
-    ["M9", 166.75, 245.4], ["M9", 166.75, 253.4], ["M9", 171.75, 245.4], ["M9", 171.75, 253.4], ["M9", 176.75, 245.4], ["M9", 176.75, 253.4],
-    ["M9", 46.75, 285.4], ["M9", 46.75, 293.4], ["M9", 51.75, 285.4], ["M9", 51.75, 293.4], ["M9", 56.75, 285.4], ["M9", 56.75, 293.4],
-    ["M9", 126.75, 285.4], ["M9", 126.75, 293.4], ["M9", 131.75, 285.4], ["M9", 131.75, 293.4], ["M9", 136.75, 285.4], ["M9", 136.75, 293.4],
-    ["M9", 206.75, 285.4], ["M9", 206.75, 293.4], ["M9", 211.75, 285.4], ["M9", 211.75, 293.4], ["M9", 216.75, 285.4], ["M9", 216.75, 293.4],
-    ["M9", 6.75, 325.4], ["M9", 6.75, 333.4], ["M9", 11.75, 325.4], ["M9", 11.75, 333.4], ["M9", 16.75, 325.4], ["M9", 16.75, 333.4],
-    ["M9", 86.75, 325.4], ["M9", 86.75, 333.4], ["M9", 91.75, 325.4], ["M9", 91.75, 333.4], ["M9", 96.75, 325.4], ["M9", 96.75, 333.4],
-    ["M9", 166.75, 325.4], ["M9", 166.75, 333.4], ["M9", 171.75, 325.4], ["M9", 171.75, 333.4], ["M9", 176.75, 325.4], ["M9", 176.75, 333.4],
-]
-VSS = [
-    ["M9", 49.25, 5.4], ["M9", 49.25, 13.4], ["M9", 54.25, 5.4], ["M9", 54.25, 13.4], ["M9", 59.25, 5.4], ["M9", 59.25, 13.4],
-    ["M9", 129.25, 5.4], ["M9", 129.25, 13.4], ["M9", 134.25, 5.4], ["M9", 134.25, 13.4], ["M9", 139.25, 5.4], ["M9", 139.25, 13.4],
-    ["M9", 209.25, 5.4], ["M9", 209.25, 13.4], ["M9", 214.25, 5.4], ["M9", 214.25, 13.4], ["M9", 219.25, 5.4], ["M9", 219.25, 13.4],
-    ["M9", 9.25, 45.4], ["M9", 9.25, 53.4], ["M9", 14.25, 45.4], ["M9", 14.25, 53.4], ["M9", 19.25, 45.4], ["M9", 19.25, 53.4],
-    ["M9", 89.25, 45.4], ["M9", 89.25, 53.4], ["M9", 94.25, 45.4], ["M9", 94.25, 53.4], ["M9", 99.25, 45.4], ["M9", 99.25, 53.4],
-    ["M9", 169.25, 45.4], ["M9", 169.25, 53.4], ["M9", 174.25, 45.4], ["M9", 174.25, 53.4], ["M9", 179.25, 45.4], ["M9", 179.25, 53.4],
-    ["M9", 49.25, 85.4], ["M9", 49.25, 93.4], ["M9", 54.25, 85.4], ["M9", 54.25, 93.4], ["M9", 59.25, 85.4], ["M9", 59.25, 93.4],
-    ["M9", 129.25, 85.4], ["M9", 129.25, 93.4], ["M9", 134.25, 85.4], ["M9", 134.25, 93.4], ["M9", 139.25, 85.4], ["M9", 139.25, 93.4],
-    ["M9", 209.25, 85.4], ["M9", 209.25, 93.4], ["M9", 214.25, 85.4], ["M9", 214.25, 93.4], ["M9", 219.25, 85.4], ["M9", 219.25, 93.4],
-    ["M9", 9.25, 125.4], ["M9", 9.25, 133.4], ["M9", 14.25, 125.4], ["M9", 14.25, 133.4], ["M9", 19.25, 125.4], ["M9", 19.25, 133.4],
-    ["M9", 89.25, 125.4], ["M9", 89.25, 133.4], ["M9", 94.25, 125.4], ["M9", 94.25, 133.4], ["M9", 99.25, 125.4], ["M9", 99.25, 133.4],
-    ["M9", 169.25, 125.4], ["M9", 169.25, 133.4], ["M9", 174.25, 125.4], ["M9", 174.25, 133.4], ["M9", 179.25, 125.4], ["M9", 179.25, 133.4],
-    ["M9", 49.25, 165.4], ["M9", 49.25, 173.4], ["M9", 54.25, 165.4], ["M9", 54.25, 173.4], ["M9", 59.25, 165.4], ["M9", 59.25, 173.4],
-    ["M9", 129.25, 165.4], ["M9", 129.25, 173.4], ["M9", 134.25, 165.4], ["M9", 134.25, 173.4], ["M9", 139.25, 165.4], ["M9", 139.25, 173.4],
-    ["M9", 209.25, 165.4], ["M9", 209.25, 173.4], ["M9", 214.25, 165.4], ["M9", 214.25, 173.4], ["M9", 219.25, 165.4], ["M9", 219.25, 173.4],
-    ["M9", 9.25, 205.4], ["M9", 9.25, 213.4], ["M9", 14.25, 205.4], ["M9", 14.25, 213.4], ["M9", 19.25, 205.4], ["M9", 19.25, 213.4],
-    ["M9", 89.25, 205.4], ["M9", 89.25, 213.4], ["M9", 94.25, 205.4], ["M9", 94.25, 213.4], ["M9", 99.25, 205.4], ["M9", 99.25, 213.4],
-    ["M9", 169.25, 205.4], ["M9", 169.25, 213.4], ["M9", 174.25, 205.4], ["M9", 174.25, 213.4], ["M9", 179.25, 205.4], ["M9", 179.25, 213.4],
-    ["M9", 49.25, 245.4], ["M9", 49.25, 253.4], ["M9", 54.25, 245.4], ["M9", 54.25, 253.4], ["M9", 59.25, 245.4], ["M9", 59.25, 253.4],
-    ["M9", 129.25, 245.4], ["M9", 129.25, 253.4], ["M9", 134.25, 245.4], ["M9", 134.25, 253.4], ["M9", 139.25, 245.4], ["M9", 139.25, 253.4],
-    ["M9", 209.25, 245.4], ["M9", 209.25, 253.4], ["M9", 214.25, 245.4], ["M9", 214.25, 253.4], ["M9", 219.25, 245.4], ["M9", 219.25, 253.4],
-    ["M9", 9.25, 285.4], ["M9", 9.25, 293.4], ["M9", 14.25, 285.4], ["M9", 14.25, 293.4], ["M9", 19.25, 285.4], ["M9", 19.25, 293.4],
-    ["M9", 89.25, 285.4], ["M9", 89.25, 293.4], ["M9", 94.25, 285.4], ["M9", 94.25, 293.4], ["M9", 99.25, 285.4], ["M9", 99.25, 293.4],
-    ["M9", 169.25, 285.4], ["M9", 169.25, 293.4], ["M9", 174.25, 285.4], ["M9", 174.25, 293.4], ["M9", 179.25, 285.4], ["M9", 179.25, 293.4],
-    ["M9", 49.25, 325.4], ["M9", 49.25, 333.4], ["M9", 54.25, 325.4], ["M9", 54.25, 333.4], ["M9", 59.25, 325.4], ["M9", 59.25, 333.4],
-    ["M9", 129.25, 325.4], ["M9", 129.25, 333.4], ["M9", 134.25, 325.4], ["M9", 134.25, 333.4], ["M9", 139.25, 325.4], ["M9", 139.25, 333.4],
-    ["M9", 209.25, 325.4], ["M9", 209.25, 333.4], ["M9", 214.25, 325.4], ["M9", 214.25, 333.4], ["M9", 219.25, 325.4], ["M9", 219.25, 333.4],
-]
+# The feed points at the bumps ([power.sources]) are included from the file
+# that make bump-sources writes from flow/grout_dir/bumps.tcl
 
 [[mode]]
 name = "func"

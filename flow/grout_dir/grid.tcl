@@ -43,7 +43,8 @@ add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 \
 # M9 repeats eight times in a bump pitch, placed so that every pad lands on
 # three straps of its own rail. At one 1.6 um strap a rail every 21.6 um some
 # pads had no strap of their rail below them.
-add_pdn_stripe -grid core -layer M9 -width 1.5   -spacing 1.0   -pitch 5.0  -offset 1.75
+source $flow_dir/grout_dir/bumps.tcl
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -106,15 +107,10 @@ foreach net_name {VDD VSS} {
 }
 
 # The supply pins are the M9 strap pieces under each pad of the net's own
-# rail. Bumps stand on a square grid, VDD where the column and row numbers
-# add up to an even number and VSS where they are odd.
-set bump_pitch 40.0
-set bump_pad   16.0
-set bump_x0    13.0
-set bump_y0    9.4
-set half       [expr {round($bump_pad / 2.0 * $dbu)}]
+# rail
+set half [expr {round($bump_pad / 2.0 * $dbu)}]
 
-foreach net_name {VDD VSS} parity {0 1} {
+foreach net_name $bump_rails parity {0 1} {
     set net   [$block findNet $net_name]
     set bterm [$block findBTerm $net_name]
     foreach bpin [$bterm getBPins] {
@@ -149,8 +145,8 @@ foreach net_name {VDD VSS} parity {0 1} {
                 }
             }
             $bpin setPlacementStatus FIRM
-            if {$landings != 3} {
-                utl::error FLW 50 "$net_name bump at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) lands on $landings M9 straps, not 3"
+            if {$landings != $bump_landings} {
+                utl::error FLW 50 "$net_name bump at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) lands on $landings M9 straps, not $bump_landings"
             }
         }
     }
