@@ -699,6 +699,79 @@ south channel carries the steering of bank3 and the counter reads to the
 register file, about 100 wires. Both horizontal channels stay at the
 12 um limit, and so does the channel between the banks of a row.
 
+8.8 Spare cells
+---------------
+
+From release 1.1 every level carries spare cells, so that a functional
+change after tape-out can be made in metal only. The mix follows the
+changes that this design can expect: gating a valid or an enable, a
+reduction or decode of a field such as the 32 byte enables or a 13-bit
+address, inverting a reset value or a polarity, muxing a field, and
+retiming one bit. Every flip-flop of the kit has only an inverted output,
+so a reduction often has to be built on complemented signals. Five
+four-input gates reduce 16 signals to one, so a cluster holds five of each
+sense. The mix of one cluster is listed below. The cells are RVT, like
+most of the logic, and none is an xp cell, which the flow bars everywhere
+because they crowd the pins.
+
+=============== ===== ============================================ ==========
+cell            count use                                          area
+=============== ===== ============================================ ==========
+INVx2           2     polarity, reset value                        0.117 um2
+BUFx2           2     driving a long new wire                      0.146 um2
+NAND2x1         2     gating, AND4 from NAND2 and NOR2             0.175 um2
+NOR2x1          2     gating, OR4 from NOR2 and NAND2              0.175 um2
+AND4x1          5     all-high reduction of up to 16 signals       0.510 um2
+OR4x1           5     any-high reduction of up to 16 signals       0.510 um2
+AOI22x1         1     two-way select, inverted                     0.146 um2
+OAI22x1         1     two-term gating, inverted                    0.146 um2
+OA21x2          1     valid gated by an OR term                    0.102 um2
+AO22x1          1     two-way select (a mux with an inverter)      0.131 um2
+XOR2x1          1     conditional inversion, compare               0.175 um2
+SDFHx1          1     one retimed bit                              0.365 um2
+TIELOx1         1     ties every input of the cluster low          0.044 um2
+=============== ===== ============================================ ==========
+
+A cluster holds 25 cells in 2.74 um2, 10.2 um of row, placed as two rows
+of about 5.6 um, so every cell lies within 6 um of the cluster's centre.
+The spares take 2% of each level's final cell area in release 1.0
+(sign-off placement figures of route-6), which gives the cluster counts
+below.
+
+============ ============= ========= ========== ============ ================
+level        cell area 1.0 clusters  spare area nearest      utilization at
+                                                cluster      floorplan, spares
+============ ============= ========= ========== ============ ================
+bank         499.1 um2     4         11.0 um2   30.9 um      53.89%, 53.98%
+engine       5,307.7 um2   39        106.9 um2  13.8 um      54.36%, 55.55%
+top          4,173.1 um2   30        82.2 um2   20.6 um      own cells only
+============ ============= ========= ========== ============ ================
+
+The clusters follow the logic. Candidate sites stand every 3 um on every
+tenth row, where two rows are free of macros, partitions, taps and hard
+blockages. The placement script weighs each candidate with the root of
+the logic area in the 25 um square around it at global placement, and picks the
+sites one at a time as the candidate farthest from those already taken in
+that weighted measure, starting at the densest. Each cluster then serves
+about the same logic area, and dense logic gets closer clusters. The
+column "nearest cluster" is the mean distance from a cluster to its
+nearest neighbour. At the top the clusters fall in the ingress and egress
+regions and the three channels, where the store path, the lanes, the
+steering and the egress sit.
+
+The core of each partition is sized for the functional design at 54%, as
+in section 8.2, and the spares come on top. The clusters are placed after
+the first global placement, ahead of scan stitching, and fixed, so the
+placer moves the logic around them. Every spare but the flip-flop is kept
+from repair and resizing. The spare flip-flop is clocked from the level's
+clk port and sits on a scan chain like any other flip-flop, with its D
+input tied low. It is left free of the keep attribute because the clock
+tree builder stops on a kept sink. On a chain it is tested for shift like
+the rest, the full-scan target keeps every flip-flop on a chain, and a
+later ECO that uses it keeps the chain as it is. The 85 spare flip-flops
+(16 in the banks, 39 in the engine, 30 at the top) add to the chain
+lengths of section 10.
+
 9 Power
 =======
 
@@ -751,6 +824,11 @@ fine-pitch array and not through a coarse one spread by thick metal. The
 block's supply pins are the three M9 strap pieces of 1.5 x 16 um under
 each pad of the pin's rail. The sign-off analysis feeds each rail at two
 points on each of these pieces, 4 um either side of the pad's centre.
+From release 1.1 the bump rule (pitch, pad size, first pad, straps and
+feed offsets) is written once in the top's flow settings. The power grid
+script places the supply pins from it, and a project script writes the
+324 feed points of the sign-off configuration from it, which a CI step
+compares with the committed list.
 
 9.3 Workload windows
 --------------------
@@ -824,11 +902,6 @@ the bank at the power of its own bench.
 grid                         feed           VDD     VSS     worst node
 ============================ ============== ======= ======= ===================================
 route-5, whole run           all M9 pins    1.52%   1.52%   u_bank3 (VDD), u_bank0 (VSS)
-From release 1.1 the bump rule (pitch, pad size, first pad, straps and
-feed offsets) is written once in the top's flow settings. The power grid
-script places the supply pins from it, and a project script writes the
-324 feed points of the sign-off configuration from it, which a CI step
-compares with the committed list.
 route-5, store phase         bumps          3.68%   3.80%   east edge (VDD), u_bank0 (VSS)
 section 9.1, store phase     bumps          1.39%   1.24%   east edge (VDD), u_bank3 (VSS)
 route-6, store phase         bumps          1.59%   1.28%   east edge (VDD), u_bank3 (VSS)

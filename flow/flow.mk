@@ -87,7 +87,7 @@ $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(NETLIST_$(1)) $$(LE
 	$(call run_stage,$(1),floorplan,run_floorplan.tcl)
 
 $(BUILD)/$(1)/place_global.odb $(BUILD)/$(1)/place_global.def &: $(BUILD)/$(1)/floorplan.odb \
-        flow/lib/run_place.tcl flow/lib/scan.tcl flow/lib/reports.tcl
+        flow/lib/run_place.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/reports.tcl
 	$(call run_stage,$(1),place_global,run_place.tcl)
 
 $(BUILD)/$(1)/place_detail.odb $(BUILD)/$(1)/place_detail.def &: $(BUILD)/$(1)/place_global.odb \

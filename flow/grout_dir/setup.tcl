@@ -34,7 +34,7 @@ set pin_layers_we {M4 M6}
 # the bank's scan_in pin and left at its scan_out pin. A segment counts with
 # the bank's flops per chain when lengths are balanced.
 set scan_domains  {clk {6 7 8 9 10 11 12 13 14} hclk {15}}
-set scan_segments {grout_bank {364 364}}
+set scan_segments {grout_bank {366 366}}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -43,17 +43,21 @@ set scan_segments {grout_bank {364 364}}
 set place_density   0.55
 set channel_density 25
 
+# Spare clusters of 2.74 um2 each, 2% of the final cell area
+set spare_clusters  30
+
 # ----------------------------------------------------------------------------
 # Routing repair and fill
 # ----------------------------------------------------------------------------
 
 set route_adjustment 0.25
 
-# Setup and hold margins in ps, slew and load margin in percent. Flat timing
-# reads hold inside a block a few ps worse than the block alone, so the block
-# keeps that much in hand.
+# Setup and hold margins in ps, slew and load margin in percent. Routing
+# takes a few ps of hold from the repaired paths, and flat timing reads hold
+# inside a block a few ps worse than the block alone. A margin of 8 ps left
+# 5.8 to 8.9 ps at FF, so 16 ps is asked to keep 10 ps after both.
 set setup_margin 10
-set hold_margin  8
+set hold_margin  16
 set slew_margin  10
 
 # Decap cells fill the wide gaps and keep the filler count down. One set per

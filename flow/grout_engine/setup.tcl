@@ -40,17 +40,21 @@ set scan_segments {}
 
 set place_density 0.60
 
+# Spare clusters of 2.74 um2 each, 2% of the final cell area
+set spare_clusters 39
+
 # ----------------------------------------------------------------------------
 # Routing repair and fill
 # ----------------------------------------------------------------------------
 
 set route_adjustment 0.25
 
-# Setup and hold margins in ps, slew and load margin in percent. Flat timing
-# reads hold inside a block a few ps worse than the block alone, so the block
-# keeps that much in hand.
+# Setup and hold margins in ps, slew and load margin in percent. Routing
+# takes a few ps of hold from the repaired paths, and flat timing reads hold
+# inside a block a few ps worse than the block alone. A margin of 8 ps left
+# 5.8 to 8.9 ps at FF, so 16 ps is asked to keep 10 ps after both.
 set setup_margin 10
-set hold_margin  8
+set hold_margin  16
 set slew_margin  10
 
 # Decap cells fill the wide gaps and keep the filler count down. One set per

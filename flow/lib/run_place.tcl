@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/spares.tcl
 source $flow_dir/lib/reports.tcl
 
 set level $::env(LEVEL)
@@ -22,6 +23,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 
 global_placement -density $place_density
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares go in before the chains are stitched, so that their flops are
+# on chains like the others
+place_spares $spare_clusters clk
 
 # ----------------------------------------------------------------------------
 # Scan chains
