@@ -137,6 +137,7 @@ def trace_chain(module, index, partitions):
         raise ChainFault(f"scan_in[{index}] drives nothing")
     length = 0
     inversion = 0
+    spares = 0
     flops = []
     passes = []
     seen = set()
@@ -149,13 +150,14 @@ def trace_chain(module, index, partitions):
         if kind == "out":
             if where != f"scan_out[{index}]":
                 raise ChainFault(f"chain {index} ends at {where}")
-            return {"length": length, "inversion": inversion, "flops": flops, "passes": passes}
+            return {"length": length, "inversion": inversion, "spares": spares, "flops": flops, "passes": passes}
         if kind == "flop":
             if where in seen:
                 raise ChainFault(f"chain {index} loops at {where}")
             seen.add(where)
             flops.append(where)
             length += 1
+            spares += where.startswith("spare_")
             inversion ^= 1
             net = module.instances[where][1]["QN"][0]
         else:
@@ -163,6 +165,7 @@ def trace_chain(module, index, partitions):
             master, pins = module.instances[instance]
             inner = partitions[master]["chains"][bit]
             length += inner["length"]
+            spares += inner["spares"]
             inversion ^= inner["inversion"]
             passes.append(f"{instance}/{bit}")
             net = bit_pins(pins, "scan_out", partitions[master]["width"])[bit]
@@ -297,9 +300,21 @@ def main():
                     faults.append(f"{top.name}: partition chain {name}/{bit} is passed {count} times")
 
     report = [f"# {arguments.top}: scan chains traced in {', '.join(arguments.chains_from.split(',') if arguments.chains_from else arguments.netlist)}",
-              f"{'chain':>5} {'flops':>6} {'inverts':>7}  through"]
+              f"{'chain':>5} {'flops':>6} {'spares':>6} {'inverts':>7}  through"]
     for index, chain in sorted(description["chains"].items()):
-        report.append(f"{index:>5} {chain['length']:>6} {chain['inversion']:>7}  {' '.join(chain['passes']) or '-'}")
+        report.append(f"{index:>5} {chain['length']:>6} {chain['spares']:>6} {chain['inversion']:>7}  "
+                      f"{' '.join(chain['passes']) or '-'}")
+
+    # Spare flops are on the chains like the others, and are named here
+    for index, chain in sorted(description["chains"].items()):
+        own = [flop for flop in chain["flops"] if flop.startswith("spare_")]
+        if own:
+            report.append(f"spare flops of chain {index}: {' '.join(own)}")
+    for name, partition in sorted(partitions.items()):
+        for index, chain in sorted(partition["chains"].items()):
+            own = [flop for flop in chain["flops"] if flop.startswith("spare_")]
+            if own:
+                report.append(f"spare flops of {name} chain {index}: {' '.join(own)}")
 
     # Balance over every chain of the level's ports, traced or not
     lengths = [description["chains"][index]["length"] if index in description["chains"] else 0
