@@ -51,7 +51,8 @@ set route_adjustment 0.25
 # Setup and hold margins in ps, slew and load margin in percent. Routing
 # takes a few ps of hold from the repaired paths, and flat timing reads hold
 # inside a block a few ps worse than the block alone. A margin of 8 ps left
-# 5.8 to 8.9 ps at FF, so 16 ps is asked to keep 10 ps after both.
+# 5.8 to 8.9 ps at FF, so 16 ps is asked, on global routes and again in the
+# ECO stage on the extracted wires.
 set setup_margin 10
 set hold_margin  16
 set slew_margin  10

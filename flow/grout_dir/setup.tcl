@@ -55,7 +55,9 @@ set route_adjustment 0.25
 # Setup and hold margins in ps, slew and load margin in percent. Routing
 # takes a few ps of hold from the repaired paths, and flat timing reads hold
 # inside a block a few ps worse than the block alone. A margin of 8 ps left
-# 5.8 to 8.9 ps at FF, so 16 ps is asked to keep 10 ps after both.
+# 5.8 to 8.9 ps at FF, so 16 ps is asked. Unlike the partitions, the top
+# keeps over 10 ps without a second round on the extracted wires, which
+# would add about 2,000 hold cells for 44 endpoints.
 set setup_margin 10
 set hold_margin  16
 set slew_margin  10

@@ -10,9 +10,12 @@ set level $::env(LEVEL)
 set out_dir $::env(LEVEL_DIR)
 source $flow_dir/$level/setup.tcl
 
-# A level with an ECO script is finished from the ECO's database
+# A level with an ECO script is finished from the ECO's database, unless
+# the build names the stage
 set stage_db $out_dir/route_detail.odb
-if {[file exists $flow_dir/$level/eco.tcl]} {
+if {[info exists ::env(FINAL_SOURCE)]} {
+    set stage_db $out_dir/$::env(FINAL_SOURCE).odb
+} elseif {[file exists $flow_dir/$level/eco.tcl]} {
     set stage_db $out_dir/eco.odb
 }
 read_db $stage_db
