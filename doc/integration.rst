@@ -27,9 +27,9 @@ grout_bank     4      105.246 x 120.42 routing up to M6
 grout_engine   1      132.786 x 74.25  routing up to M6
 ============== ====== ================ ===========================================
 
-The design is signed off at every level (release 1.0). The figures of
-this datasheet come from the layouts of commit 672c758 (runs route-6,
-checks-6 and handoff-2) unless another run is named beside them.
+The design is signed off at every level (release 1.1). The figures of
+this datasheet come from the layouts of commit 7e9c490 (runs route-7,
+checks-7 and handoff-3) unless another run is named beside them.
 
 2 Clocks
 ========
@@ -66,8 +66,8 @@ clk    324.4   193.1
 hclk   162.2   100.8
 ====== ======= =======
 
-The top's port registers lie within 24.6 ps of the mean (sign-off run of
-route-6). A neighbour clocked later loses setup time from its own share of
+The top's port registers lie within 15.0 ps of the mean (sign-off run of
+route-7). A neighbour clocked later loses setup time from its own share of
 the budget. A neighbour clocked earlier eats into the block's hold margin,
 because the minimum delays at the ports are 0 ps. The top's Liberty views
 carry this latency in their arcs, so a tile timed with them sees the
@@ -76,19 +76,19 @@ alignment directly.
 2.3 Insertion delay
 -------------------
 
-.. clock table, written by scripts/clock_table.tcl from run checks-6
+.. clock table, written by scripts/clock_table.tcl from run checks-7
 
 The insertion delay from each clock pin to its flip-flops and macro clock
-pins is given below in ps, as read on the flat assembly in run checks-6
+pins is given below in ps, as read on the flat assembly in run checks-7
 (functional mode). Skew is taken with the common clock path credited.
 
 ====== ====== ====== ========== ========== ========
 clock  corner sinks  earliest   latest     skew
 ====== ====== ====== ========== ========== ========
-clk    SS     16108  289.6      374.1      74.2
-clk    FF     16108  169.7      226.2      48.9
-hclk   SS     107    148.3      175.3      14.7
-hclk   FF     107    92.5       111.5      12.4
+clk    SS     16193  279.4      360.2      70.0
+clk    FF     16193  167.7      222.5      49.2
+hclk   SS     107    149.0      175.3      14.5
+hclk   FF     107    86.9       106.0      12.9
 ====== ====== ====== ========== ========== ========
 
 .. end of clock table
@@ -302,58 +302,58 @@ phase. The figures at the bumps of section 6.1 are listed below.
 ========= ================================ ========== ========== ==========
 level     window                           power      VDD        VSS
 ========= ================================ ========== ========== ==========
-top       store phase                      155.5 mW   1.59%      1.28%
-bank      sustained phase of its own bench 35.3 mW    0.39%      0.38%
-engine    packet phase                     4.86 mW    0.15%      0.17%
+top       store phase                      155.7 mW   1.69%      1.29%
+bank      sustained phase of its own bench 35.3 mW    0.35%      0.30%
+engine    packet phase                     5.08 mW    0.19%      0.22%
 ========= ================================ ========== ========== ==========
 
-At 155.5 mW each rail carries 222 mA, 8.2 mA a bump on average (run
-route-6). A bump
+At 155.7 mW each rail carries 222 mA, 8.2 mA a bump on average (run
+route-7). A bump
 grid other than that of section 6.1 needs the analysis repeated.
 
 7 Clock insertion delay
 =======================
 
-.. insertion-delay table, written by scripts/clock_table.tcl from run checks-6
+.. insertion-delay table, written by scripts/clock_table.tcl from run checks-7
 
 The insertion delay at each group of sinks is given below in ps, as min,
-mean and max of the mean of early and late arrival, from run checks-6. The
+mean and max of the mean of early and late arrival, from run checks-7. The
 registers facing a partition are the top's registers at the other end of
 its port paths.
 
 ======================================== ======================= ======================= ======
 sinks                                    SS min / mean / max     FF min / mean / max     count
 ======================================== ======================= ======================= ======
-u_bank0 input port registers             325.0 / 329.3 / 332.3   193.8 / 196.8 / 198.6   78
-u_bank0 output port registers            328.5 / 330.6 / 333.5   195.6 / 197.3 / 200.3   217
-u_bank0 macro clock pins                 329.6 / 332.1 / 334.6   195.8 / 200.4 / 203.6   6
-u_bank0 all flip-flops                   324.8 / 330.7 / 335.1   193.6 / 197.9 / 202.4   728
-registers facing u_bank0                 319.9 / 335.8 / 344.0   187.4 / 201.7 / 209.8   295
-u_bank1 input port registers             325.7 / 330.0 / 333.0   196.9 / 200.0 / 201.8   78
-u_bank1 output port registers            329.2 / 331.3 / 334.2   198.7 / 200.5 / 203.4   217
-u_bank1 macro clock pins                 330.3 / 332.8 / 335.3   199.0 / 203.6 / 206.7   6
-u_bank1 all flip-flops                   325.5 / 331.4 / 335.8   196.7 / 201.1 / 205.5   728
-registers facing u_bank1                 322.6 / 340.0 / 346.3   189.0 / 205.6 / 209.8   295
-u_bank2 input port registers             324.6 / 329.0 / 332.0   196.3 / 199.4 / 201.2   78
-u_bank2 output port registers            328.2 / 330.3 / 333.1   198.1 / 199.9 / 202.8   217
-u_bank2 macro clock pins                 329.3 / 331.8 / 334.3   198.4 / 203.0 / 206.1   6
-u_bank2 all flip-flops                   324.5 / 330.4 / 334.8   196.1 / 200.5 / 204.9   728
-registers facing u_bank2                 317.5 / 336.3 / 341.8   187.4 / 201.8 / 208.2   295
-u_bank3 input port registers             320.6 / 324.9 / 327.9   197.7 / 200.8 / 202.5   78
-u_bank3 output port registers            324.1 / 326.3 / 329.1   199.5 / 201.2 / 204.2   217
-u_bank3 macro clock pins                 325.2 / 327.7 / 330.2   199.7 / 204.3 / 207.5   6
-u_bank3 all flip-flops                   320.4 / 326.3 / 330.7   197.5 / 201.9 / 206.3   728
-registers facing u_bank3                 322.7 / 338.2 / 343.8   194.2 / 204.2 / 209.1   295
-u_engine input port registers            333.3 / 340.5 / 346.3   201.1 / 205.6 / 209.8   983
-u_engine output port registers           333.8 / 340.6 / 344.0   201.0 / 205.6 / 209.3   204
-u_engine all flip-flops                  333.3 / 340.4 / 346.9   199.2 / 204.9 / 211.5   6213
-registers facing u_engine                317.7 / 328.7 / 338.0   186.1 / 198.5 / 204.2   1187
-top flip-flops on clk                    314.8 / 324.4 / 349.2   183.6 / 193.1 / 209.8   6959
-top flip-flops on hclk                   161.0 / 162.2 / 163.1   99.0 / 100.8 / 104.1    107
+u_bank0 input port registers             318.4 / 322.6 / 328.3   194.5 / 197.0 / 199.9   78
+u_bank0 output port registers            315.0 / 320.3 / 328.2   191.3 / 194.2 / 199.8   217
+u_bank0 macro clock pins                 319.9 / 321.9 / 324.0   195.7 / 197.0 / 197.7   6
+u_bank0 all flip-flops                   314.9 / 321.8 / 328.3   191.2 / 196.4 / 199.9   732
+registers facing u_bank0                 308.7 / 313.1 / 325.3   184.7 / 189.7 / 200.7   295
+u_bank1 input port registers             318.4 / 322.6 / 328.3   195.7 / 198.3 / 201.1   78
+u_bank1 output port registers            315.0 / 320.3 / 328.2   192.6 / 195.4 / 201.0   217
+u_bank1 macro clock pins                 319.9 / 322.0 / 324.0   196.9 / 198.2 / 198.9   6
+u_bank1 all flip-flops                   314.9 / 321.8 / 328.3   192.5 / 197.6 / 201.2   732
+registers facing u_bank1                 305.4 / 314.3 / 328.6   183.7 / 189.7 / 201.1   295
+u_bank2 input port registers             319.3 / 323.5 / 329.2   196.7 / 199.3 / 202.1   78
+u_bank2 output port registers            315.9 / 321.2 / 329.1   193.6 / 196.4 / 202.0   217
+u_bank2 macro clock pins                 320.8 / 322.9 / 324.9   197.9 / 199.2 / 199.9   6
+u_bank2 all flip-flops                   315.8 / 322.7 / 329.2   193.4 / 198.6 / 202.2   732
+registers facing u_bank2                 304.8 / 311.4 / 318.0   180.9 / 188.2 / 197.2   295
+u_bank3 input port registers             323.8 / 328.1 / 333.7   201.8 / 204.4 / 207.2   78
+u_bank3 output port registers            320.5 / 325.8 / 333.6   198.7 / 201.5 / 207.1   217
+u_bank3 macro clock pins                 325.4 / 327.4 / 329.4   203.0 / 204.3 / 205.0   6
+u_bank3 all flip-flops                   320.3 / 327.3 / 333.8   198.6 / 203.7 / 207.3   732
+registers facing u_bank3                 305.7 / 312.9 / 316.9   184.5 / 189.5 / 191.6   295
+u_engine input port registers            304.8 / 312.7 / 317.0   180.9 / 188.8 / 192.2   983
+u_engine output port registers           305.6 / 312.1 / 316.5   181.8 / 188.7 / 192.4   204
+u_engine all flip-flops                  303.8 / 311.3 / 317.9   180.9 / 188.4 / 194.6   6252
+registers facing u_engine                305.4 / 320.3 / 333.7   183.7 / 195.6 / 207.2   1187
+top flip-flops on clk                    301.3 / 311.7 / 328.7   182.1 / 190.3 / 202.7   6989
+top flip-flops on hclk                   161.4 / 162.3 / 163.3   93.3 / 95.2 / 98.9      107
 ======================================== ======================= ======================= ======
 
-The worst pair of port registers across a boundary is 24.5 ps apart at SS and
-21.0 ps at FF.
+The worst pair of port registers across a boundary is 23.3 ps apart at SS and
+22.3 ps at FF.
 
 .. end of insertion-delay table
 
@@ -369,13 +369,15 @@ listed below.
 ========= ====== ================ ==================
 chains    clock  flops per chain  shift time
 ========= ====== ================ ==================
-0 to 5    clk    1,035 and 1,036  10.36 us
-6 to 14   clk    1,096 and 1,097  10.97 us
+0 to 5    clk    1,042            10.42 us
+6 to 14   clk    1,101 and 1,102  11.02 us
 15        hclk   105              1.05 us
 ========= ====== ================ ==================
 
-The longest chain holds 1,097 flip-flops, so a pattern load takes
-10.97 us. A bank's chains are reached only as segments of chains 6 to 14,
+The longest chain holds 1,102 flip-flops, so a pattern load takes
+11.02 us. From release 1.1 the chains include the 85 spare flip-flops
+(design specification, section 8.8), which shift like the others and
+capture 0 while unused. A bank's chains are reached only as segments of chains 6 to 14,
 and the stitched netlist tells which chain holds each. ASAP7's scan
 flip-flop has an inverted output only, so a chain may invert the data
 between its input and output. The parity of each chain is taken from the

@@ -950,17 +950,19 @@ flip-flops of one clock, and at the top each bank chain as one item of
 of equal flip-flop count, and each slice is ordered in a snake of 5 um
 bands. A bank chain that would take a slice past its count waits for the
 next slice. The chain lengths as stitched at global placement are listed
-below.
+below for release 1.1, with the spare flip-flops of section 8.8 (the
+bank chains hold 366 each).
 
 ========= ====== ============================== ================
 chains    clock  contents                       flops per chain
 ========= ====== ============================== ================
-0 to 5    clk    engine                         1,035 and 1,036
-6 to 14   clk    top, with 0 to 3 bank chains   1,096 and 1,097
+0 to 5    clk    engine                         1,042
+6 to 14   clk    top, with 0 to 3 bank chains   1,101 and 1,102
 15        hclk   top                            105
 ========= ====== ============================== ================
 
-At 100 MHz a pattern load takes 1,097 shift cycles, or 10.97 us.
+At 100 MHz a pattern load takes 1,102 shift cycles, or 11.02 us, and the
+longest chain lies 8.4% above the mean of 1,017 (run checks-7).
 ``scan_en`` gets a buffer tree of its own in each level.
 
 11 Cells

@@ -38,3 +38,7 @@ release-1,2026-12-25,grout_engine,release,0.033,0.000,0.0083,0,0,5307.7,37821,si
 release-1,2026-12-25,grout_dir,release,0.154,0.000,0.0089,0,0,4173.1,23489,signoff run --release on the route-6 layouts of 672c758; SIGNOFF PASS
 scan-1,2026-12-25,grout_dir,place_global,,,,,,,,engine six chains and bank chains as top segments; longest 1097 against a mean of 1011.7 (8.4%); 10.97 us a load
 bankbench-1,2026-12-25,grout_bank,bench,,,,,,,,bank's own bench: mutants 29 of 30 and control 19 of 20; lines and branches 100%
+route-7,2026-12-26,grout_bank,signoff,0.091,0.000,0.0179,0,0,514.2,3479,release 1.1: make signoff on a clean checkout of 7e9c490; SIGNOFF PASS; 4 spare clusters
+route-7,2026-12-26,grout_engine,signoff,0.035,0.000,0.0152,0,0,5554.3,40660,release 1.1: make signoff on a clean checkout of 7e9c490; SIGNOFF PASS; 39 spare clusters; hold ECO stage
+route-7,2026-12-26,grout_dir,signoff,0.159,0.000,0.0128,0,0,4313.6,25529,release 1.1: make signoff on a clean checkout of 7e9c490; SIGNOFF PASS; 30 spare clusters; drop 1.69% at the bumps
+checks-7,2026-12-26,flat,own checks,0.037,0.000,0.0128,,,11924.9,80105,flat setup and hold at SS and FF; skew 70.0 ps at SS and 49.2 ps at FF; 16 chains clean with 85 spare flops, longest 1102

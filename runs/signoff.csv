@@ -7,18 +7,18 @@ grout_bank,bench_operations_per_kcycle,364
 grout_bank,bench_sustained_end_ns,8918.3
 grout_bank,bench_sustained_start_ns,390.3
 grout_bank,bench_walks_per_kcycle,1000
-grout_bank,cell_area_um2,499.132
+grout_bank,cell_area_um2,514.237
 grout_bank,core_area_um2,11717.5
 grout_bank,die_area_um2,12673.7
 grout_bank,excepted_endpoints,0
 grout_bank,exceptions,2
-grout_bank,hold_slack_ns,0.005796
+grout_bank,hold_slack_ns,0.017931
 grout_bank,period_ns,1.0666
-grout_bank,power_mw,35.3164
-grout_bank,setup_slack_ns,0.138351
+grout_bank,power_mw,35.3042
+grout_bank,setup_slack_ns,0.090675
 grout_bank,synth_cells,2225
-grout_bank,timed_endpoints,4774
-grout_bank,wire_length_um,63008.5
+grout_bank,timed_endpoints,4782
+grout_bank,wire_length_um,63699.5
 grout_dir,bench_ack_end_ns,4829
 grout_dir,bench_ack_per_kcycle,2000
 grout_dir,bench_ack_start_ns,3763
@@ -33,19 +33,19 @@ grout_dir,bench_store_end_ns,1572
 grout_dir,bench_store_latency_cycles,4
 grout_dir,bench_store_per_kcycle,1000
 grout_dir,bench_store_start_ns,506
-grout_dir,cell_area_um2,4173.1
+grout_dir,cell_area_um2,4313.64
 grout_dir,core_area_um2,76576.7
 grout_dir,die_area_um2,76576.7
 grout_dir,excepted_endpoints,598
 grout_dir,exceptions,10
-grout_dir,hold_slack_ns,0.00889
+grout_dir,hold_slack_ns,0.012824
 grout_dir,max_delays_ns,5.0666
 grout_dir,period_ns,1.0666
-grout_dir,power_mw,155.517
-grout_dir,setup_slack_ns,0.154358
+grout_dir,power_mw,155.746
+grout_dir,setup_slack_ns,0.15857
 grout_dir,synth_cells,15040
-grout_dir,timed_endpoints,32361
-grout_dir,wire_length_um,284948
+grout_dir,timed_endpoints,32421
+grout_dir,wire_length_um,292670
 grout_engine,bench_ack_end_ns,4829
 grout_engine,bench_ack_per_kcycle,2000
 grout_engine,bench_ack_start_ns,3763
@@ -60,15 +60,15 @@ grout_engine,bench_store_end_ns,1572
 grout_engine,bench_store_latency_cycles,4
 grout_engine,bench_store_per_kcycle,1000
 grout_engine,bench_store_start_ns,506
-grout_engine,cell_area_um2,5307.7
+grout_engine,cell_area_um2,5554.34
 grout_engine,core_area_um2,8957.19
 grout_engine,die_area_um2,9831.29
 grout_engine,excepted_endpoints,0
 grout_engine,exceptions,2
-grout_engine,hold_slack_ns,0.008277
+grout_engine,hold_slack_ns,0.015242
 grout_engine,period_ns,1.0666
-grout_engine,power_mw,4.85584
-grout_engine,setup_slack_ns,0.03314
+grout_engine,power_mw,5.07874
+grout_engine,setup_slack_ns,0.03485
 grout_engine,synth_cells,32382
-grout_engine,timed_endpoints,25486
-grout_engine,wire_length_um,195682
+grout_engine,timed_endpoints,25564
+grout_engine,wire_length_um,198970
