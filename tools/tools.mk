@@ -68,6 +68,17 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
 .PHONY: synth
 synth: $(foreach level,$(SYNTH_LEVELS),synth-$(level))
 
+# Synthesis of the top from a patched copy of the RTL, for a metal-only ECO.
+# ECO_SOURCE and ECO_SYNTH_OUT come from the Makefile.
+$(ECO_SYNTH_OUT)/grout_dir/synth.v: $(ECO_SOURCE)/applied tools/synth.tcl \
+        constraints/grout_dir.func.sdc constraints/grout_dir.ports.sdc constraints/grout_shared.sdc
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(SYNTH) --run-record $(@D)/run.json tools/synth.tcl grout_dir $(@D) \
+	    constraints/grout_dir.func.sdc $(SYNTH_THREADS) "$(BOXES_grout_dir)" $(addprefix $(ECO_SOURCE)/,$(RTL_grout_dir)) \
+	    > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
