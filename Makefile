@@ -7,12 +7,21 @@ BUILD   ?= build
 THREADS ?= 4
 LEVELS  := grout_bank grout_engine grout_dir
 
+# Release 1.2: the change applied to the frozen design of release 1.1
+ECO           ?= zero_enable_store
+ECO_BUILD     := $(BUILD)/eco
+ECO_SOURCE    := $(ECO_BUILD)/src
+ECO_SYNTH_OUT := $(ECO_BUILD)/synth
+
 # Tool commands, synthesis and simulation rules
 include tools/tools.mk
 include tools/sim.mk
 
 # Layout flow
 include flow/flow.mk
+
+# Metal-only ECO on the routed top
+include eco/eco.mk
 
 # Own checks beside the sign-off command
 include scripts/checks.mk
@@ -69,7 +78,8 @@ ci-equiv: $(BUILD)/grout_bank/place_global.def
 
 ci-place: place_global-grout_bank floorplan-check-grout_bank
 
-CI_STEPS := lock check-bump-sources bench bench-grout_bank ci-place ci-equiv early-grout_bank early-grout_engine early-grout_dir
+CI_STEPS := lock check-bump-sources bench bench-eco bench-grout_bank ci-place ci-equiv early-grout_bank early-grout_engine \
+            early-grout_dir
 
 ci:
 	BUILD=$(BUILD) scripts/ci_steps.sh $(CI_STEPS)
@@ -79,12 +89,16 @@ ci:
 # --------------------------------------------------------------------------
 
 # Every level from the committed files to GDS, partitions first, then the
-# sign-off command on each level and the own checks on the result.
-# The two partitions are built and judged side by side.
+# sign-off command on each level and the own checks on the result. The two
+# partitions are built and judged side by side, and so are the top of
+# release 1.1 and its metal-only change of release 1.2. Every step runs,
+# a failed one too.
 signoff:
-	$(MAKE) --no-print-directory -j 2 signoff-grout_bank signoff-grout_engine
-	$(MAKE) --no-print-directory signoff-grout_dir
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-grout_bank signoff-grout_engine || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-grout_dir signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 own-checks own-checks-eco || status=1; \
+	exit $$status
 
 # The release bars on every level, the partitions side by side and then the
 # top, on the layouts that make signoff built. An open item fails a release
@@ -98,7 +112,7 @@ $(foreach level,$(LEVELS),release-$(level)):
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 release-grout_bank release-grout_engine || status=1; \
-	$(MAKE) --no-print-directory release-grout_dir || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 release-grout_dir release-eco || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -128,8 +142,19 @@ check-bump-sources:
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
+
+# Each level's layout and sign-off run. The top of release 1.2 is the one
+# with the metal-only change.
+HANDOFF_LAYOUT_grout_bank    := $(BUILD)/grout_bank
+HANDOFF_LAYOUT_grout_engine  := $(BUILD)/grout_engine
+HANDOFF_LAYOUT_grout_dir     := $(ECO_LEVEL_DIR)
+HANDOFF_SIGNOFF_grout_bank   := $(BUILD)/signoff/grout_bank
+HANDOFF_SIGNOFF_grout_engine := $(BUILD)/signoff/grout_engine
+HANDOFF_SIGNOFF_grout_dir    := $(BUILD)/signoff/grout_dir_eco
+
 HANDOFF_HELD    := $(foreach level,$(LEVELS),$(foreach file,final.odb final.def final.v final.spef final.gds, \
-                   -o $(BUILD)/$(level)/$(file)))
+                   -o $(HANDOFF_LAYOUT_$(level))/$(file))) \
+                   $(foreach file,final.odb final.def final.v final.spef final.gds,-o $(BUILD)/grout_dir/$(file))
 
 CORNER_TAG_slow    := SS
 CORNER_TAG_typical := TT
@@ -145,30 +170,30 @@ HANDOFF_ABSTRACTS_grout_engine :=
 HANDOFF_ABSTRACTS_grout_dir    := $(HANDOFF)/grout_bank/grout_bank.lef $(HANDOFF)/grout_engine/grout_engine.lef
 
 # view_session LEVEL CORNERS SDC LOG [VIEW_SDC], as one shell command
-view_session = LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) VIEW_DIR=$(abspath $(HANDOFF)/$(1)) \
-    THREADS=$(PNR_THREADS) CORNERS="$(2)" SDC=$(abspath $(3)) PARASITICS=$(abspath $(BUILD)/signoff/$(1)/parasitics) \
+view_session = LEVEL=$(1) LEVEL_DIR=$(abspath $(HANDOFF_LAYOUT_$(1))) VIEW_DIR=$(abspath $(HANDOFF)/$(1)) \
+    THREADS=$(PNR_THREADS) CORNERS="$(2)" SDC=$(abspath $(3)) PARASITICS=$(abspath $(HANDOFF_SIGNOFF_$(1))/parasitics) \
     ABSTRACTS="$(abspath $(HANDOFF_ABSTRACTS_$(1)))" $(if $(5),VIEW_SDC=$(5)) \
     $(PNR) -no_init -exit flow/lib/run_abstract.tcl > $(HANDOFF)/logs/$(4).log 2>&1 || \
     { tail -n 20 $(HANDOFF)/logs/$(4).log; exit 1; }
 
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_LAYOUT_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/signoff/$(1)/layout/final.v
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_SIGNOFF_$(1))/layout/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF)/$(1)/$(1).$(corner).spef: $(BUILD)/signoff/$(1)/parasitics/$(CORNER_TAG_$(corner)).spef
+$(HANDOFF)/$(1)/$(1).$(corner).spef: $(HANDOFF_SIGNOFF_$(1))/parasitics/$(CORNER_TAG_$(corner)).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 )
 
 # Abstract and Liberty, one session a corner, from the sign-off parasitics
 $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(corner).lib) &: \
-        $(BUILD)/$(1)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(CORNER_TAG_$(corner)).spef) \
+        $(HANDOFF_LAYOUT_$(1))/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(1))/parasitics/$(CORNER_TAG_$(corner)).spef) \
         flow/lib/run_abstract.tcl $$(LEVEL_SDC_$(1)) $(HANDOFF_ABSTRACTS_$(1))
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
 	for corner in $(HANDOFF_CORNERS); do \
@@ -177,8 +202,8 @@ $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1
 
 # Constraints, one session a mode, with the reference pins picked at SS and FF
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF)/$(1)/$(1).$(mode).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/signoff/$(1)/parasitics/SS.spef \
-        $(BUILD)/signoff/$(1)/parasitics/FF.spef flow/lib/run_abstract.tcl $$(LEVEL_SDC_$(1)) $(HANDOFF_ABSTRACTS_$(1))
+$(HANDOFF)/$(1)/$(1).$(mode).sdc: $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_SIGNOFF_$(1))/parasitics/SS.spef \
+        $(HANDOFF_SIGNOFF_$(1))/parasitics/FF.spef flow/lib/run_abstract.tcl $$(LEVEL_SDC_$(1)) $(HANDOFF_ABSTRACTS_$(1))
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
 	$(call view_session,$(1),slow fast,constraints/$(1).$(mode).sdc,$(1).$(mode),$$@)
 )
@@ -198,8 +223,9 @@ handoff-views: $(HANDOFF_FILES)
 
 # Every view must be there, whole, and not older than its database
 handoff-check:
-	tclsh scripts/check_views.tcl $(BUILD) $(HANDOFF) \
-	    $(foreach level,$(LEVELS),$(level) "$(call handoff_views,$(level))")
+	tclsh scripts/check_views.tcl $(HANDOFF) \
+	    $(foreach level,$(LEVELS),$(level) $(HANDOFF_LAYOUT_$(level)) $(HANDOFF_SIGNOFF_$(level)) \
+	    "$(call handoff_views,$(level))")
 
 # --------------------------------------------------------------------------
 # Read-back of the top's abstract
@@ -216,8 +242,8 @@ READBACK_PESSIMISTIC ?= 10
 READBACK_LEF         ?= $(HANDOFF)/grout_dir/grout_dir.lef
 READBACK_LIB_DIR     ?= $(HANDOFF)/grout_dir
 
-READBACK_FLAT = $(foreach level,$(LEVELS),NETLIST_$(level)=$(BUILD)/signoff/$(level)/layout/final.v \
-                PARASITICS_$(level)=$(BUILD)/signoff/$(level)/parasitics)
+READBACK_FLAT = $(foreach level,$(LEVELS),NETLIST_$(level)=$(HANDOFF_SIGNOFF_$(level))/layout/final.v \
+                PARASITICS_$(level)=$(HANDOFF_SIGNOFF_$(level))/parasitics)
 
 # port_session SIDE CORNER [ENV], as one shell command
 port_session = THREADS=$(PNR_THREADS) PORT_SIDE=$(1) PORT_CORNER=$(2) PORT_SDC=constraints/grout_dir.func.sdc \

@@ -285,3 +285,38 @@ The findings of the second review are listed below.
        packet type against whether a second release finds its vector
        cleared (ordering run). Workload run, kept and cleared vectors of
        the address bit check.
+
+5 Release 1.2
+=============
+
+Release 1.2 changes the behaviour at the ports for one case. The case,
+its fix and the tests that cover it are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A store with all 32 byte enables low marked its line. With a
+       sharer registered on that line and no other store in the epoch,
+       the release sent the sharer an INVALIDATE or UPDATE for a line
+       whose bytes had not changed, and an INVALIDATE cleared the sharer
+       vector of a copy that was still valid.
+     - moderate
+     - From release 1.2 such a store passes to the east edge as before
+       but is not logged (interface specification, sections 5.2 and
+       6.1). The marking valid of the store pipe is gated by the OR of
+       the enables, reduced into two registers as the store enters S0.
+       The change is made in spare cells of the routed top, in metal
+       only.
+     - Release 1.2 bench runs zero_single, zero_positions, zero_pairs,
+       zero_epoch and zero_workload, and the zero-enable mix of the
+       random run (zero_enable), each failing on the release 1.1 RTL.
+       Sign-off of the change (grout_dir_eco): equivalence with the
+       patched RTL and the frozen base layers.
+

@@ -57,13 +57,13 @@ The port budgets count from the mean clock arrival at the top's own
 registers, not from the clock pin. The neighbours' registers that launch
 into or capture from the ports must therefore be clocked at that arrival,
 which is given below in ps after the edge at the pin (hand-off constraints
-of run handoff-2).
+of run handoff-3).
 
 ====== ======= =======
 clock  SS      FF
 ====== ======= =======
-clk    324.4   193.1
-hclk   162.2   100.8
+clk    311.7   190.3
+hclk   162.3   95.2
 ====== ======= =======
 
 The top's port registers lie within 15.0 ps of the mean (sign-off run of

@@ -249,6 +249,11 @@ One store per cycle is sustained when the credit round trip outside the
 directory (from ``w_st_credit`` to the store on ``w_st_valid``, and from
 ``e_st_valid`` to ``e_st_credit``) is at most 8 cycles.
 
+A store whose 32 byte enables are all low passes like any other store.
+It reaches the east pins in cycle 4, takes and returns a credit, keeps
+its place in the order of stores and is counted by STORES. From release
+1.2 such a store marks no line (section 6.1).
+
 5.3 West lanes
 --------------
 
@@ -282,6 +287,16 @@ The directory keeps four release epochs. One is open, and every store is
 logged in the open epoch at the cycle it reaches the west pins. A store
 in the same cycle as a RELEASE belongs to the epoch that the RELEASE
 closes. After reset epoch 0 is open and epochs 1 to 3 are free.
+
+From release 1.2, a store whose 32 byte enables are all low is not
+logged. It changes no byte of the scratchpad and leaves every sharer's
+copy valid, so it marks no line dirty and touches no dirty word of the
+epoch. A line that only such stores reached in an epoch gets no packet at
+the epoch's release, and a release whose epoch saw only such stores
+completes as the release of a clean epoch. A store with at least one
+byte enable high is logged as before, whatever stores with no enables
+reached the same line before or after it. Releases 1.0 and 1.1 log every
+store.
 
 6.2 Registrations
 -----------------

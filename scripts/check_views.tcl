@@ -3,12 +3,11 @@
 # check_views.tcl : hand-off views present, whole and current
 # ============================================================================
 
-if {[llength $argv] < 4 || [llength $argv] % 2 != 0} {
-    puts stderr "usage: check_views.tcl BUILD HANDOFF LEVEL VIEWS ..."
+if {[llength $argv] < 5 || ([llength $argv] - 1) % 4 != 0} {
+    puts stderr "usage: check_views.tcl HANDOFF LEVEL LAYOUT_DIR SIGNOFF_DIR VIEWS ..."
     exit 2
 }
-set build [lindex $argv 0]
-set handoff [lindex $argv 1]
+set handoff [lindex $argv 0]
 set misses 0
 
 proc miss {text} {
@@ -103,9 +102,9 @@ proc same_file {first second} {
 # Every level
 # ----------------------------------------------------------------------------
 
-foreach {level views} [lrange $argv 2 end] {
+foreach {level layout_dir signoff_dir views} [lrange $argv 1 end] {
     set before $misses
-    set database $build/$level/final.odb
+    set database $layout_dir/final.odb
     if {![file exists $database]} {
         miss "$level: no database $database"
         continue
@@ -113,8 +112,8 @@ foreach {level views} [lrange $argv 2 end] {
 
     # The netlist and the parasitics are the sign-off run's, so that run must
     # have read this layout
-    set layout $build/$level/final.def
-    set signed $build/signoff/$level/layout/final.def
+    set layout $layout_dir/final.def
+    set signed $signoff_dir/layout/final.def
     if {![file exists $layout] || ![file exists $signed]} {
         miss "$level: no final.def of the layout or of its sign-off run"
     } elseif {![same_file $layout $signed]} {
