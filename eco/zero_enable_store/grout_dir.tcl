@@ -132,9 +132,16 @@ proc endpoints_of {iterm} {
     return [lsort -unique $found]
 }
 
+# The S1 stage and the next flop of the valid's scan chain keep the ungated
+# valid. The chain's link can pass buffers, so a scan input anywhere in the
+# tree counts with S1.
+proc keeps_valid {endpoint} {
+    return [expr {[string match u_store_pipe.u_s1.* $endpoint] || [string match */SI $endpoint]}]
+}
+
 proc on_s1_side {endpoints} {
     foreach endpoint $endpoints {
-        if {![string match u_store_pipe.u_s1.* $endpoint]} {
+        if {![keeps_valid $endpoint]} {
             return 0
         }
     }
@@ -150,18 +157,18 @@ proc walk_valid_tree {net inversions} {
         if {![$load isInputSignal]} {
             continue
         }
-        set pin [[$load getMTerm] getName]
         set inst [$load getInst]
         set master [[$inst getMaster] getName]
-        if {$pin eq "SI"} {
-            continue
-        }
         set endpoints [endpoints_of $load]
         if {[on_s1_side $endpoints]} {
             lappend ::s1_pins [list $load $inversions]
             continue
         }
-        if {[lsearch -glob $endpoints u_store_pipe.u_s1.*] < 0} {
+        set keeping 0
+        foreach endpoint $endpoints {
+            set keeping [expr {$keeping || [keeps_valid $endpoint]}]
+        }
+        if {!$keeping} {
             continue
         }
         if {[regexp {^(BUFx|HB[0-9])} $master]} {
@@ -292,19 +299,28 @@ eco_connect $marking_gate B1 $valid_net
 eco_connect $marking_gate B2 $valid_net
 eco_connect $marking_gate Y $marking_net
 
-# The marking side takes every load of the valid but the scan input, and
-# the S1 pins go back to the ungated valid in their own sense
+# The marking side takes every load of the valid, and the S1 and scan
+# pins go back to the ungated valid in their own sense
 foreach load [$valid_net getITerms] {
-    if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI" && [$load getInst] ne $marking_gate} {
+    if {[$load isInputSignal] && [$load getInst] ne $marking_gate} {
         eco_connect [$load getInst] [[$load getMTerm] getName] $marking_net
     }
 }
 
+# The ungated loads hang on a spare buffer and a spare inverter, so that
+# the valid's own wire carries no more load than before
+set buffered_net ""
 set inverted_net ""
 foreach entry $s1_pins {
     lassign $entry load inversions
     if {$inversions % 2 == 0} {
-        set target $valid_net
+        if {$buffered_net eq ""} {
+            set buffer [eco_take_spare buf [eco_centre $valid_flop]]
+            eco_connect $buffer A $valid_net
+            set buffered_net [eco_new_net eco_store_valid_qn]
+            eco_connect $buffer Y $buffered_net
+        }
+        set target $buffered_net
     } else {
         if {$inverted_net eq ""} {
             set inverter [eco_take_spare inv [eco_centre $valid_flop]]
