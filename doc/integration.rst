@@ -27,9 +27,29 @@ grout_bank     4      105.246 x 120.42 routing up to M6
 grout_engine   1      132.786 x 74.25  routing up to M6
 ============== ====== ================ ===========================================
 
-The design is signed off at every level (release 1.1). The figures of
-this datasheet come from the layouts of commit 7e9c490 (runs route-7,
-checks-7 and handoff-3) unless another run is named beside them.
+The releases are listed below. Each is rebuilt from its commit by
+``make signoff``, ``make release`` and ``make handoff``.
+
+======= ======== ==========================================================
+release commit   change
+======= ======== ==========================================================
+1.0     672c758  first signed-off release
+1.1     7e9c490  spare cells in every level, hold margin, RTL unchanged
+1.2     ea5a1a0  a store with no byte enable marks no line (metal-only ECO
+                 of the top of release 1.1)
+======= ======== ==========================================================
+
+Release 1.2 changes one behaviour at the ports. A store whose 32 byte
+enables are all low still passes to the east pins four cycles later with
+its credit, order and STORES count, but it marks no line, so its line
+gets no packet at the release unless another store of the epoch marked it
+(interface specification, sections 5.2 and 6.1). No port, pin, budget,
+outline or view format changed. The top of release 1.2 is the routed top
+of release 1.1 with spare cells rewired in metal only, and its partitions
+are those of release 1.1. The design is signed off at every level in
+releases 1.1 and 1.2. The figures of this datasheet come from the layouts
+of commit 7e9c490 (runs route-7, checks-7 and handoff-3) unless another
+run is named beside them.
 
 2 Clocks
 ========

@@ -42,3 +42,7 @@ route-7,2026-12-26,grout_bank,signoff,0.091,0.000,0.0179,0,0,514.2,3479,release 
 route-7,2026-12-26,grout_engine,signoff,0.035,0.000,0.0152,0,0,5554.3,40660,release 1.1: make signoff on a clean checkout of 7e9c490; SIGNOFF PASS; 39 spare clusters; hold ECO stage
 route-7,2026-12-26,grout_dir,signoff,0.159,0.000,0.0128,0,0,4313.6,25529,release 1.1: make signoff on a clean checkout of 7e9c490; SIGNOFF PASS; 30 spare clusters; drop 1.69% at the bumps
 checks-7,2026-12-26,flat,own checks,0.037,0.000,0.0128,,,11924.9,80105,flat setup and hold at SS and FF; skew 70.0 ps at SS and 49.2 ps at FF; 16 chains clean with 85 spare flops, longest 1102
+release-2,2026-12-26,grout_bank,release,0.091,0.000,0.0179,0,0,514.2,3479,release 1.1: signoff run --release on the route-7 layouts of 7e9c490; SIGNOFF PASS
+release-2,2026-12-26,grout_engine,release,0.035,0.000,0.0152,0,0,5554.3,40660,release 1.1: signoff run --release on the route-7 layouts of 7e9c490; SIGNOFF PASS
+release-2,2026-12-26,grout_dir,release,0.159,0.000,0.0128,0,0,4313.6,25529,release 1.1: signoff run --release on the route-7 layouts of 7e9c490; SIGNOFF PASS
+handoff-3,2026-12-26,grout_dir,handoff,,,,,,,,views of every level from route-7 (7e9c490): VIEWS PASS; READBACK FAIL on 11 AHB read-data hold arcs, 12.3 to 15.3 ps pessimistic against 10 ps
