@@ -46,6 +46,33 @@ grout_dir,setup_slack_ns,0.15857
 grout_dir,synth_cells,15040
 grout_dir,timed_endpoints,32421
 grout_dir,wire_length_um,292670
+grout_dir_eco,bench_ack_end_ns,4829
+grout_dir_eco,bench_ack_per_kcycle,2000
+grout_dir_eco,bench_ack_start_ns,3763
+grout_dir_eco,bench_bank_walk_per_kcycle,505
+grout_dir_eco,bench_cycles,5371
+grout_dir_eco,bench_packet_end_ns,3209
+grout_dir_eco,bench_packet_per_kcycle,2000
+grout_dir_eco,bench_packet_start_ns,2143
+grout_dir_eco,bench_register_per_kcycle,2000
+grout_dir_eco,bench_release_latency_cycles,17
+grout_dir_eco,bench_store_end_ns,1572
+grout_dir_eco,bench_store_latency_cycles,4
+grout_dir_eco,bench_store_per_kcycle,1000
+grout_dir_eco,bench_store_start_ns,506
+grout_dir_eco,cell_area_um2,4313.64
+grout_dir_eco,core_area_um2,76576.7
+grout_dir_eco,die_area_um2,76576.7
+grout_dir_eco,excepted_endpoints,598
+grout_dir_eco,exceptions,10
+grout_dir_eco,hold_slack_ns,0.012825
+grout_dir_eco,max_delays_ns,5.0666
+grout_dir_eco,period_ns,1.0666
+grout_dir_eco,power_mw,155.803
+grout_dir_eco,setup_slack_ns,0.074362
+grout_dir_eco,synth_cells,15064
+grout_dir_eco,timed_endpoints,32425
+grout_dir_eco,wire_length_um,295720
 grout_engine,bench_ack_end_ns,4829
 grout_engine,bench_ack_per_kcycle,2000
 grout_engine,bench_ack_start_ns,3763

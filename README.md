@@ -16,22 +16,40 @@ built on ASAP7 at 937.5 MHz.
 
 ## Status
 
-Release 1.0. Every figure below comes from commit 672c758, taken from a
-clean checkout with an empty build folder through one `make signoff`
-(runs route-6 and checks-6, 64.6 minutes). **The design is signed off at
-every level: the sign-off command ends in SIGNOFF PASS for grout_bank,
-grout_engine and grout_dir, and every own check passes.** The release bars
-of the sign-off command (`make release`) passed at all three levels on
-the same layouts, and the hand-off views were built and checked from them
-(runs release-1 and handoff-2). The commits after 672c758 change only
-documents, run records and the tool notes.
+Release 1.2. **The design is signed off at every level in releases 1.1
+and 1.2: the sign-off command ends in SIGNOFF PASS for grout_bank,
+grout_engine, grout_dir and, for release 1.2, grout_dir_eco, and every own
+check passes.** Release 1.2 is release 1.1 with one functional change made
+as a metal-only ECO on the routed top: a store whose 32 byte enables are
+all low passes to the east edge as before but marks no line (interface
+specification, sections 5.2 and 6.1). Its RTL, model and testbench changes
+are patches in eco/zero_enable_store, applied by make to a copy.
+
+Each release is rebuilt from its own commit: a checkout of the commit and
+`make signoff`, then `make release` and `make handoff`. At the commit of
+release 1.2, `make signoff` builds the base of release 1.1 and the change,
+and judges grout_bank, grout_engine, grout_dir and grout_dir_eco.
+
+| release | commit | what changed | run of record |
+|---|---|---|---|
+| 1.0 | 672c758 | first signed-off release | route-6, checks-6, release-1, handoff-2 |
+| 1.1 | 7e9c490 | spare cell clusters in every level (2% of the cell area, design specification section 8.8); hold repaired to 16 ps, again on the partitions' extracted wires; IR feed points generated from the bump rule; RTL unchanged | route-7, checks-7, release-2, handoff-3 |
+| 1.2 | 5919f83 | a store with no byte enables marks no line; 15 spare cells of the top rewired in metal only, no cell added, removed or moved, partitions unchanged | eco-1, release-3, handoff-4 |
+
+Figures below come from release 1.1 (commit 7e9c490, runs route-7 and
+checks-7, 69.0 minutes from a clean checkout). The changed top of
+release 1.2 (run eco-1) keeps them, except setup at the top, which falls
+from +159 to +74.4 ps at SS on the change's path. Its frozen check found
+no change to ports, pins, outline, placement, base layers or the clock
+tree, and flat timing, skew, insertion delay and all 16 chains of the
+changed assembly pass.
 
 The design is smaller than the 109,000 cells estimated: 56,347 cells
 synthesized (bank 2,230 each, engine 32,382, top 15,045). The bank's size
 is set by its five macros, and no release-context count within 8 to 32
 reaches the estimate. Nothing was added to reach a size.
 
-The layouts of the three levels (run route-6):
+The layouts of the three levels (run route-7):
 
 | top (grout_dir) | engine (grout_engine) | bank (grout_bank) |
 |---|---|---|
@@ -41,59 +59,71 @@ The layouts of the three levels (run route-6):
 
 The table gives each target of the specification with its figure on the
 flat assembly and per level, at SS and at FF where the target applies,
-with the run that measured it. Runs route-6 (the sign-off command on each
-level), checks-6 (the own checks on the flat assembly) and handoff-2 (the
-hand-off views) all come from commit 672c758.
+with the run that measured it. Runs route-7 (the sign-off command on each
+level) and checks-7 (the own checks on the flat assembly) come from commit
+7e9c490.
 
 | target | limit | SS | FF | run |
 |---|---|---|---|---|
-| clk | 937.5 MHz (1.0666 ns) | timed at 1.0666 ns | timed at 1.0666 ns | route-6 |
-| setup, SS 0.63 V 100 C, 5% OCV, 32 ps | slack >= 0 | flat +32.3 ps; bank +138, engine +33, top +154 ps | | checks-6, route-6 |
-| hold, 8 ps | slack >= 0 | flat +24.2 ps; bank +42.2, engine +24.2, top +34.9 ps | flat +8.4 ps; bank +5.8, engine +8.3, top +8.9 ps | checks-6, route-6 |
-| port budgets | west 375 ps, east 530 ps, AHB 2.2 ns | met (sdc, slack) | met | route-6 |
-| modes | func and shift | both timed | both timed | route-6 |
-| clock insertion delay, flops and macro pins | at most 595 ps | 289.6 to 374.1 ps | 169.7 to 226.2 ps | checks-6 |
-| clock skew across the hierarchy | at most 100 ps | 74.2 ps (84.5 ps without the common-path credit) | 48.9 ps | checks-6 |
-| static IR drop, both levels added | 3% per rail | VDD 1.59% top + 0.39% bank = 1.98%; VSS 1.28% + 0.38% = 1.66% | | route-6 |
-| static IR drop per level | 2% top, 1% partition | top 1.59% / 1.28% at the bumps; bank 0.39% / 0.38%; engine 0.15% / 0.17% | | route-6 |
-| SLVT share | at most 25% of cells | flat 2.84% (bank 0.49%, engine 2.99%, top 3.89%) | | checks-6 |
-| hold buffers | under 10% of cell area | flat 3.36% (bank 4.17%, engine 4.04%, top 2.10%) | | checks-6 |
-| outline | 1.5 times taller than wide | 225.99 x 338.85 um (1.499), 76,577 um2 against the 76,600 goal | | route-6 |
-| starting utilization | 54% in both partitions | bank 53.89%, engine 54.36% | | checks-6 |
-| top channels | at most 12 um | 11.87 to 11.89 um | | checks-6 |
-| layers | partitions M1-M6, top M7, M8-M9 power | routing checks pass | | route-6 |
-| store latency | at most 5 cycles | 4 | | route-6, bench run workload |
-| first packet of a release | at most 18 cycles | 17 | | route-6, bench run workload |
-| stores per kcycle | at least 1000 | 1000 | | route-6, bench run workload |
-| packets per kcycle | at least 2000 | 2000 | | route-6, bench run workload |
-| acknowledgments per kcycle | at least 2000 | 2000 | | route-6, bench run workload |
-| registrations per kcycle | at least 2000 | 2000 | | route-6, bench run workload |
-| full scan | every flop on a chain | 16 chains shift clean; longest 1,097 against a mean of 1,012, 10.97 us a load at 100 MHz | | checks-6 |
-| DRC, LVS | clean | no violation at any level | | route-6 |
-| mutants | 26 of 30, 14 of 20 in control | bank 29/30, 19/20; engine and top pass | | route-6 |
-| cells | 109,000 (estimate) | 56,347 synthesized | | route-6 |
+| clk | 937.5 MHz (1.0666 ns) | timed at 1.0666 ns | timed at 1.0666 ns | route-7 |
+| setup, SS 0.63 V 100 C, 5% OCV, 32 ps | slack >= 0 | flat +36.9 ps; bank +91, engine +35, top +159 ps | | checks-7, route-7 |
+| hold, 8 ps | slack >= 0 | flat +37.0 ps; bank +53.5, engine +45.4, top +37.6 ps | flat +12.8 ps; bank +17.9, engine +15.2, top +12.8 ps | checks-7, route-7 |
+| port budgets | west 375 ps, east 530 ps, AHB 2.2 ns | met (sdc, slack) | met | route-7 |
+| modes | func and shift | both timed | both timed | route-7 |
+| clock insertion delay, flops and macro pins | at most 595 ps | 279.4 to 360.2 ps | 167.7 to 222.5 ps | checks-7 |
+| clock skew across the hierarchy | at most 100 ps | 70.0 ps (80.9 ps without the common-path credit) | 49.2 ps | checks-7 |
+| static IR drop, both levels added | 3% per rail | VDD 1.69% top + 0.35% bank = 2.04%; VSS 1.29% + 0.30% = 1.59% | | route-7 |
+| static IR drop per level | 2% top, 1% partition | top 1.69% / 1.29% at the bumps; bank 0.35% / 0.30%; engine 0.19% / 0.22% | | route-7 |
+| SLVT share | at most 25% of cells | flat 3.26% (bank 0.43%, engine 2.72%, top 5.66%) | | checks-7 |
+| hold buffers | under 10% of cell area | flat 4.98% (bank 5.72%, engine 5.73%, top 3.67%) | | checks-7 |
+| outline | 1.5 times taller than wide | 225.99 x 338.85 um (1.499), 76,577 um2 against the 76,600 goal | | route-7 |
+| starting utilization | 54% in both partitions | bank 53.89%, engine 54.36% (spares come on top: 53.98%, 55.55%) | | checks-7 |
+| top channels | at most 12 um | 11.87 to 11.89 um | | checks-7 |
+| layers | partitions M1-M6, top M7, M8-M9 power | routing checks pass | | route-7 |
+| store latency | at most 5 cycles | 4 | | route-7, bench run workload |
+| first packet of a release | at most 18 cycles | 17 | | route-7, bench run workload |
+| stores per kcycle | at least 1000 | 1000 | | route-7, bench run workload |
+| packets per kcycle | at least 2000 | 2000 | | route-7, bench run workload |
+| acknowledgments per kcycle | at least 2000 | 2000 | | route-7, bench run workload |
+| registrations per kcycle | at least 2000 | 2000 | | route-7, bench run workload |
+| full scan | every flop on a chain | 16 chains shift clean, the 85 spare flops on them; longest 1,102 against a mean of 1,017, 11.02 us a load at 100 MHz | | checks-7 |
+| DRC, LVS | clean | no violation at any level | | route-7 |
+| mutants | 26 of 30, 14 of 20 in control | bank 29/30, 19/20; engine 27/30, top 27/30 | | route-7 |
+| cells | 109,000 (estimate) | 56,347 synthesized | | route-7 |
 
 Power at TT on each level's heaviest sustained workload phase: bank 35.3
-mW (its macros 33.6 mW), engine 4.9 mW, whole top 155.5 mW (route-6).
+mW (its macros 33.6 mW), engine 5.1 mW, whole top 155.7 mW (route-7).
 
 What is open or thin:
 
-- Hold at FF has 5.8 to 8.9 ps of slack at every level, with the 8 ps
-  hold uncertainty inside.
+- Release 1.2 used 15 of the top's 750 spare cells. Its first run broke
+  scan chain 9 in the changed top, which the own scan check caught and
+  commit 5919f83 fixed; the run of the fixed change reused the base
+  levels' runs of commit ea5a1a0 (runs/eco-1.rst).
+- `make handoff`'s read-back of the top's abstract misses on 11 hold arcs
+  at SS from hclk to `ahb_hrdata[31:16]`, by 12.3 to 15.3 ps against the
+  10 ps allowed, with about 480 ps of slack in both models (run
+  handoff-3, signoff/pending row handoff_readback). The cause is not
+  found.
+- The release 1.2 bench keeps 12 runs, the sign-off command's limit, so
+  the third random seed runs inside the zero-enable run, with 40% of its
+  stores drawn with no byte enable.
 - Two bank mutants survive (7 and 94); no input within the bank's
   specification exposes them, and signoff/pending gives the case for each.
   Both bars pass.
 - The bump map (40 um pitch, 16 um pads) is settled in the integration
-  notes, not confirmed by a chip floorplan. The 324 feed points in the
-  top's sign-off configuration are written out from that rule by hand.
+  notes, not confirmed by a chip floorplan. The 324 feed points of the
+  top's sign-off configuration are generated from that rule
+  (flow/grout_dir/bumps.tcl); the die size is given to the generator by
+  the Makefile, and nothing compares it with the floorplan.
 - The hand-off timing views rest on the SRAMs' typical-only models and
   are estimates where a path touches a macro. The reset pins' Liberty arcs
   are optimistic by the internal insertion delay (see the integration
   notes, section 3.3).
 - The four-state check (`make xcheck`) is not part of `make signoff`; it
-  passed on the same RTL (run xcheck-2). The protocol models (`make
-  model`) were not run again, because the protocol is unchanged since
-  their document was written.
+  passed on the RTL of releases 1.0 and 1.1 (run xcheck-2) and was not
+  run on the patched RTL of release 1.2. The protocol models (`make
+  model`) were not run again.
 
 ## Documents
 
@@ -116,14 +146,15 @@ tools named in tools/README.rst. `build/` is the build folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, the top's testbench, coverage and mutants and the bank's own, through the sign-off command, the bank through global placement with its floorplan check, equivalence of the placed bank, and the early sign-off run of every level |
+| `make ci` | the test command: lock, the bump rule's feed points, the top's testbench, coverage and mutants for releases 1.1 and 1.2 and the bank's own, through the sign-off command, the bank through global placement with its floorplan check, equivalence of the placed bank, and the early sign-off run of every level |
 | `make synth` | synthesis of every level |
 | `make place` | every level through detailed placement |
 | `make model` | the protocol models (outside CI, needs the rumur package) |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make own-checks` | scan shift, flat timing and the targets that the sign-off command does not measure |
-| `make signoff` | every level from the committed files to GDS, the sign-off command on each level (partitions side by side, then the top), then the own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make release` | the sign-off command's release bars on every level, on the layouts of `make signoff` |
+| `make signoff` | every level from the committed files to GDS and release 1.2's change on the routed top, the sign-off command on grout_bank and grout_engine side by side, then on grout_dir and grout_dir_eco side by side, then the own checks on both assemblies; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make release` | the sign-off command's release bars on every configuration, on the layouts of `make signoff` |
+| `make eco-source`, `make bench-eco` | the patched copy of the RTL and testbench in build/eco/src, and its bench, coverage and mutants |
 | `make handoff` | the hand-off views of every level into build/handoff, checked, and the top's abstract read back against flat timing |
 | `make clock-tables CLOCK_TABLE_RUN=NAME` | the integration notes' clock tables from a run of the own checks |
 
