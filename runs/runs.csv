@@ -48,3 +48,6 @@ release-2,2026-12-26,grout_dir,release,0.159,0.000,0.0128,0,0,4313.6,25529,relea
 handoff-3,2026-12-26,grout_dir,handoff,,,,,,,,views of every level from route-7 (7e9c490): VIEWS PASS; READBACK FAIL on 11 AHB read-data hold arcs, 12.3 to 15.3 ps pessimistic against 10 ps
 eco-1,2026-12-26,grout_dir_eco,signoff,0.074,0.000,0.0128,0,0,4313.6,25529,release 1.2: metal-only change on the routed top of release 1.1 (5919f83); SIGNOFF PASS; 15 spares rewired; 0 cells added removed or moved; own checks pass
 handoff-4,2026-12-26,grout_dir,handoff,,,,,,,,release 1.2 views (top from the changed layout): VIEWS PASS; READBACK FAIL on the same 11 AHB read-data hold arcs as handoff-3
+release-3,2026-12-26,grout_bank,release,0.091,0.000,0.0179,0,0,514.2,3479,release 1.2 base: signoff run --release in the eco-1 build; SIGNOFF PASS
+release-3,2026-12-26,grout_engine,release,0.035,0.000,0.0152,0,0,5554.3,40660,release 1.2 base: signoff run --release in the eco-1 build; SIGNOFF PASS
+release-3,2026-12-26,grout_dir,release,0.159,0.000,0.0128,0,0,4313.6,25529,release 1.2 base: signoff run --release in the eco-1 build; SIGNOFF PASS

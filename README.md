@@ -96,6 +96,9 @@ mW (its macros 33.6 mW), engine 5.1 mW, whole top 155.7 mW (route-7).
 
 What is open or thin:
 
+- The release bars of grout_dir_eco (`make release-eco`) had not finished
+  when release 1.2 was recorded; the other three configurations pass
+  them (run release-3).
 - Release 1.2 used 15 of the top's 750 spare cells. Its first run broke
   scan chain 9 in the changed top, which the own scan check caught and
   commit 5919f83 fixed; the run of the fixed change reused the base
