@@ -18,6 +18,7 @@ The release run of grout_dir_eco (``make release-eco``) was still running
 when this record was written. Every check it had finished had passed
 (lock, placement, size, structure, frozen, design, lvs, crossings,
 routing, parasitics, electrical, slack, corners, rtl, grid, constrained,
-exceptions, clocks, sdc, equiv, power); its verdict is not recorded here,
+exceptions, clocks, sdc, equiv, power, macros, bench, coverage, ir); its
+verdict is not recorded here,
 so release 1.2 is not yet released under the sign-off command's release
 bars at grout_dir_eco. The hand-off views are recorded in run handoff-4.
