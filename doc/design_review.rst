@@ -314,9 +314,10 @@ its fix and the tests that cover it are listed below.
        the enables, reduced into two registers as the store enters S0.
        The change is made in spare cells of the routed top, in metal
        only.
-     - Release 1.2 bench runs zero_single, zero_positions, zero_pairs,
-       zero_epoch and zero_workload, and the zero-enable mix of the
-       random run (zero_enable), each failing on the release 1.1 RTL.
+     - Release 1.2 bench runs zero_single, one_enable, zero_pairs,
+       zero_epoch, zero_waiting and zero_workload, and the zero-enable
+       and single-enable mix of the random runs (zero_enable), each
+       failing on the release 1.1 RTL.
        Sign-off of the change (grout_dir_eco): equivalence with the
        patched RTL and the frozen base layers.
 

@@ -10,7 +10,7 @@
 +    int     requester_tag [128];
 +    longint complete_cycle [128];
 +
-+    // Share of drawn stores whose byte enables are all low
++    // Shares of drawn stores with no byte enable and with exactly one
 +    int zero_enable_percent = 0;
  
      // Expected register contents
@@ -35,16 +35,21 @@
  
          // Registrations come before a RELEASE of the same cycle
          for (int lane = 0; lane < 2; lane++) begin
-@@ -645,6 +650,8 @@
+@@ -645,6 +650,13 @@
          entry.addr = addr;
          entry.data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
          entry.be = $urandom;
-+        if (zero_enable_percent > 0 && $urandom_range(99) < zero_enable_percent)
-+            entry.be = '0;
++        if (zero_enable_percent > 0) begin
++            int draw = $urandom_range(99);
++            if (draw < zero_enable_percent)
++                entry.be = '0;
++            else if (draw < 2 * zero_enable_percent)
++                entry.be = 32'd1 << $urandom_range(31);
++        end
          entry.src = $urandom;
          entry.not_before = not_before;
          entry.exact = exact;
-@@ -656,6 +663,12 @@
+@@ -656,6 +668,12 @@
          queue_store({line[11:0], 1'($urandom)}, not_before, exact);
      endtask
  
@@ -57,13 +62,13 @@
      task automatic queue_message(int lane, bit [63:0] data, longint not_before = 0, bit exact = 0);
          message_t entry;
          entry.data = data;
-@@ -2334,9 +2347,11 @@
+@@ -2334,9 +2352,11 @@
      // Test random
      // ------------------------------------------------------------------------
  
 -    task automatic test_random();
 -        watchdog_cycles = 20000;
-+    // About one drawn store in eight has no byte enable
++    // About one drawn store in eight has no byte enable, as many have one
 +    task automatic test_random(int zero_percent = 12);
 +        watchdog_cycles = cycle + 20000;
          start_run(7'($urandom), 16'($urandom));
@@ -71,7 +76,7 @@
          for (int phase = 0; phase < 10; phase++) begin
              ack_delay = 1 + $urandom_range(40);
              ack_lane_mode = $urandom_range(3);
-@@ -2362,8 +2377,355 @@
+@@ -2362,8 +2382,418 @@
              inject_stall = '{0, 0};
              wait_idle(10000);
          end
@@ -90,8 +95,9 @@
 +    endtask
 +
 +    // A store with no enable alone in its epoch, on every bank, in the
-+    // RELEASE's cycle and two cycles before it. A normal store afterwards
-+    // finds every sharer still registered.
++    // RELEASE's cycle and two cycles before it. Its release must complete as
++    // fast as the clean one after it, and a normal store afterwards finds
++    // every sharer still registered.
 +    task automatic test_zero_single();
 +        int     line [4];
 +        longint at;
@@ -109,14 +115,13 @@
 +        end
 +        wait_west_idle();
 +        wait_cycles(70);
-+        wait_idle();
-+        timed_release(0, 100, cycle + 4, clean_latency);
 +
 +        for (int bank = 0; bank < 4; bank++) begin
 +            packets_before = total_packets;
 +            at = cycle + 4;
 +            store_enables(line[bank], '0, at, 1);
 +            timed_release(bank % 2, 101, at + (bank < 2 ? 2 : 0), zero_latency);
++            timed_release(0, 100, cycle + 4, clean_latency);
 +            if (trace)
 +                $display("cycle %0d zero-enable store on bank %0d: COMPLETE after %0d cycles, clean epoch %0d",
 +                         cycle, bank, zero_latency, clean_latency);
@@ -142,7 +147,7 @@
 +    // One byte enable at each position marks its line. A store with no
 +    // enable to another line of the same dirty word, just before or just
 +    // after it, marks nothing.
-+    task automatic test_zero_positions();
++    task automatic test_one_enable();
 +        int marked [32];
 +        int companion [32];
 +
@@ -261,8 +266,6 @@
 +        end
 +        wait_west_idle();
 +        wait_cycles(70);
-+        wait_idle();
-+        timed_release(1, 106, cycle + 4, clean_latency);
 +        packets_before = total_packets;
 +
 +        for (int i = 0; i < 16; i++)
@@ -271,6 +274,7 @@
 +            store_enables(line[i], '0);
 +        wait_west_idle();
 +        timed_release(0, 107, cycle + 4, zero_latency);
++        timed_release(1, 106, cycle + 4, clean_latency);
 +        if (zero_latency > clean_latency)
 +            fail(cycle, $sformatf("zero-enable epoch completed in %0d cycles, a clean epoch in %0d",
 +                                  zero_latency, clean_latency));
@@ -308,8 +312,71 @@
 +        end
 +        check_counters();
 +        check_status_idle();
-     endtask
- 
++    endtask
++
++    // Releases that find every context busy, each closing an epoch of
++    // zero-enable stores. They arrive one at a time, so each enters the
++    // release queue alone, and they complete in order with no packets.
++    // Each busy release has two packets whose held ACKs are sent in one
++    // cycle on the two lanes, so every context counts down by two at once.
++    task automatic test_zero_waiting();
++        int        busy_line [32];
++        int        line [12];
++        longint    packets_before;
++        bit [31:0] status;
++
++        watchdog_cycles = cycle + 30000;
++        start_run(7'h52, 16'h00ff);
++        ack_delay = 6;
++        for (int group = 0; group < contexts; group++) begin
++            busy_line[group] = line_of(group % 4, group / 4, 5 + group);
++            register_line(0, group, busy_line[group]);
++            register_line(1, 32 + group, busy_line[group]);
++        end
++        for (int i = 0; i < 12; i++) begin
++            line[i] = line_of(i % 4, 12 + i / 4, 2 * i + 1);
++            register_line(i % 2, 40 + i, line[i]);
++        end
++        wait_west_idle();
++        wait_cycles(70);
++        packets_before = total_packets;
++
++        // Every context holds unacknowledged packets of its own walk
++        ack_hold = 1;
++        for (int group = 0; group < contexts; group++) begin
++            store_line(busy_line[group]);
++            release_from(group % 2, 60 + group);
++            wait_cycles(30);
++        end
++        wait_west_idle();
++
++        for (int i = 0; i < 6; i++) begin
++            store_enables(line[2 * i], '0);
++            store_enables(line[2 * i + 1], '0);
++            release_from(i % 2, 100 + i);
++            wait_cycles(6);
++        end
++        wait_west_idle();
++        wait_cycles(20);
++        ahb_read(STATUS, status);
++        if (status[8:3] != 0 || !status[9])
++            fail(cycle, $sformatf("STATUS %h with every context busy and six releases queued",
++                                  status));
++        ack_hold = 0;
++        ack_lane_mode = 0;
++        ack_lane_next = 0;
++        release_held_acks();
++        wait_idle(12000);
++
++        if (total_packets - packets_before != 2 * contexts)
++            fail(cycle, $sformatf("%0d packets for %0d busy releases and six over zero-enable stores",
++                                  total_packets - packets_before, contexts));
++        for (int i = 0; i < 12; i++)
++            expect_packets("waiting release", line[i], 40 + i, 0);
++        check_counters();
++        check_status_idle();
++    endtask
++
 +    // The store phase of the workload with every fourth store's enables
 +    // low, half of those to lines that no other store reaches. The store
 +    // rate, the store latency and the release latency keep the figures of
@@ -413,28 +480,30 @@
 +        scratch_delay = 2;
 +        check_counters();
 +        check_status_idle();
-+    endtask
-+
+     endtask
+ 
 +    // Every zero-enable case, then random traffic with a heavy zero share
 +    task automatic test_zero_enable();
 +        test_zero_single();
-+        test_zero_positions();
++        test_one_enable();
 +        test_zero_pairs();
 +        test_zero_epoch();
++        test_zero_waiting();
 +        test_zero_workload();
 +        test_random(40);
 +    endtask
  
      // ------------------------------------------------------------------------
      // Test selection
-@@ -2403,6 +2765,12 @@
+@@ -2403,6 +2833,13 @@
              "reset_sweep":   test_reset_sweep();
              "registers":     test_registers();
              "random":        test_random();
 +            "zero_single":   test_zero_single();
-+            "zero_positions": test_zero_positions();
++            "one_enable":    test_one_enable();
 +            "zero_pairs":    test_zero_pairs();
 +            "zero_epoch":    test_zero_epoch();
++            "zero_waiting":  test_zero_waiting();
 +            "zero_workload": test_zero_workload();
 +            "zero_enable":   test_zero_enable();
              default:         fail(0, $sformatf("unknown test %s", test_name));

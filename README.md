@@ -110,7 +110,8 @@ What is open or thin:
   found.
 - The release 1.2 bench keeps 12 runs, the sign-off command's limit, so
   the third random seed runs inside the zero-enable run, with 40% of its
-  stores drawn with no byte enable.
+  stores drawn with no byte enable and 40% with exactly one (12% and 12%
+  in the other random runs).
 - Two bank mutants survive (7 and 94); no input within the bank's
   specification exposes them, and signoff/pending gives the case for each.
   Both bars pass.
