@@ -20,3 +20,15 @@ xcheck: $(XCHECK_FILES) rtl/grout_defs.vh
 	    || { tail -n 20 $(XCHECK_OUT)/xcheck.log; exit 1; }
 	@grep -q "XCHECK PASS" $(XCHECK_OUT)/xcheck.log || { tail -n 20 $(XCHECK_OUT)/xcheck.log; exit 1; }
 	@tail -n 1 $(XCHECK_OUT)/xcheck.log
+
+# The same run on the patched copy of the release 1.2 change
+XCHECK_ECO_OUT := $(BUILD)/xcheck-eco
+
+.PHONY: xcheck-eco
+xcheck-eco: $(ECO_SOURCE)/applied
+	@mkdir -p $(XCHECK_ECO_OUT)
+	cd $(ECO_SOURCE) && $(SIM) sim --threads $(SIM_THREADS) +incdir+rtl $(XCHECK_FILES) \
+	    --top grout_xcheck_tb --seed 1 > $(abspath $(XCHECK_ECO_OUT))/xcheck.log 2>&1 \
+	    || { tail -n 20 $(XCHECK_ECO_OUT)/xcheck.log; exit 1; }
+	@grep -q "XCHECK PASS" $(XCHECK_ECO_OUT)/xcheck.log || { tail -n 20 $(XCHECK_ECO_OUT)/xcheck.log; exit 1; }
+	@tail -n 1 $(XCHECK_ECO_OUT)/xcheck.log
