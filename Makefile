@@ -78,7 +78,7 @@ ci-equiv: $(BUILD)/grout_bank/place_global.def
 
 ci-place: place_global-grout_bank floorplan-check-grout_bank
 
-CI_STEPS := lock check-bump-sources bench bench-eco bench-grout_bank ci-place ci-equiv early-grout_bank early-grout_engine \
+CI_STEPS := lock check-bump-sources xcheck xcheck-eco bench bench-eco bench-grout_bank ci-place ci-equiv early-grout_bank early-grout_engine \
             early-grout_dir
 
 ci:
