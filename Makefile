@@ -228,38 +228,55 @@ handoff-check:
 	    "$(call handoff_views,$(level))")
 
 # --------------------------------------------------------------------------
-# Read-back of the top's abstract
+# Read-back of every level's abstract
 # --------------------------------------------------------------------------
 
-# The top's LEF and Liberty under an empty wrapper against the flat assembly,
-# port by port at SS and FF. An abstract may read at most 5 ps more slack
-# than flat timing, which is under the hold uncertainty, and at most 10 ps
-# less.
+# Each level's LEF and Liberty under an empty wrapper against flat timing,
+# port by port at SS and FF: the top against the whole assembly, a partition
+# against its own netlist and parasitics. Each corner's view is read in a
+# session of its own, so a view that carries another corner's delays shows.
+# An abstract may read at most 5 ps more slack than flat timing, which is
+# under the hold uncertainty, and at most 10 ps less.
 READBACK             := $(HANDOFF)/readback
+READBACK_LEVELS      := $(LEVELS)
 READBACK_CORNERS     := slow fast
 READBACK_OPTIMISTIC  ?= 5
 READBACK_PESSIMISTIC ?= 10
-READBACK_LEF         ?= $(HANDOFF)/grout_dir/grout_dir.lef
-READBACK_LIB_DIR     ?= $(HANDOFF)/grout_dir
+$(foreach level,$(LEVELS),$(eval READBACK_LEF_$(level) ?= $(HANDOFF)/$(level)/$(level).lef))
+$(foreach level,$(LEVELS),$(eval READBACK_LIB_DIR_$(level) ?= $(HANDOFF)/$(level)))
 
-READBACK_FLAT = $(foreach level,$(LEVELS),NETLIST_$(level)=$(HANDOFF_SIGNOFF_$(level))/layout/final.v \
-                PARASITICS_$(level)=$(HANDOFF_SIGNOFF_$(level))/parasitics)
+READBACK_FLAT_grout_dir = $(foreach level,$(LEVELS),NETLIST_$(level)=$(HANDOFF_SIGNOFF_$(level))/layout/final.v \
+                          PARASITICS_$(level)=$(HANDOFF_SIGNOFF_$(level))/parasitics)
+READBACK_FLAT_grout_bank = NETLIST_grout_bank=$(HANDOFF_SIGNOFF_grout_bank)/layout/final.v \
+                           PARASITICS_grout_bank=$(HANDOFF_SIGNOFF_grout_bank)/parasitics
+READBACK_FLAT_grout_engine = NETLIST_grout_engine=$(HANDOFF_SIGNOFF_grout_engine)/layout/final.v \
+                             PARASITICS_grout_engine=$(HANDOFF_SIGNOFF_grout_engine)/parasitics
 
-# port_session SIDE CORNER [ENV], as one shell command
-port_session = THREADS=$(PNR_THREADS) PORT_SIDE=$(1) PORT_CORNER=$(2) PORT_SDC=constraints/grout_dir.func.sdc \
-    PORT_TABLE=$(READBACK)/$(1).$(2).txt $(3) $(PNR) -no_init -exit scripts/port_timing.tcl \
-    > $(READBACK)/$(1).$(2).log 2>&1 || { tail -n 20 $(READBACK)/$(1).$(2).log; exit 1; }
+# port_session LEVEL SIDE CORNER [ENV], as one shell command
+port_session = THREADS=$(PNR_THREADS) PORT_LEVEL=$(1) PORT_SIDE=$(2) PORT_CORNER=$(3) PORT_SDC=constraints/$(1).func.sdc \
+    PORT_TABLE=$(READBACK)/$(1)/$(2).$(3).txt $(4) $(PNR) -no_init -exit scripts/port_timing.tcl \
+    > $(READBACK)/$(1)/$(2).$(3).log 2>&1 || { tail -n 20 $(READBACK)/$(1)/$(2).$(3).log; exit 1; }
+
+define readback_level
+.PHONY: handoff-readback-$(1)
+handoff-readback-$(1): $$(READBACK_LEF_$(1)) $(foreach corner,$(READBACK_CORNERS),$$(READBACK_LIB_DIR_$(1))/$(1).$(corner).lib)
+	@mkdir -p $(READBACK)/$(1)
+	for corner in $(READBACK_CORNERS); do \
+	    $$(call port_session,$(1),flat,$$$$corner,$$(READBACK_FLAT_$(1))); \
+	    $$(call port_session,$(1),abstract,$$$$corner,ABSTRACT_LEF=$$(READBACK_LEF_$(1)) \
+	        ABSTRACT_LIB=$$(READBACK_LIB_DIR_$(1))/$(1).$$$$corner.lib); \
+	done
+	tclsh scripts/compare_ports.tcl $(READBACK)/$(1)/readback.txt $(READBACK_OPTIMISTIC) $(READBACK_PESSIMISTIC) \
+	    $(foreach corner,$(READBACK_CORNERS),$(corner) $(READBACK)/$(1)/flat.$(corner).txt $(READBACK)/$(1)/abstract.$(corner).txt) \
+	    > $(READBACK)/$(1)/compare.log; status=$$$$?; grep -E "^(MISS|READBACK)" $(READBACK)/$(1)/compare.log | \
+	    sed 's/^/$(1): /' | tail -n 15; exit $$$$status
+endef
+
+$(foreach level,$(READBACK_LEVELS),$(eval $(call readback_level,$(level))))
 
 .PHONY: handoff-readback
-handoff-readback: $(READBACK_LEF) $(foreach corner,$(READBACK_CORNERS),$(READBACK_LIB_DIR)/grout_dir.$(corner).lib)
-	@mkdir -p $(READBACK)
-	for corner in $(READBACK_CORNERS); do \
-	    $(call port_session,flat,$$corner,$(READBACK_FLAT)); \
-	    $(call port_session,abstract,$$corner,ABSTRACT_LEF=$(READBACK_LEF) \
-	        ABSTRACT_LIB=$(READBACK_LIB_DIR)/grout_dir.$$corner.lib); \
-	done
-	tclsh scripts/compare_ports.tcl $(READBACK)/readback.txt $(READBACK_OPTIMISTIC) $(READBACK_PESSIMISTIC) \
-	    $(foreach corner,$(READBACK_CORNERS),$(corner) $(READBACK)/flat.$(corner).txt $(READBACK)/abstract.$(corner).txt)
+handoff-readback:
+	$(MAKE) --no-print-directory -k $(HANDOFF_HELD) $(foreach level,$(READBACK_LEVELS),handoff-readback-$(level))
 
 # --------------------------------------------------------------------------
 # Clock tables of the integration datasheet

@@ -1,6 +1,6 @@
 #!/usr/bin/env tclsh
 # ============================================================================
-# compare_ports.tcl : the top's abstract against flat timing, by port
+# compare_ports.tcl : a level's abstract against flat timing, by port
 # ============================================================================
 
 if {[llength $argv] < 6 || [llength $argv] % 3 != 0} {
@@ -53,13 +53,18 @@ proc read_table {path side corner} {
     return $rows
 }
 
+# The top's ports group by edge; a partition's, other than scan and reset,
+# form one group.
 proc edge_of {port} {
     foreach {prefix edge} {w_ west e_ east ahb_ north scan_ scan} {
         if {[string match $prefix* $port]} {
             return $edge
         }
     }
-    return reset
+    if {$port in {rst_n hresetn}} {
+        return reset
+    }
+    return ports
 }
 
 # ----------------------------------------------------------------------------

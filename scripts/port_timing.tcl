@@ -1,22 +1,42 @@
 # ============================================================================
-# port_timing.tcl : port timing of the top, flat or from its abstract
+# port_timing.tcl : port timing of one level, flat or from its abstract
 # ============================================================================
 
+# The flat side of the top is the whole assembly; the flat side of a
+# partition is its own netlist and parasitics, with nothing around it.
 set side   $::env(PORT_SIDE)
 set corner $::env(PORT_CORNER)
 set table  $::env(PORT_TABLE)
+set level  grout_dir
+if {[info exists ::env(PORT_LEVEL)]} {
+    set level $::env(PORT_LEVEL)
+}
 if {$side ni {flat abstract}} {
     error "PORT_SIDE must be flat or abstract, not $side"
+}
+if {$level ni {grout_dir grout_bank grout_engine}} {
+    error "PORT_LEVEL must be grout_dir, grout_bank or grout_engine, not $level"
 }
 
 # A table of an earlier run must not stand in for this one
 file delete $table
 
 # ----------------------------------------------------------------------------
-# Flat assembly: every level's netlist and parasitics
+# Flat side: the assembly for the top, the netlist alone for a partition
 # ----------------------------------------------------------------------------
 
-if {$side eq "flat"} {
+if {$side eq "flat" && $level ne "grout_dir"} {
+    source [file dirname [info script]]/check_kit.tcl
+    read_kit_lefs
+    read_kit_libraries $corner
+    read_verilog $::env(NETLIST_$level)
+    link_design $level
+    read_spef -corner $corner $::env(PARASITICS_$level)/$corner_tag($corner).spef
+    set ::clock_tree_built 1
+    read_sdc $::env(PORT_SDC)
+    set_propagated_clock [all_clocks]
+    puts "# flat $level alone: netlist $::env(NETLIST_$level), parasitics $::env(PARASITICS_$level)"
+} elseif {$side eq "flat"} {
     set ::env(FLAT_CORNERS) $corner
     set ::env(FLAT_SDC)     $::env(PORT_SDC)
     set ::env(FLAT_REPORT)  [file rootname $table].load.txt
