@@ -61,6 +61,23 @@ $(ECO_LEVEL_DIR)/pictures/final.png: $(ECO_LEVEL_DIR)/final.def scripts/picture.
 	PICTURE_LEFS="$(PICTURE_LEFS_grout_dir)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(ECO_LEVEL_DIR)/logs/picture_final.log 2>&1
 
+# The change's window: spare clusters 27 and 28 and S0's valid flop
+# (x0 y0 x1 y1, um), with the rerouted nets and the two clusters' cells
+# highlighted and other signal wires hidden
+ECO_PICTURE_AREA       := 75 180 150 232
+ECO_PICTURE_RESOLUTION := 0.04
+
+$(ECO_LEVEL_DIR)/pictures/change.png: $(ECO_LEVEL_DIR)/final.def $(ECO_LEVEL_DIR)/route_detail.odb scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	PICTURE_NETS=$(ECO_LEVEL_DIR)/reports/eco.nets.txt PICTURE_CELLS="spare_27_* spare_28_*" \
+	PICTURE_LEFS="$(PICTURE_LEFS_grout_dir)" PICTURE_RESOLUTION=$(ECO_PICTURE_RESOLUTION) \
+	    $(OPENROAD) -gui -no_init -no_splash -exit scripts/picture.tcl > $(ECO_LEVEL_DIR)/logs/picture_change.log 2>&1 || \
+	    { tail -n 20 $(ECO_LEVEL_DIR)/logs/picture_change.log; exit 1; }
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_LEVEL_DIR)/pictures/final.png $(ECO_LEVEL_DIR)/pictures/change.png
+
 .PHONY: eco-layout eco-gds
 eco-layout: $(ECO_LEVEL_DIR)/final.odb
 eco-gds: $(ECO_LEVEL_DIR)/final.gds
