@@ -35,7 +35,7 @@ release commit   change
 ======= ======== ==========================================================
 1.0     672c758  first signed-off release
 1.1     7e9c490  spare cells in every level, hold margin, RTL unchanged
-1.2     ea5a1a0  a store with no byte enable marks no line (metal-only ECO
+1.2     7dde44f  a store with no byte enable marks no line (metal-only ECO
                  of the top of release 1.1)
 ======= ======== ==========================================================
 
@@ -472,6 +472,20 @@ The views of run handoff-2 were built from the layouts of run route-6,
 and the read-back of the top's abstract agreed with flat timing within
 +2.0 and -8.3 ps over 3,480 port arcs.
 
+The top's views of releases 1.1 and 1.2 (runs handoff-3 to handoff-5)
+agree with flat timing at every port arc but 11: the hold arcs at SS from
+hclk to ``ahb_hrdata[31:16]`` read 12.4 to 15.3 ps less slack in the
+abstract than in flat timing, with about 480 ps of slack in both. The
+abstract is pessimistic there, so it is safe to use, but it lies outside
+the 10 ps that ``make handoff`` allows, and the miss is open: the view
+writer times the paths that start at ``u_ahb_regs.phase[1]`` shorter than
+the timer does, for a reason not found.
+
+From run handoff-5 the partitions' views are read back too, each under an
+empty wrapper against the partition's own netlist and sign-off
+parasitics, one corner a session: grout_bank over 1,204 port arcs and
+grout_engine over 4,796, at SS and FF, all within the limits.
+
 10 Configuration and rebuild
 ============================
 
@@ -491,12 +505,12 @@ command                                    effect
 ``make signoff CHECK_RUN=NAME``            every level from the committed files to GDS, the
                                            sign-off command on each level and the own checks
 ``make handoff``                           the views of section 9, their check, and the
-                                           read-back of the top's abstract
+                                           read-back of every level's abstract
 ``make clock-tables CLOCK_TABLE_RUN=NAME`` the tables of sections 2.3 and 7, from the flat
                                            clock reports of the own checks of run NAME
 ========================================== ==================================================
 
 ``make handoff`` runs no layout stage, and fails when a view is missing,
 empty, cut off or older than its database, when a sign-off run read
-another layout, or when the top's abstract and flat timing differ by more
+another layout, or when a level's abstract and flat timing differ by more
 than 5 ps optimistic or 10 ps pessimistic at a port.

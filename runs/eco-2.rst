@@ -1,0 +1,103 @@
+=====================================================================
+eco-2: release 1.2 in one make signoff from a clean checkout
+=====================================================================
+
+Run eco-1 judged release 1.2 in two parts: the base levels on commit
+ea5a1a0 and the fixed change on 5919f83. This run repeats the whole of it
+in one command on a fresh clone of commit 7dde44f with an empty build
+folder, as a new user would::
+
+    git clone ... && cd grout-dir && ln -s EMPTY_FOLDER build
+    make signoff SIGNOFF_FLAGS=--record
+
+Commit 7dde44f carries the final release 1.2 bench (one_enable and
+zero_waiting, and stores with exactly one byte enable in the random
+mix) and runs the four-state reset check in CI; the RTL, the flow, the
+ECO script and the constraints are those of eco-1.
+
+Result
+======
+
+The command ended with exit 0 after 93.1 minutes (wall clock; a CI run
+of the same commit shared the machine for its last 30 minutes)::
+
+    SIGNOFF PASS grout_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS grout_engine: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS grout_dir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS grout_dir_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    own checks passed          (base assembly, build/checks/final)
+    own checks passed          (changed assembly, build/checks/eco)
+
+The sign-off command wrote its figures to runs/signoff.csv (``--record``)
+and none changed: the base levels repeat route-7 and the changed top
+repeats eco-1. The changed top's final DEF is byte for byte the one of
+run eco-1, and the ECO script's list of rerouted nets is the same.
+
+============================ ============ ============ ============ =============
+figure                       grout_bank   grout_engine grout_dir    grout_dir_eco
+============================ ============ ============ ============ =============
+setup slack at SS            +90.7 ps     +34.8 ps     +158.6 ps    +74.4 ps
+hold slack at FF             +17.9 ps     +15.2 ps     +12.8 ps     +12.8 ps
+IR drop, worse rail          0.35%        0.22%        1.69%        1.69%
+lines / branches covered     100 / 100%   100 / 99.52% 100 / 99.78% 100 / 99.57%
+mutants caught, all/control  29/30, 19/20 27/30, 20/20 27/30, 16/20 27/30, 18/20
+============================ ============ ============ ============ =============
+
+The own checks of both assemblies (the base top and the changed top):
+
+================================ =================== ===================
+check                            base (checks/final) changed (checks/eco)
+================================ =================== ===================
+flat setup at SS                 +36.9 ps            +36.9 ps
+flat hold at SS / FF             +37.0 / +12.8 ps    +37.0 / +12.8 ps
+skew of clk at SS / FF           70.0 / 49.2 ps      69.6 / 49.0 ps
+insertion delay of clk at SS     279.4 to 360.2 ps   279.4 to 360.1 ps
+scan shift                       16 chains clean     16 chains clean
+SLVT share, hold buffer area     3.26%, 4.98%        3.26%, 4.98%
+================================ =================== ===================
+
+Frozen check
+============
+
+The [frozen] table of signoff/grout_dir_eco.toml (start at the routed top
+of release 1.1, build/grout_dir/final.def)::
+
+    pass ports: 0 changes
+    pass pins: 0 changes
+    pass pin_order: 0 changes
+    pass outline: 0 changes
+    pass placement: 0 changes
+    pass base_layers: 0 changes
+    pass clock_tree: 0 changes
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=72
+
+The change used the same 15 spare cells of clusters 27 and 28 and the
+script rerouted the same 52 nets as in run eco-1 (its tables of spares and
+nets stand there). The change's paths had the same slack in the router's
+extraction: setup +41.9 ps at SS and +364.1 ps at FF, hold +187.2 ps at SS
+and +95.8 ps at FF.
+
+Patched bench
+=============
+
+The release 1.2 bench in this run is the final one. Its 12 runs pass;
+one_enable and zero_waiting, run alone on the release 1.1 RTL with the
+patched bench and model, fail (``enable 31 companion: tile 95 got 1
+packets for line 1923, expected 0`` and ``waiting release: tile 51 got 1
+packets for line 3679, expected 0``). Lines 100%, branches 99.57%;
+mutants 27 of 30 (bars 85%) and 18 of 20 in control (bar 70%). The three
+survivors of the full draw are in engine_vector_queue.v,
+bank_sharer_pipe.v and engine_expander.v, the two of the control draw in
+engine_bit_rank.v and grout_bank.v. None of the 50 drawn mutants lay in
+top_store_pipe.v, which holds the change (build/signoff/grout_dir_eco/
+mutants/mutants.csv); the change is tested by the bench cases above, not
+by a sign-off mutant.
+
+The four-state reset check (``make xcheck-eco``) passes on the patched
+copy.
+
+Not run
+=======
+
+The protocol models were not run on the patched RTL. The release bars
+and the hand-off views of this build are runs release-4 and handoff-5.

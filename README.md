@@ -28,21 +28,35 @@ are patches in eco/zero_enable_store, applied by make to a copy.
 Each release is rebuilt from its own commit: a checkout of the commit and
 `make signoff`, then `make release` and `make handoff`. At the commit of
 release 1.2, `make signoff` builds the base of release 1.1 and the change,
-and judges grout_bank, grout_engine, grout_dir and grout_dir_eco.
+and judges grout_bank, grout_engine, grout_dir and grout_dir_eco. For
+release 1.2 that was one run on a clean checkout (eco-2), and `make
+release` passed at all four configurations on its build (release-4).
+`make handoff` writes and checks every view, but its read-back of the
+top's abstract fails on 11 arcs (handoff-5, below), so the hand-off is
+not clean.
 
 | release | commit | what changed | run of record |
 |---|---|---|---|
 | 1.0 | 672c758 | first signed-off release | route-6, checks-6, release-1, handoff-2 |
 | 1.1 | 7e9c490 | spare cell clusters in every level (2% of the cell area, design specification section 8.8); hold repaired to 16 ps, again on the partitions' extracted wires; IR feed points generated from the bump rule; RTL unchanged | route-7, checks-7, release-2, handoff-3 |
-| 1.2 | 5919f83 | a store with no byte enables marks no line; 15 spare cells of the top rewired in metal only, no cell added, removed or moved, partitions unchanged | eco-1, release-3, handoff-4 |
+| 1.2 | 7dde44f | a store with no byte enables marks no line; 15 spare cells of the top rewired in metal only, no cell added, removed or moved, partitions unchanged | eco-2, release-4, handoff-5 (first runs: eco-1, release-3, handoff-4 on 5919f83) |
 
 Figures below come from release 1.1 (commit 7e9c490, runs route-7 and
-checks-7, 69.0 minutes from a clean checkout). The changed top of
-release 1.2 (run eco-1) keeps them, except setup at the top, which falls
-from +159 to +74.4 ps at SS on the change's path. Its frozen check found
-no change to ports, pins, outline, placement, base layers or the clock
-tree, and flat timing, skew, insertion delay and all 16 chains of the
-changed assembly pass.
+checks-7, 69.0 minutes from a clean checkout). Release 1.2 was built and
+judged whole by one `make signoff` on a clean checkout of commit 7dde44f
+(run eco-2, 93.1 minutes): it repeated every figure of route-7 for the
+base levels and of eco-1 for the changed top, whose final DEF came out
+byte for byte the same. The changed top keeps the figures below, except
+setup at the top, which falls from +159 to +74.4 ps at SS on the
+change's path. Its frozen check found no change to ports, pins, outline,
+placement, base layers or the clock tree, and flat timing, skew,
+insertion delay and all 16 chains of the changed assembly pass.
+
+The change in the top (run eco-2; the script's 52 rerouted nets and the
+spare clusters 27 and 28 highlighted, other signal wires hidden; drawn by
+`make eco-pictures`):
+
+![release 1.2 change](doc/images/grout_dir_eco.change.png)
 
 The design is smaller than the 109,000 cells estimated: 56,347 cells
 synthesized (bank 2,230 each, engine 32,382, top 15,045). The bank's size
@@ -96,18 +110,21 @@ mW (its macros 33.6 mW), engine 5.1 mW, whole top 155.7 mW (route-7).
 
 What is open or thin:
 
-- The release bars of grout_dir_eco (`make release-eco`) had not finished
-  when release 1.2 was recorded; the other three configurations pass
-  them (run release-3).
+- `make handoff` fails for releases 1.1 and 1.2 (runs handoff-3 to
+  handoff-5) on the read-back of the top's abstract, below; every view is
+  written whole and passes the view check.
 - Release 1.2 used 15 of the top's 750 spare cells. Its first run broke
   scan chain 9 in the changed top, which the own scan check caught and
-  commit 5919f83 fixed; the run of the fixed change reused the base
-  levels' runs of commit ea5a1a0 (runs/eco-1.rst).
+  commit 5919f83 fixed (runs/eco-1.rst); run eco-2 then built and judged
+  all four configurations in one command.
 - `make handoff`'s read-back of the top's abstract misses on 11 hold arcs
-  at SS from hclk to `ahb_hrdata[31:16]`, by 12.3 to 15.3 ps against the
-  10 ps allowed, with about 480 ps of slack in both models (run
-  handoff-3, signoff/pending row handoff_readback). The cause is not
-  found.
+  at SS from hclk to `ahb_hrdata[31:16]`, by 12.4 to 15.3 ps against the
+  10 ps allowed, with about 480 ps of slack in both models (runs
+  handoff-3 to handoff-5, signoff/pending row handoff_readback). The view
+  writer times the paths that start at `u_ahb_regs.phase[1]` about 16 ps
+  shorter than the timer of the same session does; why is not found, so
+  `make handoff` fails. The abstract is pessimistic there. The
+  partitions' views read back within the limits (run handoff-5).
 - The release 1.2 bench keeps 12 runs, the sign-off command's limit, so
   the third random seed runs inside the zero-enable run, with 40% of its
   stores drawn with no byte enable and 40% with exactly one (12% and 12%
@@ -124,10 +141,13 @@ What is open or thin:
   are estimates where a path touches a macro. The reset pins' Liberty arcs
   are optimistic by the internal insertion delay (see the integration
   notes, section 3.3).
-- The four-state check (`make xcheck`) is not part of `make signoff`; it
-  passed on the RTL of releases 1.0 and 1.1 (run xcheck-2) and was not
-  run on the patched RTL of release 1.2. The protocol models (`make
+- The four-state check is not part of `make signoff`; CI runs it on the
+  RTL of release 1.1 (`make xcheck`) and on the patched copy of release
+  1.2 (`make xcheck-eco`), and both pass. The protocol models (`make
   model`) were not run again.
+- No sign-off mutant lay in top_store_pipe.v, which holds the release 1.2
+  change; the change is tested by its bench cases, each of which fails on
+  the release 1.1 RTL.
 
 ## Documents
 
@@ -150,7 +170,7 @@ tools named in tools/README.rst. `build/` is the build folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, the bump rule's feed points, the top's testbench, coverage and mutants for releases 1.1 and 1.2 and the bank's own, through the sign-off command, the bank through global placement with its floorplan check, equivalence of the placed bank, and the early sign-off run of every level |
+| `make ci` | the test command: lock, the bump rule's feed points, the four-state reset check of releases 1.1 and 1.2, the top's testbench, coverage and mutants for releases 1.1 and 1.2 and the bank's own, through the sign-off command, the bank through global placement with its floorplan check, equivalence of the placed bank, and the early sign-off run of every level |
 | `make synth` | synthesis of every level |
 | `make place` | every level through detailed placement |
 | `make model` | the protocol models (outside CI, needs the rumur package) |
@@ -158,8 +178,8 @@ tools named in tools/README.rst. `build/` is the build folder.
 | `make own-checks` | scan shift, flat timing and the targets that the sign-off command does not measure |
 | `make signoff` | every level from the committed files to GDS and release 1.2's change on the routed top, the sign-off command on grout_bank and grout_engine side by side, then on grout_dir and grout_dir_eco side by side, then the own checks on both assemblies; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make release` | the sign-off command's release bars on every configuration, on the layouts of `make signoff` |
-| `make eco-source`, `make bench-eco` | the patched copy of the RTL and testbench in build/eco/src, and its bench, coverage and mutants |
-| `make handoff` | the hand-off views of every level into build/handoff, checked, and the top's abstract read back against flat timing |
+| `make eco-source`, `make bench-eco`, `make xcheck-eco`, `make eco-pictures` | the patched copy of the RTL and testbench in build/eco/src, its bench, coverage and mutants, its four-state reset check, and the pictures of the changed top |
+| `make handoff` | the hand-off views of every level into build/handoff, checked, and every level's abstract read back against flat timing |
 | `make clock-tables CLOCK_TABLE_RUN=NAME` | the integration notes' clock tables from a run of the own checks |
 
 `.ci/run` runs `make ci` on a clean checkout.
