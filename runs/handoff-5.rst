@@ -52,13 +52,16 @@ path, which starts at ``u_ahb_regs.phase[1]``; with that path disabled in
 the session the arc follows the next path (from
 ``u_cfg_cross.read_done``) to within 0.1 ps, and the rising arc agrees
 too. Derates, the clock port's slew, the clock-domain exceptions and
-case analysis were each ruled out. Loads set on single nets of the path
-place the difference at the register's output: 3 fF on the QN net of
-``u_ahb_regs.phase[1]`` (``_06921_``) moved the session's path by
-26.9 ps and the view's arc by 6.4 ps, 5 fF on its clock leaf moved both
-by 4.15 ps, and 3 fF on each net after the first AND gate moved both by
-the same amount within 1 ps. Why the writer treats that net otherwise
-was not found. The miss stays in signoff/pending as
+case analysis were each ruled out. Loads set on single nets of the path:
+5 fF on the register's clock leaf moved the session's path and the
+view's arc both by 4.15 ps, and 3 fF on each net after the first AND gate
+moved both by the same amount within 1 ps; 3 fF on the QN net of
+``u_ahb_regs.phase[1]`` (``_06921_``) moved the path by 26.9 ps and the
+arc by 6.4 ps, where the same load on the QN net of
+``u_cfg_cross.read_done`` moved both by 39.8 ps. Cutting loads off
+``_06921_`` before the parasitics were read (the next flop's scan
+input, two OA222 inputs, an AND2 input) moved both alike and left the
+16 ps. Why the writer times that path shorter was not found. The miss stays in signoff/pending as
 handoff_readback, and ``make handoff`` fails.
 
 Not compared: the reset pins' arcs, the TT views, minimum-period and
