@@ -61,7 +61,13 @@ arc by 6.4 ps, where the same load on the QN net of
 ``u_cfg_cross.read_done`` moved both by 39.8 ps. Cutting loads off
 ``_06921_`` before the parasitics were read (the next flop's scan
 input, two OA222 inputs, an AND2 input) moved both alike and left the
-16 ps. Why the writer times that path shorter was not found. The miss stays in signoff/pending as
+16 ps. Assigning single arcs of the path the timer's delay
+(``set_assigned_delay``) closed 9.5 ps of the 16 at the first AND gate
+after the register (``_15801_``, B to Y) and 1.3 ps at the second
+(``_15802_``), and none at the register's clock-to-output or the inverter
+between; the register's output slews are 56.6 ps rising and 53.0 ps
+falling, so an edge mix-up there would not explain it. Why the writer
+times that path shorter was not found. The miss stays in signoff/pending as
 handoff_readback, and ``make handoff`` fails.
 
 Not compared: the reset pins' arcs, the TT views, minimum-period and
