@@ -66,8 +66,11 @@ input, two OA222 inputs, an AND2 input) moved both alike and left the
 after the register (``_15801_``, B to Y) and 1.3 ps at the second
 (``_15802_``), and none at the register's clock-to-output or the inverter
 between; the register's output slews are 56.6 ps rising and 53.0 ps
-falling, so an edge mix-up there would not explain it. Why the writer
-times that path shorter was not found. The miss stays in signoff/pending as
+falling, so an edge mix-up there would not explain it. A netlist of 15
+cells with the same shape (tools/README.rst, section 6) shows a view arc
+22.8 ps shorter than the router's timer and OpenSTA's when the first AND
+gate's side input comes from a port. Why the writer times these paths
+shorter was not found. The miss stays in signoff/pending as
 handoff_readback, and ``make handoff`` fails.
 
 Not compared: the reset pins' arcs, the TT views, minimum-period and

@@ -124,7 +124,12 @@ What is open or thin:
   writer times the paths that start at `u_ahb_regs.phase[1]` about 16 ps
   shorter than the timer of the same session does; why is not found, so
   `make handoff` fails. The abstract is pessimistic there. The
-  partitions' views read back within the limits (run handoff-5).
+  partitions' views read back within the limits (run handoff-5). A
+  15-cell case in tools/README.rst (section 6) shows the view writer
+  under the timers, and also the router's timer, which the own flat
+  timing check runs on, reading an AND gate's minimum delay 10.4 ps under
+  OpenSTA's; that is pessimistic for hold, and maximum delays were not
+  compared.
 - The release 1.2 bench keeps 12 runs, the sign-off command's limit, so
   the third random seed runs inside the zero-enable run, with 40% of its
   stores drawn with no byte enable and 40% with exactly one (12% and 12%
