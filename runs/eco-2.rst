@@ -96,6 +96,20 @@ by a sign-off mutant.
 The four-state reset check (``make xcheck-eco``) passes on the patched
 copy.
 
+Flat hold in a second timer
+===========================
+
+After the run, flat hold at FF on the same three netlists and sign-off
+parasitics was timed again in OpenSTA's ``sta`` (a session written for
+this comparison, not a make target). The worst hold slack was +12.83 ps
+in clk, at ``u_register_queue1.u_storage.g_entry[19].value[6]`` (SI), and
++16.80 ps in hclk, at ``u_ahb_regs.address_select[2]`` (D); the own check
+reads +12.82 and +16.63 ps at the same endpoints, and the five worst
+endpoints of each clock agree within 0.2 ps. A first try that read the
+parasitics with ``-corner fast`` left 42,257 drivers unannotated in that
+``sta`` and read +0.83 ps; read without the corner name, 2,089 drivers
+(constant and unconnected nets) stay unannotated, as in the own check.
+
 Not run
 =======
 

@@ -129,7 +129,9 @@ What is open or thin:
   under the timers, and also the router's timer, which the own flat
   timing check runs on, reading an AND gate's minimum delay 10.4 ps under
   OpenSTA's; that is pessimistic for hold, and maximum delays were not
-  compared.
+  compared. On the flat assembly at FF, OpenSTA's `sta` gave the own
+  check's worst hold figures within 0.2 ps over the five worst endpoints
+  of each clock (+12.83 ps in clk, run eco-2).
 - The release 1.2 bench keeps 12 runs, the sign-off command's limit, so
   the third random seed runs inside the zero-enable run, with 40% of its
   stores drawn with no byte enable and 40% with exactly one (12% and 12%
