@@ -108,7 +108,7 @@ reads +12.82 and +16.63 ps at the same endpoints, and the five worst
 endpoints of each clock agree within 0.2 ps. A first try that read the
 parasitics with ``-corner fast`` left 42,257 drivers unannotated in that
 ``sta`` and read +0.83 ps; read without the corner name, 2,089 drivers
-(constant and unconnected nets) stay unannotated, as in the own check.
+stay unannotated, which were not examined.
 
 Not run
 =======
