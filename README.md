@@ -80,8 +80,8 @@ level) and checks-7 (the own checks on the flat assembly) come from commit
 | target | limit | SS | FF | run |
 |---|---|---|---|---|
 | clk | 937.5 MHz (1.0666 ns) | timed at 1.0666 ns | timed at 1.0666 ns | route-7 |
-| setup, SS 0.63 V 100 C, 5% OCV, 32 ps | slack >= 0 | flat +36.9 ps; bank +91, engine +35, top +159 ps | | checks-7, route-7 |
-| hold, 8 ps | slack >= 0 | flat +37.0 ps; bank +53.5, engine +45.4, top +37.6 ps | flat +12.8 ps; bank +17.9, engine +15.2, top +12.8 ps | checks-7, route-7 |
+| setup, SS 0.63 V 100 C, 5% OCV, 32 ps | slack >= 0 | flat +36.9 ps; bank +91, engine +35, top +159 ps (release 1.2's changed top +74.4 ps, run eco-2 on 7dde44f) | | checks-7, route-7, eco-2 |
+| hold, 8 ps | slack >= 0 | flat +37.0 ps; bank +53.5, engine +45.4, top +37.6 ps | flat +12.8 ps; bank +17.9, engine +15.2, top +12.8 ps (the same on release 1.2's changed top, eco-2) | checks-7, route-7, eco-2 |
 | port budgets | west 375 ps, east 530 ps, AHB 2.2 ns | met (sdc, slack) | met | route-7 |
 | modes | func and shift | both timed | both timed | route-7 |
 | clock insertion delay, flops and macro pins | at most 595 ps | 279.4 to 360.2 ps | 167.7 to 222.5 ps | checks-7 |
