@@ -17,6 +17,10 @@ PNR_THREADS   ?= 4
 
 # laypnr's own options, which the flow reads through this hook
 PNR_HOOKS     ?= tools/pnr_hooks.tcl
+
+# laypnr's timer settings for the hand-off views and their read-back
+VIEW_TIMING_HOOKS ?= tools/view_timing.tcl
+
 SIM_THREADS   ?= 4
 EQUIV_THREADS ?= 8
 

@@ -1,14 +1,16 @@
 #!/bin/bash
 # run.sh : the router's timer and view writer, and OpenSTA's timer, on both
 # netlists of this folder; prints each shortest falling path to y and the
-# view's falling arc at an ideal clock slew and the port's 10 fF
+# view's falling arc at an ideal clock slew and the port's 10 fF, with
+# laypnr's joint switching of a gate's inputs on (its default) and off
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 out=${1:-/tmp/repro_view}
 mkdir -p "$out"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} THREADS=1
+for joint in 1 0; do
 for name in and_chain_reg and_chain_port; do
-    NETLIST=$here/$name.v VIEW=$out/$name.lib laypnr -no_init -exit "$here/and_chain.tcl" > "$out/$name.pnr.log" 2>&1
+    JOINT=$joint NETLIST=$here/$name.v VIEW=$out/$name.lib laypnr -no_init -exit "$here/and_chain.tcl" > "$out/$name.pnr.log" 2>&1
     printf 'proc set_thread_count {n} {}\nsource %s\n' "$here/and_chain.tcl" > "$out/sta.tcl"
     NETLIST=$here/$name.v sta -no_init -exit "$out/sta.tcl" > "$out/$name.sta.log" 2>&1
     router=$(grep 'data arrival' "$out/$name.pnr.log" | head -1 | awk '{print $1}')
@@ -31,5 +33,6 @@ PY
 )
     a1_router=$(grep ' a1/Y' "$out/$name.pnr.log" | head -1 | awk '{print $3}')
     a1_opensta=$(grep ' a1/Y' "$out/$name.sta.log" | head -1 | awk '{print $3}')
-    echo "$name: router's timer $router ps (a1 $a1_router), its view $view ps, OpenSTA $opensta ps (a1 $a1_opensta)"
+    echo "joint $joint $name: router's timer $router ps (a1 $a1_router), its view $view ps, OpenSTA $opensta ps (a1 $a1_opensta)"
+done
 done
