@@ -173,6 +173,7 @@ HANDOFF_ABSTRACTS_grout_dir    := $(HANDOFF)/grout_bank/grout_bank.lef $(HANDOFF
 view_session = LEVEL=$(1) LEVEL_DIR=$(abspath $(HANDOFF_LAYOUT_$(1))) VIEW_DIR=$(abspath $(HANDOFF)/$(1)) \
     THREADS=$(PNR_THREADS) CORNERS="$(2)" SDC=$(abspath $(3)) PARASITICS=$(abspath $(HANDOFF_SIGNOFF_$(1))/parasitics) \
     ABSTRACTS="$(abspath $(HANDOFF_ABSTRACTS_$(1)))" $(if $(5),VIEW_SDC=$(5)) \
+    VIEW_TIMING_HOOKS=$(if $(VIEW_TIMING_HOOKS),$(abspath $(VIEW_TIMING_HOOKS))) \
     $(PNR) -no_init -exit flow/lib/run_abstract.tcl > $(HANDOFF)/logs/$(4).log 2>&1 || \
     { tail -n 20 $(HANDOFF)/logs/$(4).log; exit 1; }
 
@@ -194,7 +195,7 @@ $(HANDOFF)/$(1)/$(1).$(corner).spef: $(HANDOFF_SIGNOFF_$(1))/parasitics/$(CORNER
 # Abstract and Liberty, one session a corner, from the sign-off parasitics
 $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(corner).lib) &: \
         $(HANDOFF_LAYOUT_$(1))/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(1))/parasitics/$(CORNER_TAG_$(corner)).spef) \
-        flow/lib/run_abstract.tcl $$(LEVEL_SDC_$(1)) $(HANDOFF_ABSTRACTS_$(1))
+        flow/lib/run_abstract.tcl $$(LEVEL_SDC_$(1)) $(HANDOFF_ABSTRACTS_$(1)) $(VIEW_TIMING_HOOKS)
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(call view_session,$(1),$$$$corner,constraints/$(1).func.sdc,$(1).$$$$corner); \
@@ -236,7 +237,9 @@ handoff-check:
 # against its own netlist and parasitics. Each corner's view is read in a
 # session of its own, so a view that carries another corner's delays shows.
 # An abstract may read at most 5 ps more slack than flat timing, which is
-# under the hold uncertainty, and at most 10 ps less.
+# under the hold uncertainty, and at most 10 ps less. Views and read-back
+# take the same timer settings (VIEW_TIMING_HOOKS), with a gate's inputs
+# timed one at a time as the sign-off timer does.
 READBACK             := $(HANDOFF)/readback
 READBACK_LEVELS      := $(LEVELS)
 READBACK_CORNERS     := slow fast
@@ -254,7 +257,8 @@ READBACK_FLAT_grout_engine = NETLIST_grout_engine=$(HANDOFF_SIGNOFF_grout_engine
 
 # port_session LEVEL SIDE CORNER [ENV], as one shell command
 port_session = THREADS=$(PNR_THREADS) PORT_LEVEL=$(1) PORT_SIDE=$(2) PORT_CORNER=$(3) PORT_SDC=constraints/$(1).func.sdc \
-    PORT_TABLE=$(READBACK)/$(1)/$(2).$(3).txt $(4) $(PNR) -no_init -exit scripts/port_timing.tcl \
+    PORT_TABLE=$(READBACK)/$(1)/$(2).$(3).txt VIEW_TIMING_HOOKS=$(if $(VIEW_TIMING_HOOKS),$(abspath $(VIEW_TIMING_HOOKS))) \
+    $(4) $(PNR) -no_init -exit scripts/port_timing.tcl \
     > $(READBACK)/$(1)/$(2).$(3).log 2>&1 || { tail -n 20 $(READBACK)/$(1)/$(2).$(3).log; exit 1; }
 
 define readback_level

@@ -121,6 +121,12 @@ if {$side eq "abstract"} {
     set_propagated_clock [all_clocks]
 }
 
+# The flat side and the abstract are timed with the settings that the views
+# were written with
+if {[info exists ::env(VIEW_TIMING_HOOKS)] && $::env(VIEW_TIMING_HOOKS) ne ""} {
+    source $::env(VIEW_TIMING_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 # Port delays at zero from the clock pin
 # ----------------------------------------------------------------------------

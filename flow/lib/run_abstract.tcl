@@ -82,5 +82,10 @@ set ::grout_timing_view 1
 read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_view_parasitics
+
+# Hand-off views take the timer settings that their read-back uses
+if {[info exists ::env(VIEW_TIMING_HOOKS)] && $::env(VIEW_TIMING_HOOKS) ne ""} {
+    source $::env(VIEW_TIMING_HOOKS)
+}
 set corner [lindex $corners 0]
 write_timing_model -corner $corner -library_name ${level}_$corner $view_dir/$level.$corner.lib
