@@ -319,5 +319,7 @@ its fix and the tests that cover it are listed below.
        and single-enable mix of the random runs (zero_enable), each
        failing on the release 1.1 RTL.
        Sign-off of the change (grout_dir_eco): equivalence with the
-       patched RTL and the frozen base layers.
+       patched RTL and the frozen base layers. Message model run
+       messages_zero_enable, with the fault copies of protocol models
+       sections 5.6 and 5.7.
 

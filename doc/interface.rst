@@ -293,10 +293,12 @@ logged. It changes no byte of the scratchpad and leaves every sharer's
 copy valid, so it marks no line dirty and touches no dirty word of the
 epoch. A line that only such stores reached in an epoch gets no packet at
 the epoch's release, and a release whose epoch saw only such stores
-completes as the release of a clean epoch. A store with at least one
-byte enable high is logged as before, whatever stores with no enables
-reached the same line before or after it. Releases 1.0 and 1.1 log every
-store.
+completes as the release of a clean epoch. The order between such a
+store on the east pins and the COMPLETE of its core's release is free,
+because the store changes nothing that a reader can see. A store with at
+least one byte enable high is logged as before, whatever stores with no
+enables reached the same line before or after it. Releases 1.0 and 1.1
+log every store.
 
 6.2 Registrations
 -----------------

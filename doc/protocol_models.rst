@@ -17,7 +17,8 @@ pipeline cycle by cycle. Both are checked with the Rumur model checker
 (Debian package ``rumur``), whose generated C is compiled with ``-O2
 -mcx16`` and run on four threads. ``make model`` runs every model and
 fault copy of section 5 with a time-out of five minutes each. It is not
-part of CI.
+part of CI. The runs whose names begin with ``messages_zero_enable`` check
+the rule of release 1.2 for stores with no byte enables.
 
 2 Message model
 ===============
@@ -105,6 +106,25 @@ delivered in any order too, so an UPDATE can reach a sharer after a later
 INVALIDATE. A sharer therefore takes an UPDATE in any state, while an
 INVALIDATE in a state other than registered stays an error. The check
 shows that this error is unreachable.
+
+From release 1.2 a store whose byte enables are all low marks no line
+(interface specification, section 6.1). The run ``messages_zero_enable``
+lets a writer post either kind of store. A store with no enables goes
+through the mesh stop and the store pipe as any other, marks no line at
+the west pins and makes no copy stale when it reaches the scratchpad.
+The base run ``messages`` posts only stores with enables, and its state
+count is that of release 1.1.
+
+A walk ends only once no store of its epoch is still in the store pipe.
+The specification gives a clean epoch's COMPLETE no fixed latency, so
+this rests on the RTL's timing: in the release 1.2 bench run
+``zero_single`` the COMPLETE of a release whose epoch saw only a store
+with no enables left the east pins 8 cycles after the RELEASE, as a clean
+epoch's did, while every store leaves 4 cycles after the west pins. Before
+release 1.2 the rule changes nothing, because every store in the pipe has
+marked its line and the engine does not clear that mark before the pipe
+is empty. The bench measures this order in that run only and does not
+assert it, and section 5.6 shows what the model finds without it.
 
 The fence is modelled by marking every queued registration at a close,
 and a walk read of epoch e waits while a marked registration of its bank
@@ -230,22 +250,31 @@ sweep after reset, the marks and the dirty macro are left out.
 =========
 
 The following table gives one run of ``make model`` with Rumur 2025.02.02,
-four threads per verifier, on a shared 15-core host. A failing run stops
+four threads per verifier and two verifiers at a time (``make model
+-j2``), on a 15-core host that a layout run shared. A failing run stops
 at its first error, and its state count changes from run to run because
 the four threads search in parallel.
 
-============================== ============ ========== ===================================
-run                            states       time (s)   outcome
-============================== ============ ========== ===================================
-messages                       918,076      29         no error, every cover hit
-messages_bind                  3,828,276    135        no error, every cover hit
-bank_pipe                      3,218,306    138        no error, every cover hit
-messages_no_release_order      1,567        0          data fails (section 5.2)
-messages_no_register_order     29,427       0          ownership fails (section 5.3)
-messages_no_late_fence         28,786       1          ownership fails (section 5.1)
-bank_pipe_no_bypass            588          0          data fails (section 5.4)
-bank_pipe_no_fence             356,988      1          order fails (section 5.5)
-============================== ============ ========== ===================================
+==================================== ============ ========== ===================================
+run                                  states       time (s)   outcome
+==================================== ============ ========== ===================================
+messages                             918,076      29         no error, every cover hit
+messages_bind                        3,828,276    135        no error, every cover hit
+messages_zero_enable                 1,519,052    49         no error, every cover hit
+bank_pipe                            3,218,306    130        no error, every cover hit
+messages_no_release_order            1,694        0          data fails (section 5.2)
+messages_no_register_order           32,508       0          ownership fails (section 5.3)
+messages_no_late_fence               42,187       1          ownership fails (section 5.1)
+messages_zero_enable_early_complete  1,885        0          data fails (section 5.6)
+messages_zero_enable_writes          25,249       0          ownership fails (section 5.7)
+bank_pipe_no_bypass                  674          0          data fails (section 5.4)
+bank_pipe_no_fence                   378,830      1          order fails (section 5.5)
+==================================== ============ ========== ===================================
+
+Two cover properties of ``messages_zero_enable`` show that the checked
+states include a sharer that holds a fresh copy of a line which a store
+with no enables has reached, and a walk of an epoch that only such stores
+reached.
 
 The liveness property takes most of the time of a passing run, after the
 safety search has ended. Every run stays under the five-minute limit, the
@@ -313,6 +342,28 @@ queued at the top and in the bank when the epoch closes, and the walk's
 first read of that epoch starts on its slot before the last of them is
 merged.
 
+5.6 COMPLETE ahead of a store with no enables
+---------------------------------------------
+
+With stores that have no enables and without the rule that a walk waits
+for the store pipe, the message model fails on data. Tile 0 posts a store
+with no enables to line 0 and a RELEASE. The store reaches the west pins
+and marks nothing, the RELEASE closes an epoch with no dirty line, its
+walk ends at once and COMPLETE issues while the store is still in the
+store pipe. The store changes no byte, so no reader can see the
+difference, but the order of release 1.1, in which a core's stores reach
+the scratchpad before its COMPLETE, would then hold only by the RTL's
+timing (section 2.3).
+
+5.7 A store with no enables that changes its line
+-------------------------------------------------
+
+The release 1.2 rule is safe only because such a store changes no byte.
+In the fault copy ``messages_zero_enable_writes`` the store marks no line
+and still makes the sharers' copies stale, and the model fails on
+ownership: tile 2 holds line 0, tile 0's store with no enables reaches
+the scratchpad, and COMPLETE issues with no packet to tile 2.
+
 6 Directed tests
 ================
 
@@ -343,6 +394,16 @@ T4    Two REGISTERs of one line in an INVALIDATE region from tiles A   the first
 T5    Eight REGISTERs of one line from eight tiles in cycles -4 to     every one of the eight tiles gets a
       -1, a store to that line in cycle -1 and RELEASE in cycle 0      packet before COMPLETE
 ===== ================================================================ =========================================
+
+The release 1.2 cases of sections 5.6 and 5.7 are covered by the release
+1.2 bench runs as follows. Every store is compared at the east pins with
+its byte enables and a latency of exactly 4 cycles, so a store with no
+enables leaves with all enables low and changes nothing (5.7). The run
+``zero_single`` (a store with no enables alone in its epoch, on each bank,
+in the RELEASE's cycle and two cycles before it) checks that no packet is
+sent and that the release completes no later than a clean one, and its
+trace gives 8 cycles against the store's 4 (5.6); that order is not an
+assertion of the bench.
 
 T2 and T3 fix the boundaries of the two neighbour obligations, and the
 testbench's mesh stop model must never break them. T1 holds only once the

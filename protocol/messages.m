@@ -21,6 +21,19 @@ const
   MESH_REGISTER_BEFORE_READ : true;
   LATE_REGISTER_FENCE       : true;
 
+  -- A walk ends only once no store of its epoch is in the store pipe. The
+  -- RTL keeps this by timing: a clean epoch's COMPLETE leaves 8 cycles after
+  -- the RELEASE, a store 4 cycles after the west pins. Before release 1.2
+  -- every such store marks its line, which holds the walk anyway.
+  WALK_AFTER_STORE_PIPE     : true;
+
+  -- Release 1.2: a store whose byte enables are all low passes as before
+  -- but marks no line, since it changes no byte of the scratchpad.
+  -- ZERO_ENABLE_WRITES is a fault for make model to find: such a store
+  -- marks no line and yet changes the line.
+  ZERO_ENABLE_STORES        : false;
+  ZERO_ENABLE_WRITES        : false;
+
 type
   Tile          : 0 .. TILES - 1;
   Line          : 0 .. LINES - 1;
@@ -45,6 +58,7 @@ type
   TileState : record
     phase      : CorePhase;
     store      : array [Line] of StoreState;
+    no_enables : array [Line] of boolean;
     pipe_epoch : array [Line] of Epoch;
     sharer     : array [Line] of SharerState;
     copy       : array [Line] of CopyState;
@@ -297,6 +311,7 @@ begin
     tiles[t].phase := IDLE;
     for l : Line do
       tiles[t].store[l] := NO_STORE;
+      undefine tiles[t].no_enables[l];
       undefine tiles[t].pipe_epoch[l];
       tiles[t].sharer[l] := UNREGISTERED;
       tiles[t].copy[l] := NO_COPY;
@@ -342,20 +357,28 @@ end;
 -- Writers
 -- ---------------------------------------------------------------------------
 
-ruleset t : Tile; l : Line do
+ruleset t : Tile; l : Line; no_enables : boolean do
 
   rule "core posts a store"
     writes(t, l) & tiles[t].phase = IDLE & tiles[t].store[l] = NO_STORE
+    & (!no_enables | ZERO_ENABLE_STORES | ZERO_ENABLE_WRITES)
   ==>
     tiles[t].store[l] := STORE_IN_MESH;
+    tiles[t].no_enables[l] := no_enables;
   endrule;
+
+endruleset;
+
+ruleset t : Tile; l : Line do
 
   rule "store reaches the west pins"
     tiles[t].store[l] = STORE_IN_MESH
   ==>
     tiles[t].store[l] := STORE_IN_PIPE;
     tiles[t].pipe_epoch[l] := open_epoch;
-    dirty[open_epoch][l] := true;
+    if !tiles[t].no_enables[l] then
+      dirty[open_epoch][l] := true;
+    endif;
   endrule;
 
   rule "store reaches the scratchpad"
@@ -363,11 +386,13 @@ ruleset t : Tile; l : Line do
   ==>
     tiles[t].store[l] := STORE_DONE;
     undefine tiles[t].pipe_epoch[l];
-    for reader : Tile do
-      if tiles[reader].copy[l] = FRESH then
-        tiles[reader].copy[l] := STALE;
-      endif;
-    endfor;
+    if !tiles[t].no_enables[l] | ZERO_ENABLE_WRITES then
+      for reader : Tile do
+        if tiles[reader].copy[l] = FRESH then
+          tiles[reader].copy[l] := STALE;
+        endif;
+      endfor;
+    endif;
   endrule;
 
 endruleset;
@@ -545,6 +570,7 @@ rule "walk of an epoch ends"
   oldest_walk() != CONTEXTS
   & !epoch_has_dirty(contexts[oldest_walk()].epoch)
   & expander_empty(oldest_walk())
+  & (!WALK_AFTER_STORE_PIPE | !epoch_in_pipe(contexts[oldest_walk()].epoch))
 ==>
   var
     c : Context;
@@ -594,6 +620,7 @@ rule "release completes"
             "ownership: a stale sharer was not notified";
         endfor;
         tiles[w].store[l] := NO_STORE;
+        undefine tiles[w].no_enables[l];
       endif;
     endfor;
 
@@ -697,6 +724,24 @@ cover "release waits for an epoch"
 
 cover "ACK taken with no east credit"
   !east_room() & exists t : Tile do exists c : Context do tiles[t].acks[c] > 0 endexists endexists;
+
+cover "sharer holds a fresh copy of a line that a store with no enables reached"
+  !(ZERO_ENABLE_STORES | ZERO_ENABLE_WRITES)
+  | exists t : Tile do
+    exists l : Line do
+      tiles[t].store[l] = STORE_DONE & tiles[t].no_enables[l]
+      & exists r : Tile do tiles[r].copy[l] = FRESH endexists
+    endexists
+  endexists;
+
+cover "release walks an epoch that only stores with no enables reached"
+  !(ZERO_ENABLE_STORES | ZERO_ENABLE_WRITES)
+  | exists c : Context do
+      contexts[c].phase = WALK & !epoch_has_dirty(contexts[c].epoch)
+      & exists l : Line do
+          tiles[contexts[c].tile].store[l] != NO_STORE & tiles[contexts[c].tile].no_enables[l]
+        endexists
+    endexists;
 
 cover "walk held by the registration fence"
   walker() != CONTEXTS
