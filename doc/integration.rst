@@ -472,19 +472,22 @@ The views of run handoff-2 were built from the layouts of run route-6,
 and the read-back of the top's abstract agreed with flat timing within
 +2.0 and -8.3 ps over 3,480 port arcs.
 
-The top's views of releases 1.1 and 1.2 (runs handoff-3 to handoff-5)
-agree with flat timing at every port arc but 11: the hold arcs at SS from
-hclk to ``ahb_hrdata[31:16]`` read 12.4 to 15.3 ps less slack in the
-abstract than in flat timing, with about 480 ps of slack in both. The
-abstract is pessimistic there, so it is safe to use, but it lies outside
-the 10 ps that ``make handoff`` allows, and the miss is open: the view
-writer times the paths that start at ``u_ahb_regs.phase[1]`` shorter than
-the timer does, for a reason not found.
+The top's views of releases 1.1 and 1.2 as first written (runs handoff-3
+to handoff-5) read 12.4 to 15.3 ps less hold slack than flat timing on
+the arcs at SS from hclk to ``ahb_hrdata[31:16]``, outside the 10 ps that
+``make handoff`` allows. The router's timer models the inputs of a gate
+that carry one signal as switching together, and its view writer applied
+this on those paths where its own timer did not. From run handoff-6 the
+views are written, and read back, with every gate input timed on its
+own, as the sign-off timer and OpenSTA time them. Every port arc of the
+three levels then agrees with flat timing within +2.1 and -1.9 ps at SS
+and FF (grout_bank 1,204 arcs, grout_engine 4,796, grout_dir 3,480). A
+tile timer that models switching inputs together reads some arcs inside
+the top differently, and not those of the views.
 
-From run handoff-5 the partitions' views are read back too, each under an
-empty wrapper against the partition's own netlist and sign-off
-parasitics, one corner a session: grout_bank over 1,204 port arcs and
-grout_engine over 4,796, at SS and FF, all within the limits.
+Each partition's views are read back under an empty wrapper against the
+partition's own netlist and sign-off parasitics, and each corner's view
+in a session of its own.
 
 10 Configuration and rebuild
 ============================

@@ -31,15 +31,15 @@ release 1.2, `make signoff` builds the base of release 1.1 and the change,
 and judges grout_bank, grout_engine, grout_dir and grout_dir_eco. For
 release 1.2 that was one run on a clean checkout (eco-2), and `make
 release` passed at all four configurations on its build (release-4).
-`make handoff` writes and checks every view, but its read-back of the
-top's abstract fails on 11 arcs (handoff-5, below), so the hand-off is
-not clean.
+`make handoff` passed on the same build from commit 30507a2, which
+changes only how the timing views are timed (handoff-6): every view is
+whole and every level's abstract reads back within the limits.
 
 | release | commit | what changed | run of record |
 |---|---|---|---|
 | 1.0 | 672c758 | first signed-off release | route-6, checks-6, release-1, handoff-2 |
 | 1.1 | 7e9c490 | spare cell clusters in every level (2% of the cell area, design specification section 8.8); hold repaired to 16 ps, again on the partitions' extracted wires; IR feed points generated from the bump rule; RTL unchanged | route-7, checks-7, release-2, handoff-3 |
-| 1.2 | 7dde44f | a store with no byte enables marks no line; 15 spare cells of the top rewired in metal only, no cell added, removed or moved, partitions unchanged | eco-2, release-4, handoff-5 (first runs: eco-1, release-3, handoff-4 on 5919f83) |
+| 1.2 | 7dde44f | a store with no byte enables marks no line; 15 spare cells of the top rewired in metal only, no cell added, removed or moved, partitions unchanged | eco-2, release-4, handoff-6 on 30507a2 (first runs: eco-1, release-3, handoff-4 on 5919f83) |
 
 Figures below come from release 1.1 (commit 7e9c490, runs route-7 and
 checks-7, 69.0 minutes from a clean checkout). Release 1.2 was built and
@@ -110,28 +110,22 @@ mW (its macros 33.6 mW), engine 5.1 mW, whole top 155.7 mW (route-7).
 
 What is open or thin:
 
-- `make handoff` fails for releases 1.1 and 1.2 (runs handoff-3 to
-  handoff-5) on the read-back of the top's abstract, below; every view is
-  written whole and passes the view check.
 - Release 1.2 used 15 of the top's 750 spare cells. Its first run broke
   scan chain 9 in the changed top, which the own scan check caught and
   commit 5919f83 fixed (runs/eco-1.rst); run eco-2 then built and judged
   all four configurations in one command.
-- `make handoff`'s read-back of the top's abstract misses on 11 hold arcs
-  at SS from hclk to `ahb_hrdata[31:16]`, by 12.4 to 15.3 ps against the
-  10 ps allowed, with about 480 ps of slack in both models (runs
-  handoff-3 to handoff-5, signoff/pending row handoff_readback). The view
-  writer times the paths that start at `u_ahb_regs.phase[1]` about 16 ps
-  shorter than the timer of the same session does; why is not found, so
-  `make handoff` fails. The abstract is pessimistic there. The
-  partitions' views read back within the limits (run handoff-5). A
-  15-cell case in tools/README.rst (section 6) shows the view writer
-  under the timers, and also the router's timer, which the own flat
-  timing check runs on, reading an AND gate's minimum delay 10.4 ps under
-  OpenSTA's; that is pessimistic for hold, and maximum delays were not
-  compared. On the flat assembly at FF, OpenSTA's `sta` gave the own
-  check's worst hold figures within 0.2 ps over the five worst endpoints
-  of each clock (+12.83 ps in clk, run eco-2).
+- The router's timer models the inputs of a gate that carry one signal
+  as switching together; OpenROAD's timer, which the sign-off command
+  runs, does not. The own flat timing check runs on the router's
+  timer with the model on, which reads some minimum delays shorter and
+  some maximum delays longer than the sign-off timer would (tools/README.rst,
+  section 6); that is pessimistic both ways, and was not measured over
+  the whole assembly. On the flat assembly at FF, OpenSTA's `sta` gave
+  the own check's worst hold figures within 0.2 ps over the five worst
+  endpoints of each clock (+12.83 ps in clk, run eco-2). The hand-off
+  views and their read-back time each gate input on its own; with the
+  model on, the top's abstract read up to 15.3 ps pessimistic (runs
+  handoff-3 to handoff-5, closed in handoff-6).
 - The release 1.2 bench keeps 12 runs, the sign-off command's limit, so
   the third random seed runs inside the zero-enable run, with 40% of its
   stores drawn with no byte enable and 40% with exactly one (12% and 12%
@@ -150,8 +144,16 @@ What is open or thin:
   notes, section 3.3).
 - The four-state check is not part of `make signoff`; CI runs it on the
   RTL of release 1.1 (`make xcheck`) and on the patched copy of release
-  1.2 (`make xcheck-eco`), and both pass. The protocol models (`make
-  model`) were not run again.
+  1.2 (`make xcheck-eco`), and both pass.
+- The message model checks the release 1.2 rule (`make model`, protocol
+  models sections 2.3 and 4): a store with no byte enables that still
+  changed its line fails ownership. Without the rule that a walk waits
+  for its epoch's store pipe, the COMPLETE of such a release can leave
+  before the store reaches the scratchpad. The interface specification
+  leaves that order free, since the store changes nothing. The RTL keeps
+  the store first by timing (8 cycles to a clean COMPLETE, 4 for a
+  store, bench run zero_single), which the bench measures in that run
+  and does not assert.
 - No sign-off mutant lay in top_store_pipe.v, which holds the release 1.2
   change; the change is tested by its bench cases, each of which fails on
   the release 1.1 RTL.
