@@ -119,8 +119,11 @@ What is open or thin:
   runs, does not. The own flat timing check runs on the router's
   timer with the model on, which reads some minimum delays shorter and
   some maximum delays longer than the sign-off timer would (tools/README.rst,
-  section 6); that is pessimistic both ways, and was not measured over
-  the whole assembly. On the flat assembly at FF, OpenSTA's `sta` gave
+  section 6); that is pessimistic both ways. Run once with the model off
+  on the changed assembly of eco-2 (a scratch session, not a make
+  target), the check's worst figures stayed at +36.9 ps setup at SS and
+  +12.8 ps hold at FF, and hold at SS read +37.6 against +37.0 ps. On
+  the flat assembly at FF, OpenSTA's `sta` gave
   the own check's worst hold figures within 0.2 ps over the five worst
   endpoints of each clock (+12.83 ps in clk, run eco-2). The hand-off
   views and their read-back time each gate input on its own; with the
