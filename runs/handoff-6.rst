@@ -75,5 +75,17 @@ again with 602 misses, so the check still sees a view that carries the
 wrong corner.
 
 Not compared: the reset pins' arcs, the TT views, minimum-period and
-pulse-width arcs, the LEF geometry and shift-mode timing. The own flat
-timing check was not rerun with the model off.
+pulse-width arcs, the LEF geometry and shift-mode timing.
+
+The own flat timing check keeps the model on. Run once with it off in a
+scratch session on the changed assembly of eco-2 (scripts/flat_timing.tcl
+with the model turned off after loading, not a make target), its worst
+figures were:
+
+====== ====== ============ =============
+check  corner model on     model off
+====== ====== ============ =============
+setup  SS     +36.9 ps     +36.9 ps
+hold   SS     +37.0 ps     +37.6 ps
+hold   FF     +12.8 ps     +12.8 ps
+====== ====== ============ =============
