@@ -35,7 +35,7 @@ release commit   change
 ======= ======== ==========================================================
 1.0     672c758  first signed-off release
 1.1     7e9c490  spare cells in every level, hold margin, RTL unchanged
-1.2     7dde44f  a store with no byte enable marks no line (metal-only ECO
+1.2     30507a2  a store with no byte enable marks no line (metal-only ECO
                  of the top of release 1.1)
 ======= ======== ==========================================================
 

@@ -55,3 +55,6 @@ eco-2,2026-12-26,grout_dir_eco,signoff,0.074,0.000,0.0128,0,0,4313.6,25529,relea
 release-4,2026-12-26,grout_dir_eco,release,0.074,0.000,0.0128,0,0,4313.6,25529,release 1.2: make release in the eco-2 build (86.3 min); SIGNOFF PASS at grout_bank grout_engine grout_dir and grout_dir_eco
 handoff-5,2026-12-26,grout_dir,handoff,,,,,,,,release 1.2 views in the eco-2 build: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) and grout_engine (4796); READBACK FAIL at grout_dir on the same 11 AHB read-data hold arcs
 handoff-6,2026-12-26,grout_dir,handoff,,,,,,,,release 1.2 views in the eco-2 build at 30507a2 (gate inputs timed one at a time): VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
+eco-3,2026-12-26,grout_dir_eco,signoff,0.074,0.000,0.0128,0,0,4313.6,25529,release 1.2 whole again: one make signoff on a clean clone of 30507a2 (104.9 min); SIGNOFF PASS on all four configurations; own checks pass on both assemblies; every final DEF equal to eco-2
+release-5,2026-12-26,grout_dir_eco,release,0.074,0.000,0.0128,0,0,4313.6,25529,release 1.2: make release in the eco-3 build (87.9 min); SIGNOFF PASS at grout_bank grout_engine grout_dir and grout_dir_eco
+handoff-7,2026-12-26,grout_dir,handoff,,,,,,,,release 1.2 views in the eco-3 build: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)

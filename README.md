@@ -29,24 +29,26 @@ Each release is rebuilt from its own commit: a checkout of the commit and
 `make signoff`, then `make release` and `make handoff`. At the commit of
 release 1.2, `make signoff` builds the base of release 1.1 and the change,
 and judges grout_bank, grout_engine, grout_dir and grout_dir_eco. For
-release 1.2 that was one run on a clean checkout (eco-2), and `make
-release` passed at all four configurations on its build (release-4).
-`make handoff` passed on the same build from commit 30507a2, which
-changes only how the timing views are timed (handoff-6): every view is
-whole and every level's abstract reads back within the limits.
+release 1.2 at commit 30507a2 that was one run on a clean checkout
+(eco-3), after which `make release` passed at all four configurations
+(release-5) and `make handoff` wrote and checked every view, with every
+level's abstract read back within the limits (handoff-7). Commit 30507a2
+differs from 7dde44f only in how the timing views are timed, and its
+layouts are byte for byte those of 7dde44f (run eco-2).
 
 | release | commit | what changed | run of record |
 |---|---|---|---|
 | 1.0 | 672c758 | first signed-off release | route-6, checks-6, release-1, handoff-2 |
 | 1.1 | 7e9c490 | spare cell clusters in every level (2% of the cell area, design specification section 8.8); hold repaired to 16 ps, again on the partitions' extracted wires; IR feed points generated from the bump rule; RTL unchanged | route-7, checks-7, release-2, handoff-3 |
-| 1.2 | 7dde44f | a store with no byte enables marks no line; 15 spare cells of the top rewired in metal only, no cell added, removed or moved, partitions unchanged | eco-2, release-4, handoff-6 on 30507a2 (first runs: eco-1, release-3, handoff-4 on 5919f83) |
+| 1.2 | 30507a2 | a store with no byte enables marks no line; 15 spare cells of the top rewired in metal only, no cell added, removed or moved, partitions unchanged | eco-3, release-5, handoff-7 (same layouts: eco-2 and release-4 on 7dde44f; first runs: eco-1, release-3, handoff-4 on 5919f83) |
 
 Figures below come from release 1.1 (commit 7e9c490, runs route-7 and
 checks-7, 69.0 minutes from a clean checkout). Release 1.2 was built and
 judged whole by one `make signoff` on a clean checkout of commit 7dde44f
-(run eco-2, 93.1 minutes): it repeated every figure of route-7 for the
-base levels and of eco-1 for the changed top, whose final DEF came out
-byte for byte the same. The changed top keeps the figures below, except
+(run eco-2, 93.1 minutes) and again of 30507a2 (run eco-3, 104.9
+minutes): each repeated every figure of route-7 for the base levels and
+of eco-1 for the changed top, whose final DEF came out byte for byte the
+same. The changed top keeps the figures below, except
 setup at the top, which falls from +159 to +74.4 ps at SS on the
 change's path. Its frozen check found no change to ports, pins, outline,
 placement, base layers or the clock tree, and flat timing, skew,
@@ -80,8 +82,8 @@ level) and checks-7 (the own checks on the flat assembly) come from commit
 | target | limit | SS | FF | run |
 |---|---|---|---|---|
 | clk | 937.5 MHz (1.0666 ns) | timed at 1.0666 ns | timed at 1.0666 ns | route-7 |
-| setup, SS 0.63 V 100 C, 5% OCV, 32 ps | slack >= 0 | flat +36.9 ps; bank +91, engine +35, top +159 ps (release 1.2's changed top +74.4 ps, run eco-2 on 7dde44f) | | checks-7, route-7, eco-2 |
-| hold, 8 ps | slack >= 0 | flat +37.0 ps; bank +53.5, engine +45.4, top +37.6 ps | flat +12.8 ps; bank +17.9, engine +15.2, top +12.8 ps (the same on release 1.2's changed top, eco-2) | checks-7, route-7, eco-2 |
+| setup, SS 0.63 V 100 C, 5% OCV, 32 ps | slack >= 0 | flat +36.9 ps; bank +91, engine +35, top +159 ps (release 1.2's changed top +74.4 ps, runs eco-2 on 7dde44f and eco-3 on 30507a2) | | checks-7, route-7, eco-2, eco-3 |
+| hold, 8 ps | slack >= 0 | flat +37.0 ps; bank +53.5, engine +45.4, top +37.6 ps | flat +12.8 ps; bank +17.9, engine +15.2, top +12.8 ps (the same on release 1.2's changed top, eco-2 and eco-3) | checks-7, route-7, eco-2, eco-3 |
 | port budgets | west 375 ps, east 530 ps, AHB 2.2 ns | met (sdc, slack) | met | route-7 |
 | modes | func and shift | both timed | both timed | route-7 |
 | clock insertion delay, flops and macro pins | at most 595 ps | 279.4 to 360.2 ps | 167.7 to 222.5 ps | checks-7 |
