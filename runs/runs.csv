@@ -58,3 +58,4 @@ handoff-6,2026-12-26,grout_dir,handoff,,,,,,,,release 1.2 views in the eco-2 bui
 eco-3,2026-12-26,grout_dir_eco,signoff,0.074,0.000,0.0128,0,0,4313.6,25529,release 1.2 whole again: one make signoff on a clean clone of 30507a2 (104.9 min); SIGNOFF PASS on all four configurations; own checks pass on both assemblies; every final DEF equal to eco-2
 release-5,2026-12-26,grout_dir_eco,release,0.074,0.000,0.0128,0,0,4313.6,25529,release 1.2: make release in the eco-3 build (87.9 min); SIGNOFF PASS at grout_bank grout_engine grout_dir and grout_dir_eco
 handoff-7,2026-12-26,grout_dir,handoff,,,,,,,,release 1.2 views in the eco-3 build: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
+model-1,2026-12-26,protocol,model,,,,,,,,make model on a492294: 11 runs as expected; release 1.2 store rule passes (1519052 states); the first run without the walk rule failed on data

@@ -77,7 +77,8 @@ The table gives each target of the specification with its figure on the
 flat assembly and per level, at SS and at FF where the target applies,
 with the run that measured it. Runs route-7 (the sign-off command on each
 level) and checks-7 (the own checks on the flat assembly) come from commit
-7e9c490.
+7e9c490, run eco-2 from commit 7dde44f and run eco-3 from commit 30507a2.
+What is open follows the table.
 
 | target | limit | SS | FF | run |
 |---|---|---|---|---|
