@@ -7,8 +7,25 @@ BUILD   ?= build
 THREADS ?= 4
 LEVELS  := grout_bank grout_engine grout_dir
 
-# Release 1.2: the change applied to the frozen design of release 1.1
-ECO           ?= zero_enable_store
+# Speed grades. The layout is closed at the faster one, and every level is
+# judged at both. The constraints read the grade's clk period in ps.
+GRADES            := 937 1067
+GRADE_PERIOD_937  := 1066.6
+GRADE_PERIOD_1067 := 937.5
+GRADE_SUFFIX_937  :=
+GRADE_SUFFIX_1067 := _1067
+LAYOUT_GRADE      := 1067
+CLK_PERIOD        ?= $(GRADE_PERIOD_$(LAYOUT_GRADE))
+export CLK_PERIOD
+
+# Sign-off configurations, partitions first
+PARTITION_CONFIGS := $(foreach grade,$(GRADES),$(addsuffix $(GRADE_SUFFIX_$(grade)),grout_bank grout_engine))
+TOP_CONFIGS       := $(foreach grade,$(GRADES),grout_dir$(GRADE_SUFFIX_$(grade)))
+CONFIGS           := $(PARTITION_CONFIGS) $(TOP_CONFIGS)
+
+# A metal-only ECO on the routed top is prepared under eco/NAME when one is
+# needed, and ECO names it
+ECO           ?=
 ECO_BUILD     := $(BUILD)/eco
 ECO_SOURCE    := $(ECO_BUILD)/src
 ECO_SYNTH_OUT := $(ECO_BUILD)/synth
@@ -21,7 +38,9 @@ include tools/sim.mk
 include flow/flow.mk
 
 # Metal-only ECO on the routed top
+ifneq ($(ECO),)
 include eco/eco.mk
+endif
 
 # Own checks beside the sign-off command
 include scripts/checks.mk
@@ -45,26 +64,48 @@ help:
 # Sign-off command
 # --------------------------------------------------------------------------
 
-.PHONY: lock bench bench-grout_bank early-grout_bank early-grout_engine early-grout_dir
+.PHONY: lock lock-configs bench bench-grout_bank bench-grout_engine early-grout_bank early-grout_engine early-grout_dir
 
 lock:
 	signoff lock
 
+# The lock of every configuration, both grades
+lock-configs:
+	@status=0; for config in $(CONFIGS); do \
+	    signoff run signoff/$$config.toml --only lock --out $(BUILD)/signoff/lock-$$config \
+	        > $(BUILD)/signoff/lock-$$config.log 2>&1 || status=1; \
+	    echo "$$config: $$(tail -n 1 $(BUILD)/signoff/lock-$$config.log)"; \
+	done; exit $$status
+
+# Design, bench, coverage and mutants once per level, since both grades share
+# the RTL and the testbench
 bench:
-	signoff run signoff/grout_dir.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-grout_dir
+	signoff run signoff/grout_dir.toml --only design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-grout_dir
 
 bench-grout_bank:
 	signoff run signoff/grout_bank.toml --only design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-grout_bank
 
-# The bank is judged on its placed DEF, the others on their netlists.
+bench-grout_engine:
+	signoff run signoff/grout_engine.toml --only design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-grout_engine
+
+# The design descriptions of the faster grade are generated from the others
+.PHONY: grade-designs check-grade-designs
+grade-designs:
+	python3 scripts/grade_designs.py
+
+check-grade-designs:
+	python3 scripts/grade_designs.py --check
+
+# The early checks run at the layout's own grade. The bank is judged on its
+# placed DEF, the others on their netlists.
 early-grout_bank: $(BUILD)/grout_bank/place_global.def
-	signoff run signoff/grout_bank.toml --early $< --out $(BUILD)/signoff/early-grout_bank
+	signoff run signoff/grout_bank$(GRADE_SUFFIX_$(LAYOUT_GRADE)).toml --early $< --out $(BUILD)/signoff/early-grout_bank
 
 early-grout_engine: $(BUILD)/synth/grout_engine/synth.v
-	signoff run signoff/grout_engine.toml --early $< --out $(BUILD)/signoff/early-grout_engine
+	signoff run signoff/grout_engine$(GRADE_SUFFIX_$(LAYOUT_GRADE)).toml --early $< --out $(BUILD)/signoff/early-grout_engine
 
 early-grout_dir: $(BUILD)/synth/grout_dir/synth.v
-	signoff run signoff/grout_dir.toml --early $< --out $(BUILD)/signoff/early-grout_dir
+	signoff run signoff/grout_dir$(GRADE_SUFFIX_$(LAYOUT_GRADE)).toml --early $< --out $(BUILD)/signoff/early-grout_dir
 
 # --------------------------------------------------------------------------
 # Landing checks
@@ -78,8 +119,8 @@ ci-equiv: $(BUILD)/grout_bank/place_global.def
 
 ci-place: place_global-grout_bank floorplan-check-grout_bank
 
-CI_STEPS := lock check-bump-sources xcheck xcheck-eco bench bench-eco bench-grout_bank ci-place ci-equiv early-grout_bank early-grout_engine \
-            early-grout_dir
+CI_STEPS := lock lock-configs check-grade-designs check-bump-sources xcheck bench bench-grout_bank bench-grout_engine \
+            ci-place ci-equiv early-grout_bank early-grout_engine early-grout_dir
 
 ci:
 	BUILD=$(BUILD) scripts/ci_steps.sh $(CI_STEPS)
@@ -89,41 +130,67 @@ ci:
 # --------------------------------------------------------------------------
 
 # Every level from the committed files to GDS, partitions first, then the
-# sign-off command on each level and the own checks on the result. The two
-# partitions are built and judged side by side, and so are the top of
-# release 1.1 and its metal-only change of release 1.2. Every step runs,
-# a failed one too.
+# sign-off command on each level at both grades and the own checks at both.
+# The four partition runs go side by side with the top's layout, and the two
+# top runs side by side after them. Every step runs, a failed one too.
+PARTITION_SIGNOFF_JOBS ?= 3
+TOP_SIGNOFF_JOBS       ?= 6
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-grout_bank signoff-grout_engine || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-grout_dir signoff-eco || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 own-checks own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 5 SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS) \
+	    $(foreach config,$(PARTITION_CONFIGS),signoff-$(config)) gds-grout_dir || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) \
+	    $(foreach config,$(TOP_CONFIGS),signoff-$(config)) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 $(foreach grade,$(GRADES),own-checks-$(grade)) || status=1; \
 	exit $$status
 
-# The release bars on every level, the partitions side by side and then the
-# top, on the layouts that make signoff built. An open item fails a release
-# run.
-.PHONY: release $(foreach level,$(LEVELS),release-$(level))
-$(foreach level,$(LEVELS),release-$(level)):
+# The configurations of the faster grade judge the same layouts
+define grade_signoff
+.PHONY: signoff-$(1)$(GRADE_SUFFIX_1067)
+signoff-$(1)$(GRADE_SUFFIX_1067): $(BUILD)/$(1)/final.gds
+	signoff run signoff/$(1)$(GRADE_SUFFIX_1067).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)$(GRADE_SUFFIX_1067)
+endef
+$(foreach level,$(LEVELS),$(eval $(call grade_signoff,$(level))))
+
+# The own checks of one grade, in a folder of their own
+.PHONY: $(foreach grade,$(GRADES),own-checks-$(grade))
+$(foreach grade,$(GRADES),own-checks-$(grade)):
+	$(MAKE) --no-print-directory own-checks CLK_PERIOD=$(GRADE_PERIOD_$(@:own-checks-%=%)) \
+	    CHECK_RUN=final-$(@:own-checks-%=%) \
+	    $(foreach level,$(LEVELS),SIGNOFF_NAME_$(level)=$(level)$(GRADE_SUFFIX_$(@:own-checks-%=%)))
+
+# The release bars on every configuration, the partitions side by side and
+# then the tops, on the layouts that make signoff built. An open item fails
+# a release run.
+.PHONY: release $(foreach config,$(CONFIGS),release-$(config))
+$(foreach config,$(CONFIGS),release-$(config)):
 	@mkdir -p $(BUILD)/signoff
 	@signoff run signoff/$(@:release-%=%).toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$@ \
 	    > $(BUILD)/signoff/$@.log 2>&1; status=$$?; tail -n 1 $(BUILD)/signoff/$@.log; exit $$status
 
 release:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 release-grout_bank release-grout_engine || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 release-grout_dir release-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS) \
+	    $(foreach config,$(PARTITION_CONFIGS),release-$(config)) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) \
+	    $(foreach config,$(TOP_CONFIGS),release-$(config)) || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
 # IR feed points at the bumps
 # --------------------------------------------------------------------------
 
-# The top's die as its floorplan stage prints it
+# The top's die as its floorplan stage prints it. check-bump-die holds it to
+# the top's floorplan, so it runs with the own checks and not in CI.
 BUMP_DIE     := 225.99 338.85
 BUMP_SOURCES := signoff/grout_dir.sources.toml
+BUMP_DEF     ?= $(BUILD)/grout_dir/floorplan.def
 
-.PHONY: bump-sources check-bump-sources
+.PHONY: bump-sources check-bump-sources check-bump-die
+check-bump-die:
+	python3 scripts/bump_sources.py --rule flow/grout_dir/bumps.tcl --die $(BUMP_DIE) --floorplan $(BUMP_DEF)
+
 bump-sources:
 	python3 scripts/bump_sources.py --rule flow/grout_dir/bumps.tcl --die $(BUMP_DIE) --out $(BUMP_SOURCES)
 
@@ -143,34 +210,34 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
 
-# Each level's layout and sign-off run. The top of release 1.2 is the one
-# with the metal-only change.
+# Each level's layout and its sign-off run of the faster grade, whose
+# parasitics are the same at both grades
 HANDOFF_LAYOUT_grout_bank    := $(BUILD)/grout_bank
 HANDOFF_LAYOUT_grout_engine  := $(BUILD)/grout_engine
-HANDOFF_LAYOUT_grout_dir     := $(ECO_LEVEL_DIR)
-HANDOFF_SIGNOFF_grout_bank   := $(BUILD)/signoff/grout_bank
-HANDOFF_SIGNOFF_grout_engine := $(BUILD)/signoff/grout_engine
-HANDOFF_SIGNOFF_grout_dir    := $(BUILD)/signoff/grout_dir_eco
+HANDOFF_LAYOUT_grout_dir     := $(BUILD)/grout_dir
+HANDOFF_SIGNOFF_grout_bank   := $(BUILD)/signoff/grout_bank_1067
+HANDOFF_SIGNOFF_grout_engine := $(BUILD)/signoff/grout_engine_1067
+HANDOFF_SIGNOFF_grout_dir    := $(BUILD)/signoff/grout_dir_1067
 
 HANDOFF_HELD    := $(foreach level,$(LEVELS),$(foreach file,final.odb final.def final.v final.spef final.gds, \
-                   -o $(HANDOFF_LAYOUT_$(level))/$(file))) \
-                   $(foreach file,final.odb final.def final.v final.spef final.gds,-o $(BUILD)/grout_dir/$(file))
+                   -o $(HANDOFF_LAYOUT_$(level))/$(file)))
 
 CORNER_TAG_slow    := SS
 CORNER_TAG_typical := TT
 CORNER_TAG_fast    := FF
 
-# File names of one level's views in its hand-off folder
+# File names of one level's views in its hand-off folder. The constraints
+# come for each mode and grade, and the other views serve both grades.
 handoff_views = $(1).gds $(1).v $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1).$(corner).lib $(1).$(corner).spef) \
-                $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
+                $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),$(1).$(mode)$(GRADE_SUFFIX_$(grade)).sdc))
 
 # The top's views are timed with the partitions' own hand-off views
 HANDOFF_ABSTRACTS_grout_bank   :=
 HANDOFF_ABSTRACTS_grout_engine :=
 HANDOFF_ABSTRACTS_grout_dir    := $(HANDOFF)/grout_bank/grout_bank.lef $(HANDOFF)/grout_engine/grout_engine.lef
 
-# view_session LEVEL CORNERS SDC LOG [VIEW_SDC], as one shell command
-view_session = LEVEL=$(1) LEVEL_DIR=$(abspath $(HANDOFF_LAYOUT_$(1))) VIEW_DIR=$(abspath $(HANDOFF)/$(1)) \
+# view_session LEVEL CORNERS SDC LOG [VIEW_SDC [CLK_PERIOD]], as one shell command
+view_session = $(if $(6),CLK_PERIOD=$(6)) LEVEL=$(1) LEVEL_DIR=$(abspath $(HANDOFF_LAYOUT_$(1))) VIEW_DIR=$(abspath $(HANDOFF)/$(1)) \
     THREADS=$(PNR_THREADS) CORNERS="$(2)" SDC=$(abspath $(3)) PARASITICS=$(abspath $(HANDOFF_SIGNOFF_$(1))/parasitics) \
     ABSTRACTS="$(abspath $(HANDOFF_ABSTRACTS_$(1)))" $(if $(5),VIEW_SDC=$(5)) \
     VIEW_TIMING_HOOKS=$(if $(VIEW_TIMING_HOOKS),$(abspath $(VIEW_TIMING_HOOKS))) \
@@ -201,13 +268,15 @@ $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1
 	    $(call view_session,$(1),$$$$corner,constraints/$(1).func.sdc,$(1).$$$$corner); \
 	done
 
-# Constraints, one session a mode, with the reference pins picked at SS and FF
-$(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF)/$(1)/$(1).$(mode).sdc: $(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_SIGNOFF_$(1))/parasitics/SS.spef \
-        $(HANDOFF_SIGNOFF_$(1))/parasitics/FF.spef flow/lib/run_abstract.tcl $$(LEVEL_SDC_$(1)) $(HANDOFF_ABSTRACTS_$(1))
+# Constraints, one session a mode and grade, with the reference pins picked
+# at SS and FF
+$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES),
+$(HANDOFF)/$(1)/$(1).$(mode)$(GRADE_SUFFIX_$(grade)).sdc: $(HANDOFF_LAYOUT_$(1))/final.odb \
+        $(HANDOFF_SIGNOFF_$(1))/parasitics/SS.spef $(HANDOFF_SIGNOFF_$(1))/parasitics/FF.spef flow/lib/run_abstract.tcl \
+        $$(LEVEL_SDC_$(1)) $(HANDOFF_ABSTRACTS_$(1))
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
-	$(call view_session,$(1),slow fast,constraints/$(1).$(mode).sdc,$(1).$(mode),$$@)
-)
+	$(call view_session,$(1),slow fast,constraints/$(1).$(mode).sdc,$(1).$(mode)$(GRADE_SUFFIX_$(grade)),$$@,$(GRADE_PERIOD_$(grade)))
+))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))

@@ -3,11 +3,12 @@
 # =============================================================================
 
 set_units -time ps -capacitance fF
+source [file join [file dirname [info script]] grout_grade.sdc]
 
 # -----------------------------------------------------------------------------
 # Clock
 # -----------------------------------------------------------------------------
-create_clock -name clk -period 1066.6 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 32 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -67,7 +67,7 @@ set_output_delay {*}$hclk_mean -min 0   [get_ports {scan_out[15]}]
 # rst_n asserts the clk reset synchronizer at once and is released on clk,
 # so the pin is left unclocked. One clk period bounds its wire, and the
 # resynchronized release leaves no hold requirement.
-set_max_delay 1066.6 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # hresetn is bounded alike by one hclk period, and its release is
@@ -83,9 +83,9 @@ set_false_path -hold -from [get_ports hresetn]
 # request has passed. One clk period bounds the skew between the bits well
 # inside the two destination cycles of the handshake, and the synchronizers
 # take the place of a hold check.
-set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # The hclk to clk direction is bounded and cut alike.
-set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -3,6 +3,7 @@
 # =============================================================================
 
 set_units -time ps -capacitance fF
+source [file join [file dirname [info script]] grout_grade.sdc]
 
 # -----------------------------------------------------------------------------
 # Clocks

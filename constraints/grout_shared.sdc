@@ -33,11 +33,12 @@ set_load 10 [all_outputs]
 # Partition boundary budget
 # -----------------------------------------------------------------------------
 # Every partition port is a flop right behind its pin, and a boundary path
-# runs flop to flop with only wire between. Each side keeps 40% of the period
-# (427 ps) for clock-to-output or pin-to-setup. The remaining 213 ps covers
-# the 32 ps uncertainty, the channel and the skew between partitions, so the
-# outside share is 1066.6 - 427 = 640 ps.
-set boundary_max 640
+# runs flop to flop with only wire between. The budget is set at the faster
+# grade (937.5 ps) and kept in absolute time at the slower one. Each side
+# keeps 40% of that period (375 ps) for clock-to-output or pin-to-setup, and
+# the remaining 187.5 ps covers the 32 ps uncertainty, the channel and the
+# skew between partitions, so the outside share is 937.5 - 375 = 562.5 ps.
+set boundary_max 562.5
 
 # Each partition adds its own hold delay behind its pins. With 40 ps on both
 # sides a boundary path tolerates 80 ps between the two partitions' mean clock

@@ -1,11 +1,13 @@
 # ============================================================================
-# eco.mk : metal-only ECO of release 1.2 on the routed top
+# eco.mk : metal-only ECO on the routed top
 # ============================================================================
 
-# The frozen design of release 1.1 is built by the rules of the flow. The
-# change is a set of patches applied to a copy of its RTL and testbench, and
-# a script that rewires spare cells of the routed top in metal only. The
-# partitions are not touched.
+# The frozen design is built by the rules of the flow. A change NAME (make
+# ECO=NAME) is a set of patches under eco/NAME, applied to a copy of the RTL
+# and testbench, and a script eco/NAME/grout_dir.tcl that rewires spare cells
+# of the routed top in metal only, judged by signoff/grout_dir_eco.toml and
+# designs/grout_dir_eco.json. The partitions are not touched. Release 1.2
+# was made this way and has since been folded into the RTL.
 ECO_PATCHES   := $(addprefix eco/$(ECO)/,rtl.patch model.patch bench.patch)
 ECO_SCRIPT    := eco/$(ECO)/grout_dir.tcl
 ECO_LEVEL_DIR := $(ECO_BUILD)/grout_dir
@@ -61,16 +63,16 @@ $(ECO_LEVEL_DIR)/pictures/final.png: $(ECO_LEVEL_DIR)/final.def scripts/picture.
 	PICTURE_LEFS="$(PICTURE_LEFS_grout_dir)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(ECO_LEVEL_DIR)/logs/picture_final.log 2>&1
 
-# The change's window: spare clusters 27 and 28 and S0's valid flop
-# (x0 y0 x1 y1, um), with the rerouted nets and the two clusters' cells
-# highlighted and other signal wires hidden
-ECO_PICTURE_AREA       := 75 180 150 232
-ECO_PICTURE_RESOLUTION := 0.04
+# The change's window (x0 y0 x1 y1, um) and the spare cells it uses, with the
+# rerouted nets highlighted and other signal wires hidden
+ECO_PICTURE_AREA       ?= 0 0 226 339
+ECO_PICTURE_CELLS      ?= spare_*
+ECO_PICTURE_RESOLUTION ?= 0.04
 
 $(ECO_LEVEL_DIR)/pictures/change.png: $(ECO_LEVEL_DIR)/final.def $(ECO_LEVEL_DIR)/route_detail.odb scripts/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="$(ECO_PICTURE_AREA)" \
-	PICTURE_NETS=$(ECO_LEVEL_DIR)/reports/eco.nets.txt PICTURE_CELLS="spare_27_* spare_28_*" \
+	PICTURE_NETS=$(ECO_LEVEL_DIR)/reports/eco.nets.txt PICTURE_CELLS="$(ECO_PICTURE_CELLS)" \
 	PICTURE_LEFS="$(PICTURE_LEFS_grout_dir)" PICTURE_RESOLUTION=$(ECO_PICTURE_RESOLUTION) \
 	    $(OPENROAD) -gui -no_init -no_splash -exit scripts/picture.tcl > $(ECO_LEVEL_DIR)/logs/picture_change.log 2>&1 || \
 	    { tail -n 20 $(ECO_LEVEL_DIR)/logs/picture_change.log; exit 1; }

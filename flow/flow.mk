@@ -79,7 +79,7 @@ define run_stage
 endef
 
 define layout_level
-LEVEL_SDC_$(1) := $(wildcard constraints/$(1).*.sdc constraints/grout_shared.sdc)
+LEVEL_SDC_$(1) := $(wildcard constraints/$(1).*.sdc constraints/grout_shared.sdc constraints/grout_grade.sdc)
 
 $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(NETLIST_$(1)) $$(LEVEL_SDC_$(1)) \
         $(FLOOR_LIB) $(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl flow/$(1)/bumps.tcl) \

@@ -77,6 +77,56 @@ nets stand there). The change's paths had the same slack in the router's
 extraction: setup +41.9 ps at SS and +364.1 ps at FF, hold +187.2 ps at SS
 and +95.8 ps at FF.
 
+Nets counted as rerouted
+========================
+
+The frozen check counts 72 rerouted nets, and the script's list
+(build/eco/grout_dir/reports/eco.nets.txt) holds 52. After the run, the
+NETS sections of the base top (build/grout_dir/final.def) and the changed
+top (build/eco/grout_dir/final.def) were compared net by net, on their
+connections and on their wire and via statements, by a short script
+written for this comparison (not a make target). These two DEFs are byte
+for byte the start and final DEFs that the frozen check wrote in
+build/signoff/grout_dir_eco/frozen. No net was removed or renamed.
+
+The nets whose statements differ fall into four groups:
+
+========================================== ===== ============ ============
+group                                      nets  in the list  pins changed
+========================================== ===== ============ ============
+new nets of the change (``eco_store_*``)   13    13           new
+existing nets that gained or lost a pin    39    39           yes
+nets between the engine and a bank         4     0            no
+nets driven by repair buffers              16    0            no
+all                                        72    52
+========================================== ===== ============ ============
+
+The 20 nets outside the list keep their pins and changed in wiring only.
+They are ``_07553_`` and ``_07556_`` (bank 1 ``dirty_data[28]`` and
+``[31]``), ``_07980_`` and ``_07981_`` (bank 3 ``sresp_vector[99]`` and
+``[100]``), and the nets of eleven ``load_slew``, four ``rebuffer`` and
+one ``max_length`` buffer: net15, net669, net1579, net2104, net3643,
+net3669, net3681, net3712, net4030, net4045, net6195, net6425, net6445,
+net8605, net9277 and net9635. net15 is a branch of the scan-enable tree
+(10 flops of register queue 1 and two buffers). None is a clock net. For
+each of them, the changed piece nearest to a new wire of a listed net lies
+on the same layer, with centre lines at most 0.054 um apart (one or two
+track pitches) for 16 nets and 0.372 um for all. Eleven lie at y 206 to
+212 um, near the rows of spare clusters 27 and 28, and nine at y 120 to
+133 um, where the OR trees tap the enables' buffer chains. The length of
+each net changed by between -0.34 and +0.29 um. The only routing step of
+the change is the router's run on the 52 nets, which was left with 39
+violations after its first round and needed four passes to reach none, so
+the neighbours were moved there.
+
+Three things could not be established from the reports. The frozen check
+prints the figure only, so that its 72 are these 72 rests on the equal
+count. The router's log gives violation counts per round but no net
+names, so the round and the rule that moved each neighbour are not known.
+The change's timing reports cover only paths through the listed nets, and
+the 20 neighbours are timed only in the whole top of the sign-off run and
+in the own flat checks, whose flat setup and hold equal the base's.
+
 Patched bench
 =============
 

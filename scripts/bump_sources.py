@@ -7,6 +7,7 @@ import argparse
 import os
 import re
 import sys
+from fractions import Fraction
 
 NANOMETRES = 1000
 
@@ -19,6 +20,10 @@ LISTS = ("bump_feeds", "bump_rails")
 
 
 class RuleError(Exception):
+    pass
+
+
+class FloorplanError(Exception):
     pass
 
 
@@ -141,6 +146,81 @@ def feed_points(rule, die_width, die_height):
 
 
 # ----------------------------------------------------------------------------
+# Floorplan outline
+# ----------------------------------------------------------------------------
+
+def statement_at(lines, start):
+    """The statement that begins on lines[start], up to its semicolon"""
+    parts = []
+    for line in lines[start:]:
+        parts.append(line.strip())
+        if line.rstrip().endswith(";"):
+            return " ".join(parts)
+    return None
+
+
+def read_outline(path):
+    """Die of a DEF in nm, as (width, height), from UNITS and DIEAREA"""
+    with open(path) as def_file:
+        lines = def_file.readlines()
+    units = []
+    areas = []
+    for number, line in enumerate(lines):
+        words = line.split(None, 1)
+        if not words or words[0] not in ("UNITS", "DIEAREA"):
+            continue
+        statement = statement_at(lines, number)
+        where = f"{path}:{number + 1}"
+        if statement is None:
+            raise FloorplanError(f"{where}: {words[0]} has no closing semicolon")
+        if words[0] == "UNITS":
+            match = re.fullmatch(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", statement)
+            if not match or int(match.group(1)) == 0:
+                raise FloorplanError(f"{where}: unparsed UNITS line: {statement}")
+            units.append(int(match.group(1)))
+        else:
+            match = re.fullmatch(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", statement)
+            if not match:
+                raise FloorplanError(f"{where}: unparsed DIEAREA line: {statement}")
+            corners = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(1))]
+            areas.append((where, corners))
+
+    if len(units) != 1:
+        raise FloorplanError(f"{path}: {len(units)} UNITS DISTANCE MICRONS lines, not one")
+    if len(areas) != 1:
+        raise FloorplanError(f"{path}: {len(areas)} DIEAREA lines, not one")
+
+    # DIEAREA is a rectangle by two corners, or a polygon that must be one
+    where, corners = areas[0]
+    xs = sorted({x for x, _ in corners})
+    ys = sorted({y for _, y in corners})
+    rectangle = len(xs) == 2 and len(ys) == 2 and (
+        len(corners) == 2 or sorted(corners) == sorted((x, y) for x in xs for y in ys))
+    if not rectangle:
+        raise FloorplanError(f"{where}: DIEAREA is not a rectangle: {corners}")
+    if xs[0] != 0 or ys[0] != 0:
+        raise FloorplanError(f"{where}: DIEAREA starts at ({xs[0]}, {ys[0]}), and the feed points are "
+                             "placed from the origin")
+
+    # The feed points are placed in whole nm, and a finer edge can't be compared exactly
+    size = []
+    for extent in (xs[1], ys[1]):
+        value = Fraction(extent * NANOMETRES, units[0])
+        if value.denominator != 1:
+            raise FloorplanError(f"{where}: die edge {extent} at {units[0]} units per um is not a whole nm")
+        size.append(int(value))
+    return tuple(size)
+
+
+def check_outline(path, die_width, die_height):
+    width, height = read_outline(path)
+    if (width, height) != (die_width, die_height):
+        raise FloorplanError(f"die {um(die_width)} x {um(die_height)} um differs from the floorplan's "
+                             f"{um(width)} x {um(height)} um in {path}")
+    print(f"bump_sources: die {um(die_width)} x {um(die_height)} um agrees with {path}")
+
+
+# ----------------------------------------------------------------------------
 # Sources table
 # ----------------------------------------------------------------------------
 
@@ -167,15 +247,23 @@ def main():
     parser.add_argument("--rule", default="flow/grout_dir/bumps.tcl")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--floorplan", metavar="DEF",
+                        help="fail unless this DEF's DIEAREA is the die given by --die")
+    parser.add_argument("--out")
     arguments = parser.parse_args()
+    if not arguments.out and not arguments.floorplan:
+        parser.error("give --out, --floorplan or both")
 
     die_width, die_height = (nm(value) for value in arguments.die)
     try:
+        if arguments.floorplan:
+            check_outline(arguments.floorplan, die_width, die_height)
         rule = read_rule(arguments.rule)
         points = feed_points(rule, die_width, die_height)
-    except (RuleError, OSError) as error:
+    except (RuleError, FloorplanError, OSError) as error:
         sys.exit(f"bump_sources: error: {error}")
+    if not arguments.out:
+        return
 
     text = sources_text(points, arguments.rule, die_width, die_height)
     partial = arguments.out + ".partial"

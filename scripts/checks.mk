@@ -134,14 +134,30 @@ check-scan:
 # Flat timing of the assembly
 # ----------------------------------------------------------------------------
 
-.PHONY: check-flat-timing
-check-flat-timing: $(CHECK_INPUTS)
+# Once with the router's timer as it stands, which times a gate's inputs that
+# carry one signal as switching together, and once with each input on its
+# own as the sign-off timer does. Either run fails the check.
+FLAT_SETTINGS      := joint single
+FLAT_HOOKS_joint   :=
+FLAT_HOOKS_single  := $(VIEW_TIMING_HOOKS)
+
+define flat_run
+.PHONY: check-flat-timing-$(1)
+check-flat-timing-$(1): $(CHECK_INPUTS)
 	@mkdir -p $(CHECK_OUT)/flat
 	@$(FLAT_ENV) FLAT_CORNERS="slow fast" FLAT_SDC=constraints/grout_dir.func.sdc \
-	FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) FLAT_REPORT=$(CHECK_OUT)/flat/timing.txt \
-	    $(PNR) -no_init -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat/timing.log 2>&1; \
-	    status=$$?; grep -E "^(setup|hold|check|FLAT)" $(CHECK_OUT)/flat/timing.txt || tail -n 20 $(CHECK_OUT)/flat/timing.log; \
-	    test $$status -eq 0
+	FLAT_TIMING_HOOKS=$$(if $$(FLAT_HOOKS_$(1)),$$(abspath $$(FLAT_HOOKS_$(1)))) \
+	FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) FLAT_REPORT=$(CHECK_OUT)/flat/timing.$(1).txt \
+	    $(PNR) -no_init -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat/timing.$(1).log 2>&1; \
+	    status=$$$$?; grep -E "^(setup|hold|check|FLAT|# timer)" $(CHECK_OUT)/flat/timing.$(1).txt || \
+	    tail -n 20 $(CHECK_OUT)/flat/timing.$(1).log; test $$$$status -eq 0
+endef
+$(foreach setting,$(FLAT_SETTINGS),$(eval $(call flat_run,$(setting))))
+
+.PHONY: check-flat-timing
+check-flat-timing:
+	@status=0; for setting in $(FLAT_SETTINGS); do $(CHECKS_MAKE) check-flat-timing-$$setting || status=1; done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Targets that the sign-off command does not measure
@@ -193,6 +209,6 @@ check-targets:
 # Every check runs, a failed one too, and the summary names each
 .PHONY: own-checks
 own-checks:
-	@failed=""; for target in check-scan check-flat-timing check-targets; do \
+	@failed=""; for target in check-scan check-flat-timing check-targets check-bump-die; do \
 	    $(CHECKS_MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"

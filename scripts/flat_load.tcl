@@ -31,13 +31,21 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# Timer settings of the run, such as a gate's inputs timed one at a time
+set timing_hooks ""
+if {[info exists ::env(FLAT_TIMING_HOOKS)] && $::env(FLAT_TIMING_HOOKS) ne ""} {
+    set timing_hooks $::env(FLAT_TIMING_HOOKS)
+    source $timing_hooks
+}
+
 proc report_line {text} {
     puts $text
     puts $::report $text
 }
 
 set report [open $::env(FLAT_REPORT) w]
-report_line "# flat [file tail $::env(FLAT_SDC)], corners $corners"
+report_line "# flat [file tail $::env(FLAT_SDC)], clk period $::env(CLK_PERIOD) ps, corners $corners"
+report_line "# timer settings [expr {$timing_hooks eq "" ? "default" : $timing_hooks}]"
 foreach level {grout_dir grout_bank grout_engine} {
     report_line [format "%-13s netlist %s" $level $::env(NETLIST_$level)]
     report_line [format "%-13s parasitics %s" "" $::env(PARASITICS_$level)]

@@ -9,18 +9,6 @@ name = "fakeram_256x128"
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
-[[macro]]
-name = "grout_bank"
-lef  = "build/grout_bank/grout_bank.lef"
-gds  = "build/grout_bank/final.gds"
-lib  = { slow = "build/grout_bank/grout_bank.slow.lib", typical = "build/grout_bank/grout_bank.typical.lib", fast = "build/grout_bank/grout_bank.fast.lib" }
-
-[[macro]]
-name = "grout_engine"
-lef  = "build/grout_engine/grout_engine.lef"
-gds  = "build/grout_engine/final.gds"
-lib  = { slow = "build/grout_engine/grout_engine.slow.lib", typical = "build/grout_engine/grout_engine.typical.lib", fast = "build/grout_engine/grout_engine.fast.lib" }
-
 # Power on the store phase of the workload, the top's heaviest
 [power]
 workload = "test=workload"
@@ -29,14 +17,6 @@ to_ns    = "store_end_ns"
 
 # The feed points at the bumps ([power.sources]) are included from the file
 # that make bump-sources writes from flow/grout_dir/bumps.tcl
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/grout_dir.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/grout_dir.shift.sdc"]
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0, "u_bank0/scan_in[0]" = 0, "u_bank0/scan_in[1]" = 0, "u_bank1/scan_in[0]" = 0, "u_bank1/scan_in[1]" = 0, "u_bank2/scan_in[0]" = 0, "u_bank2/scan_in[1]" = 0, "u_bank3/scan_in[0]" = 0, "u_bank3/scan_in[1]" = 0 }
