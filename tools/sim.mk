@@ -21,7 +21,8 @@ xcheck: $(XCHECK_FILES) rtl/grout_defs.vh
 	@grep -q "XCHECK PASS" $(XCHECK_OUT)/xcheck.log || { tail -n 20 $(XCHECK_OUT)/xcheck.log; exit 1; }
 	@tail -n 1 $(XCHECK_OUT)/xcheck.log
 
-# The same run on the patched copy of the release 1.2 change
+# The same run on the patched copy of a metal-only change
+ifneq ($(ECO),)
 XCHECK_ECO_OUT := $(BUILD)/xcheck-eco
 
 .PHONY: xcheck-eco
@@ -32,3 +33,4 @@ xcheck-eco: $(ECO_SOURCE)/applied
 	    || { tail -n 20 $(XCHECK_ECO_OUT)/xcheck.log; exit 1; }
 	@grep -q "XCHECK PASS" $(XCHECK_ECO_OUT)/xcheck.log || { tail -n 20 $(XCHECK_ECO_OUT)/xcheck.log; exit 1; }
 	@tail -n 1 $(XCHECK_ECO_OUT)/xcheck.log
+endif

@@ -55,7 +55,7 @@ SYNTH_LEVELS := grout_bank grout_engine grout_dir
 # -----------------------------------------------------------------------------
 define synth_level
 $(SYNTH_OUT)/$(1)/synth.v: $(RTL_$(1)) rtl/grout_defs.vh tools/synth.tcl \
-        constraints/$(1).func.sdc constraints/$(1).ports.sdc constraints/grout_shared.sdc
+        constraints/$(1).func.sdc constraints/$(1).ports.sdc constraints/grout_shared.sdc constraints/grout_grade.sdc
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	$(SYNTH) --run-record $$(@D)/run.json tools/synth.tcl $(1) $$(@D) \
@@ -74,6 +74,7 @@ synth: $(foreach level,$(SYNTH_LEVELS),synth-$(level))
 
 # Synthesis of the top from a patched copy of the RTL, for a metal-only ECO.
 # ECO_SOURCE and ECO_SYNTH_OUT come from the Makefile.
+ifneq ($(ECO),)
 $(ECO_SYNTH_OUT)/grout_dir/synth.v: $(ECO_SOURCE)/applied tools/synth.tcl \
         constraints/grout_dir.func.sdc constraints/grout_dir.ports.sdc constraints/grout_shared.sdc
 	@mkdir -p $(@D)
@@ -82,6 +83,7 @@ $(ECO_SYNTH_OUT)/grout_dir/synth.v: $(ECO_SOURCE)/applied tools/synth.tcl \
 	    constraints/grout_dir.func.sdc $(SYNTH_THREADS) "$(BOXES_grout_dir)" $(addprefix $(ECO_SOURCE)/,$(RTL_grout_dir)) \
 	    > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
+endif
 
 # -----------------------------------------------------------------------------
 # Equivalence
