@@ -71,6 +71,7 @@ lock:
 
 # The lock of every configuration, both grades
 lock-configs:
+	@mkdir -p $(BUILD)/signoff
 	@status=0; for config in $(CONFIGS); do \
 	    signoff run signoff/$$config.toml --only lock --out $(BUILD)/signoff/lock-$$config \
 	        > $(BUILD)/signoff/lock-$$config.log 2>&1 || status=1; \

@@ -94,7 +94,7 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=zero_enable +seed=3"
     ]
   },
   "macros": [

@@ -86,8 +86,8 @@
       "+test=reset_sweep",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=8",
+      "+test=random +seed=11"
     ],
     "instance": "dut.u_engine"
   },
