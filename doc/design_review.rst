@@ -323,3 +323,55 @@ its fix and the tests that cover it are listed below.
        messages_zero_enable, with the fault copies of protocol models
        sections 5.6 and 5.7.
 
+
+6 Release 2.0
+=============
+
+Release 2.0 closes the same tile at the 1066.7 MHz grade and folds the
+change of release 1.2 into the RTL, whose logic is that of release 1.2.
+No change to the microarchitecture was made, because every path class met
+at 937.5 ps with the release 1.2 RTL (run classes-1). The review of
+releases 1.1 and 1.2 raised the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The own flat timing check ran with the router's joint-input timing
+       model alone, while the sign-off timer times each gate input on
+       its own. A hold or setup miss that only one model shows could pass
+       the check, with thinner margins at 937.5 ps.
+     - moderate
+     - The check runs twice on each assembly, with the router's default
+       and with each input timed on its own (``check-flat-timing-joint``
+       and ``check-flat-timing-single``), at both grades, and fails on
+       either.
+     - The own checks of route-8 at both grades, with both settings
+       recorded.
+   * - F2
+     - The generator of the top's IR feed points took the die from the
+       Makefile, and nothing compared it with the floorplan. A die change
+       would have fed the IR analysis at points off the grid.
+     - moderate
+     - ``check-bump-die`` reads DIEAREA from the top's floorplan DEF and
+       fails when it differs from the die given to the generator, or when
+       the DEF has no single UNITS or DIEAREA line. It runs with the own
+       checks, since CI builds no top floorplan.
+     - Own checks of route-8. Seen failing on a die 0.05 um wider and on
+       a floorplan copy with a changed DIEAREA.
+   * - F3
+     - Run eco-2's frozen check counted 72 rerouted nets against the 52 of
+       the change's own list, with no account of the difference.
+     - minor
+     - Explained from the two DEFs of eco-2 (run eco-2, section Nets
+       counted as rerouted): 13 new and
+       39 changed nets of the list, and 20 neighbours whose wires the
+       detailed router moved on the same layer, none renamed or removed
+       and none a clock net.
+     - Comparison of the base and changed DEFs of run eco-2.

@@ -239,15 +239,24 @@ and the ``ack0_`` and ``ack1_`` pins face the ingress.
 5.1 Clocks
 ----------
 
-The design has two clocks, listed below.
+The design has two clocks, listed below. The part is sold in two speed
+grades that differ only in the clk period, and one layout per level is
+closed at the faster grade and judged at both.
 
 ======= ======== ============ ==================================================
 clock   pin edge period       source
 ======= ======== ============ ==================================================
-clk     west     1066.6 ps    937.5 MHz, the LPDDR5X-7500 command clock, shared
-                              with the mesh
+clk     west     1066.6 ps    937.5 MHz grade, the LPDDR5X-7500 command clock,
+                              shared with the mesh
+clk     west     937.5 ps     1066.7 MHz grade, the LPDDR5X-8533 command clock
 hclk    north    4000 ps      250 MHz fabric clock, asynchronous to clk
 ======= ======== ============ ==================================================
+
+The constraints take the grade's clk period in ps from ``CLK_PERIOD`` and
+stop when it is missing. The layout flow and the early checks run at
+937.5 ps. The port delays, the partition budgets and the uncertainty are
+the same absolute figures at both grades. Only the bounds of the top's
+resets and clock crossings, one clk period each, follow the grade.
 
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS
 and FF. The uncertainty is 32 ps for setup and 8 ps for hold. Paths
@@ -263,7 +272,7 @@ There are two modes, set by the scan ports as follows.
 ======= ======== ========== ============== ==============
 mode    scan_en  scan_mode  clk period     hclk period
 ======= ======== ========== ============== ==============
-func    0        0          1066.6 ps      4000 ps
+func    0        0          grade's        4000 ps
 shift   1        1          10000 ps       10000 ps
 ======= ======== ========== ============== ==============
 
@@ -367,12 +376,13 @@ boundary path are then within 30 ps of each other.
 ---------------------------------
 
 Port budgets count from the mean clock arrival at this block's registers,
-not from the clock pin. An east output must therefore be valid
-1066.6 - 530 - 32 = 504.6 ps after that mean arrival. The east port
-register (S3) takes about 80 ps from clock to output at SS and about
-40 ps more to drive its pin (estimates), which leaves about 385 ps. The
-tree's insertion delay is not subtracted from the budget. Counted from the
-clock pin instead, the 510 ps of insertion alone would exceed the 504.6 ps.
+not from the clock pin. At the faster grade an east output must therefore
+be valid 937.5 - 530 - 32 = 375.5 ps after that mean arrival (504.6 ps at
+the slower grade). The east port register (S3) takes about 80 ps from
+clock to output at SS and about 40 ps more to drive its pin (estimates),
+which leaves about 255 ps. The tree's insertion delay is not subtracted
+from the budget. Counted from the clock pin instead, the 510 ps of
+insertion alone would exceed the 375.5 ps.
 
 The budgets hold only if the neighbours' registers are clocked at the
 same mean arrival. This is an integration rule (see the integration
@@ -482,38 +492,44 @@ and 48.9 ps at FF, with the worst boundary pair at 24.5 ps.
 The top's port budgets are the specification's and count from the mean
 clock arrival of the port's clock.
 
-============ ======== ========== ========== ==============
-ports        clock    max delay  min delay  left inside
-============ ======== ========== ========== ==============
-``w_*``      clk      375 ps     0 ps       659.6 ps
-``e_*``      clk      530 ps     0 ps       504.6 ps
-``ahb_*``    hclk     2200 ps    0 ps       1768 ps
-============ ======== ========== ========== ==============
+============ ======== ========== ========== ============== ==============
+ports        clock    max delay  min delay  left at        left at
+                                            1066.7 MHz     937.5 MHz
+============ ======== ========== ========== ============== ==============
+``w_*``      clk      375 ps     0 ps       530.5 ps       659.6 ps
+``e_*``      clk      530 ps     0 ps       375.5 ps       504.6 ps
+``ahb_*``    hclk     2200 ps    0 ps       1768 ps        1768 ps
+============ ======== ========== ========== ============== ==============
 
-Each budget applies to inputs and outputs alike. The figure left inside
-the top is the period less the budget and the 32 ps of setup
-uncertainty.
+Each budget applies to inputs and outputs alike, and is the same at both
+grades because it comes from wires and the neighbours' registers. The
+figure left inside the top is the period less the budget and the 32 ps of
+setup uncertainty.
 
 7.2 Partitions
 --------------
 
-Each partition has one set of budgets, derived from the top. A partition
-input is captured by a flip-flop right behind its pin, and an output
-comes straight from a flip-flop. A boundary path therefore holds a
-clock-to-output or pin-to-setup part on each side, and wire between.
+Each partition has one set of budgets, derived from the top at the faster
+grade and kept in absolute time at the slower one. A partition input is
+captured by a flip-flop right behind its pin, and an output comes straight
+from a flip-flop. A boundary path therefore holds a clock-to-output or
+pin-to-setup part on each side, and wire between. Each side is given 40%
+of the 937.5 ps period (375 ps), so the outside share is 562.5 ps.
 
 ============ ========== ========== ====================================
 ports        max delay  min delay  reference
 ============ ========== ========== ====================================
-inputs       640 ps     -40 ps     mean clock arrival of the partition
-outputs      640 ps     -40 ps     mean clock arrival of the partition
+inputs       562.5 ps   -40 ps     mean clock arrival of the partition
+outputs      562.5 ps   -40 ps     mean clock arrival of the partition
 ============ ========== ========== ====================================
 
-Each side then keeps 1066.6 - 32 - 640 = 394.6 ps inside the partition.
-The flat path leaves 1066.6 - 32 - 2 x 394.6 = 245.4 ps for the wire
-between the pins and the difference between the two port registers'
-clocks. The widest gap between partition pins is the 12 um store channel
-and the offset of facing pin groups, well inside that figure.
+Each side then keeps 937.5 - 32 - 562.5 = 343 ps inside the partition at
+the faster grade, and 472.1 ps at the slower one. The flat path leaves
+937.5 - 32 - 2 x 343 = 219.5 ps for the wire between the pins and the
+difference between the two port registers' clocks. The widest gap between
+partition pins is the 12 um store channel and the offset of facing pin
+groups, well inside that figure. Release 1.2 used 640 ps, 40% of its
+1066.6 ps period.
 
 For hold, each partition delays its inputs so that data changing
 40 ps before its mean arrival is still captured safely, and delays its

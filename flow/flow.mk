@@ -13,6 +13,11 @@ OPENROAD      ?= openroad
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
+# Stage whose timing path-classes-LEVEL sorts by class, and the extraction
+# of a routed one
+CLASS_STAGE   ?= place_detail
+CLASS_SPEF    ?=
+
 # Microns per pixel of the layout pictures
 PICTURE_RESOLUTION ?= 0.1
 
@@ -166,6 +171,16 @@ congestion-$(1): $(BUILD)/$(1)/clock.odb
 	    $(PNR) -no_init -exit flow/lib/run_congestion.tcl > $(BUILD)/$(1)/logs/congestion.log 2>&1
 	@grep -A12 "GRT-0096" $(BUILD)/$(1)/logs/congestion.log | grep -E "^(M[0-9]|Total)"
 
+.PHONY: path-classes-$(1)
+path-classes-$(1): $(BUILD)/$(1)/$(CLASS_STAGE).odb scripts/path_classes.tcl
+	@mkdir -p $(BUILD)/$(1)/reports
+	LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) THREADS=$(PNR_THREADS) SDC=$(abspath $(SDC_$(1))) \
+	ABSTRACTS="$(abspath $(ABSTRACTS))" CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(CLASS_SPEF) \
+	CLASS_REPORT=$(abspath $(BUILD)/$(1)/reports/classes.$(CLASS_STAGE).txt) \
+	    $(PNR) -no_init -exit scripts/path_classes.tcl > $(BUILD)/$(1)/logs/classes.$(CLASS_STAGE).log 2>&1 || \
+	    { tail -n 20 $(BUILD)/$(1)/logs/classes.$(CLASS_STAGE).log; exit 1; }
+	@cat $(BUILD)/$(1)/reports/classes.$(CLASS_STAGE).txt
+
 .PHONY: insertion-delay-$(1)
 insertion-delay-$(1): $(BUILD)/$(1)/final.def
 	LEVEL=$(1) SDC=$(SDC_$(1)) CLOCK_DEF=$(BUILD)/$(1)/final.def SPEF=$(BUILD)/$(1)/final.spef \
@@ -202,7 +217,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_level,$(level))))
 # All levels
 # ----------------------------------------------------------------------------
 
-.PHONY: place clock route final gds abstract pictures floorplan-check
+.PHONY: place clock route final gds abstract pictures floorplan-check path-classes
 place: $(foreach level,$(LAYOUT_LEVELS),place-$(level))
 clock: $(foreach level,$(LAYOUT_LEVELS),clock-$(level))
 route: $(foreach level,$(LAYOUT_LEVELS),route-$(level))
@@ -211,3 +226,4 @@ gds: $(foreach level,$(LAYOUT_LEVELS),gds-$(level))
 abstract: $(foreach level,$(PARTITIONS),abstract-$(level))
 pictures: $(foreach level,$(LAYOUT_LEVELS),pictures-$(level))
 floorplan-check: $(foreach level,$(LAYOUT_LEVELS),floorplan-check-$(level))
+path-classes: $(foreach level,$(LAYOUT_LEVELS),path-classes-$(level))

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run as a flow stage session: LEVEL, LEVEL_DIR, SDC, CLASS_STAGE and
-# CLASS_REPORT. Every endpoint's worst path at SS goes into the class of its
+# CLASS_REPORT, and CLASS_SPEF for a routed stage. Every endpoint's worst path at SS goes into the class of its
 # start and end: a port, a macro, a partition, the registers behind the
 # level's pins, or a module of the level.
 set ::env(CORNERS) slow
@@ -15,9 +15,23 @@ set out_dir $::env(LEVEL_DIR)
 source $flow_dir/$level/setup.tcl
 
 read_db $out_dir/$::env(CLASS_STAGE).odb
-read_checked_sdc $::env(SDC)
 set_wire_models
-estimate_parasitics -placement
+
+# A routed stage is timed from its extraction with the clock tree as built,
+# so the port budgets count from the propagated mean arrival
+set clocks ideal
+set routed [expr {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""}]
+if {$routed} {
+    set ::clock_tree_built 1
+    read_extracted $::env(CLASS_SPEF)
+    set clocks propagated
+}
+read_checked_sdc $::env(SDC)
+if {$routed} {
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 
 # A port, a macro or partition pin, or the module of a register. Flops at
 # the level itself are the registers behind its pins.
@@ -69,7 +83,7 @@ foreach path $paths {
 }
 
 set report [open $::env(CLASS_REPORT) w]
-puts $report "# $level, stage $::env(CLASS_STAGE), setup at SS, clk period $::env(CLK_PERIOD) ps, ideal clocks"
+puts $report "# $level, stage $::env(CLASS_STAGE), setup at SS, clk period $::env(CLK_PERIOD) ps, $clocks clocks"
 puts $report [format "%-56s %9s %9s %9s  %s" "start class -> end class" "wns ps" endpoints failing "worst path"]
 foreach class [lsort [array names worst]] {
     puts $report [format "%-56s %9.1f %9d %9d  %s" $class $worst($class) $count($class) $failing($class) $example($class)]
