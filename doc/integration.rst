@@ -24,7 +24,7 @@ level          copies outline (um)     layers
 ============== ====== ================ ===========================================
 grout_dir      1      225.99 x 338.85  routing up to M7, supply mesh on M8 and M9
 grout_bank     4      105.246 x 120.42 routing up to M6
-grout_engine   1      132.786 x 74.25  routing up to M6
+grout_engine   1      135.27 x 74.25   routing up to M6
 ============== ====== ================ ===========================================
 
 The releases are listed below. Each is rebuilt from its commit by
@@ -37,6 +37,9 @@ release commit   change
 1.1     7e9c490  spare cells in every level, hold margin, RTL unchanged
 1.2     30507a2  a store with no byte enable marks no line (metal-only ECO
                  of the top of release 1.1)
+2.0     deae3b4  the 1066.7 MHz speed grade: one new layout per level,
+                 signed off at 937.5 and 1066.7 MHz, with the change of
+                 release 1.2 in the RTL
 ======= ======== ==========================================================
 
 Release 1.2 changes one behaviour at the ports. A store whose 32 byte
@@ -44,12 +47,15 @@ enables are all low still passes to the east pins four cycles later with
 its credit, order and STORES count, but it marks no line, so its line
 gets no packet at the release unless another store of the epoch marked it
 (interface specification, sections 5.2 and 6.1). No port, pin, budget,
-outline or view format changed. The top of release 1.2 is the routed top
-of release 1.1 with spare cells rewired in metal only, and its partitions
-are those of release 1.1. The design is signed off at every level in
-releases 1.1 and 1.2. The figures of this datasheet come from the layouts
-of commit 7e9c490 (runs route-7, checks-7 and handoff-3) unless another
-run is named beside them.
+outline or view format changed.
+
+Release 2.0 keeps the function, ports, pins, outline and budgets of
+release 1.2 and adds the 1066.7 MHz grade. Every level was laid out again,
+so its views replace those of release 1.2. The engine is 2.5 um wider
+inside the top, which keeps its channels. The design is signed off at
+every level at both grades. The figures of this datasheet come from the
+layouts of commit deae3b4 (runs route-8, checks-8 and handoff-8) unless
+another run is named beside them.
 
 2 Clocks
 ========
@@ -64,8 +70,15 @@ the block builds its own tree.
 pin    edge, layer and position     func      shift   shared with
 ====== ============================ ========= ======= ===========================================
 clk    west, M4, y = 211.98 um      1066.6 ps 10 ns   mesh stop, scratchpad, mesh injection port
+                                    or 937.5
+                                    ps
 hclk   north, M5, x = 117.85 um     4000 ps   10 ns   AHB fabric, asynchronous to clk
 ====== ============================ ========= ======= ===========================================
+
+From release 2.0 the block is sold in two speed grades, 937.5 MHz (clk
+period 1066.6 ps) and 1066.7 MHz (937.5 ps), which differ in the clk
+period alone. One layout serves both and is signed off at both. Port
+budgets are the same absolute figures at both grades.
 
 Both clocks carry 32 ps of setup uncertainty and 8 ps of hold uncertainty
 in both modes. In scan shift ``scan_en`` and ``scan_mode`` are high.
@@ -77,17 +90,18 @@ The port budgets count from the mean clock arrival at the top's own
 registers, not from the clock pin. The neighbours' registers that launch
 into or capture from the ports must therefore be clocked at that arrival,
 which is given below in ps after the edge at the pin (hand-off constraints
-of run handoff-3).
+of run handoff-8, the same at both grades).
 
 ====== ======= =======
 clock  SS      FF
 ====== ======= =======
-clk    311.7   190.3
-hclk   162.3   95.2
+clk    369.4   213.1
+hclk   152.4   92.0
 ====== ======= =======
 
-The top's port registers lie within 15.0 ps of the mean (sign-off run of
-route-7). A neighbour clocked later loses setup time from its own share of
+The top's port registers lie within 16.3 ps of the mean (sign-off run of
+route-8), 1.3 ps wider than the 15 ps that the design specification plans
+(section 6.3). A neighbour clocked later loses setup time from its own share of
 the budget. A neighbour clocked earlier eats into the block's hold margin,
 because the minimum delays at the ports are 0 ps. The top's Liberty views
 carry this latency in their arcs, so a tile timed with them sees the
@@ -96,19 +110,19 @@ alignment directly.
 2.3 Insertion delay
 -------------------
 
-.. clock table, written by scripts/clock_table.tcl from run checks-7
+.. clock table, written by scripts/clock_table.tcl from run checks-8
 
 The insertion delay from each clock pin to its flip-flops and macro clock
-pins is given below in ps, as read on the flat assembly in run checks-7
+pins is given below in ps, as read on the flat assembly in run checks-8
 (functional mode). Skew is taken with the common clock path credited.
 
 ====== ====== ====== ========== ========== ========
 clock  corner sinks  earliest   latest     skew
 ====== ====== ====== ========== ========== ========
-clk    SS     16193  279.4      360.2      70.0
-clk    FF     16193  167.7      222.5      49.2
-hclk   SS     107    149.0      175.3      14.5
-hclk   FF     107    86.9       106.0      12.9
+clk    SS     16195  331.4      421.0      75.1
+clk    FF     16195  186.2      245.1      49.3
+hclk   SS     107    138.9      166.2      15.1
+hclk   FF     107    83.5       102.0      11.8
 ====== ====== ====== ========== ========== ========
 
 .. end of clock table
@@ -314,66 +328,73 @@ The specification limits static IR drop to 3% per rail from the bumps to
 the cells. The block takes 2% of it at the top, from the pads to the
 partitions' pins, and 1% inside each partition, so a drop in the package,
 the bumps or the pad layer is outside this limit. The analysis counts each
-partition at the power of its own run (a bank at 35.3 mW, against the
-17.5 mW that the specification's 4 mW per fakeram_256x128 and 1.5 mW per
-fakeregfile_64x64 give its macros) and the top's own cells in its store
-phase. The figures at the bumps of section 6.1 are listed below.
+partition at the power of its own run (a bank at 35.3 mW at 937.5 MHz,
+against the 17.5 mW that the specification's 4 mW per fakeram_256x128 and
+1.5 mW per fakeregfile_64x64 give its macros, and 40.1 mW at 1066.7 MHz
+with 4.56 and 1.71 mW) and the top's own cells in its store phase. The
+figures at the bumps of section 6.1 are listed below for both grades.
 
-========= ================================ ========== ========== ==========
-level     window                           power      VDD        VSS
-========= ================================ ========== ========== ==========
-top       store phase                      155.7 mW   1.69%      1.29%
-bank      sustained phase of its own bench 35.3 mW    0.35%      0.30%
-engine    packet phase                     5.08 mW    0.19%      0.22%
-========= ================================ ========== ========== ==========
+========= ================================ =========== ========== ==========
+level     window                           power       VDD        VSS
+========= ================================ =========== ========== ==========
+top       store phase, 937.5 MHz           155.7 mW    1.74%      1.40%
+top       store phase, 1066.7 MHz          176.8 mW    1.98%      1.59%
+bank      sustained phase, 937.5 MHz       35.3 mW     0.68%      0.56%
+bank      sustained phase, 1066.7 MHz      40.1 mW     0.78%      0.63%
+engine    packet phase, 937.5 MHz          4.97 mW     0.15%      0.17%
+engine    packet phase, 1066.7 MHz         5.63 mW     0.17%      0.20%
+========= ================================ =========== ========== ==========
 
-At 155.7 mW each rail carries 222 mA, 8.2 mA a bump on average (run
-route-7). A bump
+At 176.8 mW each rail carries 253 mA, 9.3 mA a bump on average (run
+route-8). The bank's worst drop lies at a clock buffer in its top row
+(``clkbuf_leaf_18_clk``), and the top's at the output buffers of the east
+edge near y = 218 um. At 1066.7 MHz the top's drop is 0.02% under its 2%.
+A bump
 grid other than that of section 6.1 needs the analysis repeated.
 
 7 Clock insertion delay
 =======================
 
-.. insertion-delay table, written by scripts/clock_table.tcl from run checks-7
+.. insertion-delay table, written by scripts/clock_table.tcl from run checks-8
 
 The insertion delay at each group of sinks is given below in ps, as min,
-mean and max of the mean of early and late arrival, from run checks-7. The
+mean and max of the mean of early and late arrival, from run checks-8. The
 registers facing a partition are the top's registers at the other end of
 its port paths.
 
 ======================================== ======================= ======================= ======
 sinks                                    SS min / mean / max     FF min / mean / max     count
 ======================================== ======================= ======================= ======
-u_bank0 input port registers             318.4 / 322.6 / 328.3   194.5 / 197.0 / 199.9   78
-u_bank0 output port registers            315.0 / 320.3 / 328.2   191.3 / 194.2 / 199.8   217
-u_bank0 macro clock pins                 319.9 / 321.9 / 324.0   195.7 / 197.0 / 197.7   6
-u_bank0 all flip-flops                   314.9 / 321.8 / 328.3   191.2 / 196.4 / 199.9   732
-registers facing u_bank0                 308.7 / 313.1 / 325.3   184.7 / 189.7 / 200.7   295
-u_bank1 input port registers             318.4 / 322.6 / 328.3   195.7 / 198.3 / 201.1   78
-u_bank1 output port registers            315.0 / 320.3 / 328.2   192.6 / 195.4 / 201.0   217
-u_bank1 macro clock pins                 319.9 / 322.0 / 324.0   196.9 / 198.2 / 198.9   6
-u_bank1 all flip-flops                   314.9 / 321.8 / 328.3   192.5 / 197.6 / 201.2   732
-registers facing u_bank1                 305.4 / 314.3 / 328.6   183.7 / 189.7 / 201.1   295
-u_bank2 input port registers             319.3 / 323.5 / 329.2   196.7 / 199.3 / 202.1   78
-u_bank2 output port registers            315.9 / 321.2 / 329.1   193.6 / 196.4 / 202.0   217
-u_bank2 macro clock pins                 320.8 / 322.9 / 324.9   197.9 / 199.2 / 199.9   6
-u_bank2 all flip-flops                   315.8 / 322.7 / 329.2   193.4 / 198.6 / 202.2   732
-registers facing u_bank2                 304.8 / 311.4 / 318.0   180.9 / 188.2 / 197.2   295
-u_bank3 input port registers             323.8 / 328.1 / 333.7   201.8 / 204.4 / 207.2   78
-u_bank3 output port registers            320.5 / 325.8 / 333.6   198.7 / 201.5 / 207.1   217
-u_bank3 macro clock pins                 325.4 / 327.4 / 329.4   203.0 / 204.3 / 205.0   6
-u_bank3 all flip-flops                   320.3 / 327.3 / 333.8   198.6 / 203.7 / 207.3   732
-registers facing u_bank3                 305.7 / 312.9 / 316.9   184.5 / 189.5 / 191.6   295
-u_engine input port registers            304.8 / 312.7 / 317.0   180.9 / 188.8 / 192.2   983
-u_engine output port registers           305.6 / 312.1 / 316.5   181.8 / 188.7 / 192.4   204
-u_engine all flip-flops                  303.8 / 311.3 / 317.9   180.9 / 188.4 / 194.6   6252
-registers facing u_engine                305.4 / 320.3 / 333.7   183.7 / 195.6 / 207.2   1187
-top flip-flops on clk                    301.3 / 311.7 / 328.7   182.1 / 190.3 / 202.7   6989
-top flip-flops on hclk                   161.4 / 162.3 / 163.3   93.3 / 95.2 / 98.9      107
+u_bank0 input port registers             368.0 / 369.3 / 371.9   203.7 / 204.8 / 207.8   78
+u_bank0 output port registers            362.9 / 370.7 / 373.8   200.5 / 207.1 / 209.7   217
+u_bank0 macro clock pins                 368.8 / 370.6 / 373.2   205.4 / 210.8 / 215.8   6
+u_bank0 all flip-flops                   360.5 / 369.9 / 375.2   200.1 / 206.3 / 211.0   732
+registers facing u_bank0                 364.6 / 369.4 / 382.1   209.8 / 218.1 / 223.3   295
+u_bank1 input port registers             383.4 / 384.8 / 387.3   218.5 / 219.6 / 222.6   78
+u_bank1 output port registers            378.3 / 386.1 / 389.2   215.2 / 221.9 / 224.5   217
+u_bank1 macro clock pins                 384.3 / 386.1 / 388.6   220.2 / 225.6 / 230.6   6
+u_bank1 all flip-flops                   375.9 / 385.3 / 390.6   214.9 / 221.1 / 225.8   732
+registers facing u_bank1                 365.2 / 369.7 / 382.9   211.4 / 218.2 / 224.5   295
+u_bank2 input port registers             367.2 / 368.6 / 371.1   209.8 / 210.9 / 213.9   78
+u_bank2 output port registers            362.1 / 369.9 / 373.0   206.6 / 213.2 / 215.9   217
+u_bank2 macro clock pins                 368.0 / 369.8 / 372.4   211.5 / 216.9 / 221.9   6
+u_bank2 all flip-flops                   359.7 / 369.1 / 374.4   206.2 / 212.5 / 217.1   732
+registers facing u_bank2                 359.0 / 367.1 / 372.2   208.1 / 218.4 / 224.1   295
+u_bank3 input port registers             368.7 / 370.1 / 372.6   210.2 / 211.4 / 214.4   78
+u_bank3 output port registers            363.6 / 371.4 / 374.5   207.0 / 213.6 / 216.3   217
+u_bank3 macro clock pins                 369.6 / 371.4 / 373.9   212.0 / 217.4 / 222.4   6
+u_bank3 all flip-flops                   361.2 / 370.6 / 375.9   206.7 / 212.9 / 217.6   732
+registers facing u_bank3                 363.4 / 367.9 / 372.0   210.4 / 218.6 / 222.7   295
+u_engine input port registers            357.8 / 367.7 / 372.2   215.0 / 219.4 / 222.8   983
+u_engine output port registers           363.4 / 367.9 / 373.3   214.9 / 219.7 / 224.1   204
+u_engine all flip-flops                  357.8 / 367.6 / 373.8   214.9 / 219.5 / 226.5   6252
+registers facing u_engine                362.8 / 373.5 / 389.1   203.7 / 213.6 / 224.5   1187
+top flip-flops on clk                    359.7 / 369.4 / 387.7   205.7 / 213.1 / 224.5   6991
+top flip-flops on hclk                   150.2 / 152.4 / 154.3   89.7 / 92.0 / 95.2      107
 ======================================== ======================= ======================= ======
 
-The worst pair of port registers across a boundary is 23.3 ps apart at SS and
-22.3 ps at FF.
+The worst pair of port registers across a boundary is 20.9 ps apart at SS and
+18.2 ps at FF.
 
 .. end of insertion-delay table
 
@@ -433,9 +454,16 @@ timing      LEVEL.slow.lib,        final.odb with the sign-off     shift mode, `
             LEVEL.fast.lib         the func constraints, in one    constant outputs, and exceptions
                                    session a corner                with ``-through`` or ``-to``
 constraints LEVEL.func.sdc,        the mode's constraints on       the written reasons of the
-            LEVEL.shift.sdc        final.odb with the sign-off     exceptions, which stand in the
-                                   parasitics at SS and FF         project's constraints
+            LEVEL.shift.sdc,       final.odb with the sign-off     exceptions, which stand in the
+            LEVEL.func_1067.sdc,   parasitics at SS and FF, at     project's constraints
+            LEVEL.shift_1067.sdc   each grade's clk period
 =========== ====================== =============================== ==================================
+
+The files without a suffix are those of the 937.5 MHz grade, and those
+ending in ``_1067`` of the 1066.7 MHz grade. The two differ in the clk
+period and in the top's reset and crossing bounds of one clk period. The
+layout, netlist, parasitics, abstract and timing views serve both grades,
+since a timing view's arcs do not depend on the period.
 
 The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT
 at 0.70 V and 25 C, and FF at 0.77 V and 0 C. The kit has one set of RC
@@ -505,8 +533,10 @@ given) and ``CHECK_RUN`` the run of the own checks.
 ========================================== ==================================================
 command                                    effect
 ========================================== ==================================================
-``make signoff CHECK_RUN=NAME``            every level from the committed files to GDS, the
-                                           sign-off command on each level and the own checks
+``make signoff``                           every level from the committed files to GDS, the
+                                           sign-off command on each level at both grades and
+                                           the own checks at both (runs final-937 and
+                                           final-1067)
 ``make handoff``                           the views of section 9, their check, and the
                                            read-back of every level's abstract
 ``make clock-tables CLOCK_TABLE_RUN=NAME`` the tables of sections 2.3 and 7, from the flat

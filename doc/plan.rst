@@ -367,7 +367,11 @@ left for OCV and the difference between corners 40 ps
 =============================================== ==========
 
 Partition sinks then lie within 30 ps and top sinks within 20 ps of the
-common mean arrival, a window of 60 ps. Boundary paths are flip-flop to
+common mean arrival, a window of 60 ps. The skew budget is an absolute
+figure and does not change with the grade. At 937.5 ps a boundary path
+leaves 219.5 ps for wire and the clock difference of its two registers
+(section 7.2), against 245.4 ps at 1066.6 ps, so the 30 ps allowed between
+the two port registers still fits with a wide margin. Boundary paths are flip-flop to
 flip-flop with only wire between. Each level therefore also places its port
 registers within 15 ps of its mean arrival. Both port registers of a
 boundary path are then within 30 ps of each other.
@@ -454,6 +458,8 @@ FF      checks-5 192.6 ps   258.3 ps   57.7 ps   65.7 ps       43.3 ps
 FF      clock-1  201.2 ps   257.5 ps   48.0 ps   56.2 ps       33.4 ps
 SS      checks-6 289.6 ps   374.1 ps   74.2 ps   84.5 ps       51.5 ps
 FF      checks-6 169.7 ps   226.2 ps   48.9 ps   56.5 ps       36.8 ps
+SS      checks-8 331.4 ps   421.0 ps   75.1 ps   89.6 ps       52.1 ps
+FF      checks-8 186.2 ps   245.1 ps   49.3 ps   58.9 ps       37.5 ps
 ======= ======== ========== ========== ========= ============= ==============
 
 The mean arrivals at SS moved as follows.
@@ -481,7 +487,11 @@ and 26.8 ps and 8.9 ps of hold slack at SS and FF (49.9, 30.7 and 7.5 ps in
 checks-5). The partitions were not rebuilt. Run checks-6 repeated the
 measurement on the layouts of the run of record (route-6), with the
 rebalanced scan placement and every level rebuilt, and gave 74.2 ps at SS
-and 48.9 ps at FF, with the worst boundary pair at 24.5 ps.
+and 48.9 ps at FF, with the worst boundary pair at 24.5 ps. Run checks-8
+measured the layouts of release 2.0 (route-8), closed at 937.5 ps. The
+tree's arrivals at SS lie 52 to 61 ps later than in release 1.1 (279.4 to
+360.2 ps in checks-7), a change not analysed further, and the skew is
+75.1 ps at SS and 49.3 ps at FF, with the worst boundary pair at 20.9 ps.
 
 7 Port budgets
 ==============
@@ -987,10 +997,18 @@ longest chain lies 8.4% above the mean of 1,017 (run checks-7).
 11.1 Threshold voltages
 -----------------------
 
-Synthesis maps to LVT and RVT cells, and the flip-flops and clock buffers
-are LVT. SLVT cells may be used by timing repair on paths that miss at
-LVT. They are limited to 25% of the cells of each level, counted by a
+Synthesis maps to LVT and RVT cells at SS, and the flip-flops and clock
+buffers are LVT. SLVT cells may be used by the layout's timing repair on
+paths that miss at LVT, and by the clock gates that the tree builder
+sizes. They are limited to 25% of the cells of each level, counted by a
 project script on the final netlist.
+
+At 937.5 ps no path class needed SLVT by plan (run classes-1), so none is
+placed by hand. Repair takes it where a path is short of time after
+placement. In the engine these are logic gates and inverters of repaired
+paths, in the top mostly the buffers that repair puts on long wires, and
+in the bank only clock gates. The measured shares are given with the
+targets in the README.
 
 11.2 Hold buffers
 -----------------

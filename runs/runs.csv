@@ -59,3 +59,9 @@ eco-3,2026-12-26,grout_dir_eco,signoff,0.074,0.000,0.0128,0,0,4313.6,25529,relea
 release-5,2026-12-26,grout_dir_eco,release,0.074,0.000,0.0128,0,0,4313.6,25529,release 1.2: make release in the eco-3 build (87.9 min); SIGNOFF PASS at grout_bank grout_engine grout_dir and grout_dir_eco
 handoff-7,2026-12-26,grout_dir,handoff,,,,,,,,release 1.2 views in the eco-3 build: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
 model-1,2026-12-26,protocol,model,,,,,,,,make model on a492294: 11 runs as expected; release 1.2 store rule passes (1519052 states); the first run without the walk rule failed on data
+classes-1,2026-12-26,all,place_detail and final,,,,,,,,release 1.2 RTL laid out at 937.5 ps (d74d757): every path class meets in the router's timer; counter +74.6 ps placed and +46.1 ps routed; no RTL change
+route-8,2026-12-26,grout_bank,signoff,0.1769,0.000,0.0168,0,0,529.1,3705,release 2.0 run of record at deae3b4 (134.9 min); SIGNOFF PASS; +47.8 ps setup at 1066.7 MHz (grout_bank_1067 PASS)
+route-8,2026-12-26,grout_engine,signoff,0.1385,0.000,0.0156,0,0,5647.8,41760,release 2.0 at deae3b4; SIGNOFF PASS; +9.4 ps setup at 1066.7 MHz (grout_engine_1067 PASS); mutants 27/30 and 26/30
+route-8,2026-12-26,grout_dir,signoff,0.2038,0.000,0.0140,0,0,4304.3,24987,release 2.0 at deae3b4; SIGNOFF PASS; +74.7 ps setup at 1066.7 MHz (grout_dir_1067 PASS); IR VDD 1.98% at 1066.7 MHz
+checks-8,2026-12-26,flat,own checks,0.0437,0.000,0.0140,,,12068.7,81567,own checks at both grades pass (final-937 and final-1067); flat setup +43.7 ps joint / +44.1 ps single at 1066.7 MHz and +172.8 / +173.2 at 937.5 MHz; skew 75.1 ps SS
+handoff-8,2026-12-26,grout_dir,handoff,,,,,,,,release 2.0 views at deae3b4 with SDC per mode and grade: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)

@@ -7,18 +7,38 @@ grout_bank,bench_operations_per_kcycle,364
 grout_bank,bench_sustained_end_ns,8918.3
 grout_bank,bench_sustained_start_ns,390.3
 grout_bank,bench_walks_per_kcycle,1000
-grout_bank,cell_area_um2,514.237
+grout_bank,cell_area_um2,529.137
 grout_bank,core_area_um2,11717.5
 grout_bank,die_area_um2,12673.7
 grout_bank,excepted_endpoints,0
 grout_bank,exceptions,2
-grout_bank,hold_slack_ns,0.017931
+grout_bank,hold_slack_ns,0.016754
 grout_bank,period_ns,1.0666
-grout_bank,power_mw,35.3042
-grout_bank,setup_slack_ns,0.090675
-grout_bank,synth_cells,2225
+grout_bank,power_mw,35.3026
+grout_bank,setup_slack_ns,0.176942
+grout_bank,synth_cells,2233
 grout_bank,timed_endpoints,4782
-grout_bank,wire_length_um,63699.5
+grout_bank,wire_length_um,64127.8
+grout_bank_1067,bench_closes_per_kcycle,6
+grout_bank_1067,bench_cycles,8487
+grout_bank_1067,bench_marks_per_kcycle,1000
+grout_bank_1067,bench_merges_per_kcycle,485
+grout_bank_1067,bench_operations_per_kcycle,364
+grout_bank_1067,bench_sustained_end_ns,7847.4
+grout_bank_1067,bench_sustained_start_ns,343.4
+grout_bank_1067,bench_walks_per_kcycle,1000
+grout_bank_1067,cell_area_um2,529.137
+grout_bank_1067,core_area_um2,11717.5
+grout_bank_1067,die_area_um2,12673.7
+grout_bank_1067,excepted_endpoints,0
+grout_bank_1067,exceptions,2
+grout_bank_1067,hold_slack_ns,0.016754
+grout_bank_1067,period_ns,0.9375
+grout_bank_1067,power_mw,40.0939
+grout_bank_1067,setup_slack_ns,0.047842
+grout_bank_1067,synth_cells,2233
+grout_bank_1067,timed_endpoints,4782
+grout_bank_1067,wire_length_um,64127.8
 grout_dir,bench_ack_end_ns,4829
 grout_dir,bench_ack_per_kcycle,2000
 grout_dir,bench_ack_start_ns,3763
@@ -33,46 +53,46 @@ grout_dir,bench_store_end_ns,1572
 grout_dir,bench_store_latency_cycles,4
 grout_dir,bench_store_per_kcycle,1000
 grout_dir,bench_store_start_ns,506
-grout_dir,cell_area_um2,4313.64
+grout_dir,cell_area_um2,4304.29
 grout_dir,core_area_um2,76576.7
 grout_dir,die_area_um2,76576.7
-grout_dir,excepted_endpoints,598
+grout_dir,excepted_endpoints,596
 grout_dir,exceptions,10
-grout_dir,hold_slack_ns,0.012824
+grout_dir,hold_slack_ns,0.013979
 grout_dir,max_delays_ns,5.0666
 grout_dir,period_ns,1.0666
-grout_dir,power_mw,155.746
-grout_dir,setup_slack_ns,0.15857
-grout_dir,synth_cells,15040
-grout_dir,timed_endpoints,32421
-grout_dir,wire_length_um,292670
-grout_dir_eco,bench_ack_end_ns,4829
-grout_dir_eco,bench_ack_per_kcycle,2000
-grout_dir_eco,bench_ack_start_ns,3763
-grout_dir_eco,bench_bank_walk_per_kcycle,505
-grout_dir_eco,bench_cycles,5371
-grout_dir_eco,bench_packet_end_ns,3209
-grout_dir_eco,bench_packet_per_kcycle,2000
-grout_dir_eco,bench_packet_start_ns,2143
-grout_dir_eco,bench_register_per_kcycle,2000
-grout_dir_eco,bench_release_latency_cycles,17
-grout_dir_eco,bench_store_end_ns,1572
-grout_dir_eco,bench_store_latency_cycles,4
-grout_dir_eco,bench_store_per_kcycle,1000
-grout_dir_eco,bench_store_start_ns,506
-grout_dir_eco,cell_area_um2,4313.64
-grout_dir_eco,core_area_um2,76576.7
-grout_dir_eco,die_area_um2,76576.7
-grout_dir_eco,excepted_endpoints,598
-grout_dir_eco,exceptions,10
-grout_dir_eco,hold_slack_ns,0.012825
-grout_dir_eco,max_delays_ns,5.0666
-grout_dir_eco,period_ns,1.0666
-grout_dir_eco,power_mw,155.803
-grout_dir_eco,setup_slack_ns,0.074362
-grout_dir_eco,synth_cells,15064
-grout_dir_eco,timed_endpoints,32425
-grout_dir_eco,wire_length_um,295720
+grout_dir,power_mw,155.685
+grout_dir,setup_slack_ns,0.203834
+grout_dir,synth_cells,15033
+grout_dir,timed_endpoints,32428
+grout_dir,wire_length_um,284743
+grout_dir_1067,bench_ack_end_ns,4261
+grout_dir_1067,bench_ack_per_kcycle,2000
+grout_dir_1067,bench_ack_start_ns,3323
+grout_dir_1067,bench_bank_walk_per_kcycle,505
+grout_dir_1067,bench_cycles,5384
+grout_dir_1067,bench_packet_end_ns,2836
+grout_dir_1067,bench_packet_per_kcycle,2000
+grout_dir_1067,bench_packet_start_ns,1898
+grout_dir_1067,bench_register_per_kcycle,2000
+grout_dir_1067,bench_release_latency_cycles,17
+grout_dir_1067,bench_store_end_ns,1394
+grout_dir_1067,bench_store_latency_cycles,4
+grout_dir_1067,bench_store_per_kcycle,1000
+grout_dir_1067,bench_store_start_ns,456
+grout_dir_1067,cell_area_um2,4304.29
+grout_dir_1067,core_area_um2,76576.7
+grout_dir_1067,die_area_um2,76576.7
+grout_dir_1067,excepted_endpoints,596
+grout_dir_1067,exceptions,10
+grout_dir_1067,hold_slack_ns,0.013979
+grout_dir_1067,max_delays_ns,4.9375
+grout_dir_1067,period_ns,0.9375
+grout_dir_1067,power_mw,176.805
+grout_dir_1067,setup_slack_ns,0.074734
+grout_dir_1067,synth_cells,15033
+grout_dir_1067,timed_endpoints,32428
+grout_dir_1067,wire_length_um,284743
 grout_engine,bench_ack_end_ns,4829
 grout_engine,bench_ack_per_kcycle,2000
 grout_engine,bench_ack_start_ns,3763
@@ -87,15 +107,41 @@ grout_engine,bench_store_end_ns,1572
 grout_engine,bench_store_latency_cycles,4
 grout_engine,bench_store_per_kcycle,1000
 grout_engine,bench_store_start_ns,506
-grout_engine,cell_area_um2,5554.34
-grout_engine,core_area_um2,8957.19
-grout_engine,die_area_um2,9831.29
+grout_engine,cell_area_um2,5647.84
+grout_engine,core_area_um2,9157.33
+grout_engine,die_area_um2,10043.8
 grout_engine,excepted_endpoints,0
 grout_engine,exceptions,2
-grout_engine,hold_slack_ns,0.015242
+grout_engine,hold_slack_ns,0.015608
 grout_engine,period_ns,1.0666
-grout_engine,power_mw,5.07874
-grout_engine,setup_slack_ns,0.03485
-grout_engine,synth_cells,32382
+grout_engine,power_mw,4.96516
+grout_engine,setup_slack_ns,0.138522
+grout_engine,synth_cells,33572
 grout_engine,timed_endpoints,25564
-grout_engine,wire_length_um,198970
+grout_engine,wire_length_um,202928
+grout_engine_1067,bench_ack_end_ns,4261
+grout_engine_1067,bench_ack_per_kcycle,2000
+grout_engine_1067,bench_ack_start_ns,3323
+grout_engine_1067,bench_bank_walk_per_kcycle,505
+grout_engine_1067,bench_cycles,5384
+grout_engine_1067,bench_packet_end_ns,2836
+grout_engine_1067,bench_packet_per_kcycle,2000
+grout_engine_1067,bench_packet_start_ns,1898
+grout_engine_1067,bench_register_per_kcycle,2000
+grout_engine_1067,bench_release_latency_cycles,17
+grout_engine_1067,bench_store_end_ns,1394
+grout_engine_1067,bench_store_latency_cycles,4
+grout_engine_1067,bench_store_per_kcycle,1000
+grout_engine_1067,bench_store_start_ns,456
+grout_engine_1067,cell_area_um2,5647.84
+grout_engine_1067,core_area_um2,9157.33
+grout_engine_1067,die_area_um2,10043.8
+grout_engine_1067,excepted_endpoints,0
+grout_engine_1067,exceptions,2
+grout_engine_1067,hold_slack_ns,0.015608
+grout_engine_1067,period_ns,0.9375
+grout_engine_1067,power_mw,5.63441
+grout_engine_1067,setup_slack_ns,0.009422
+grout_engine_1067,synth_cells,33572
+grout_engine_1067,timed_endpoints,25564
+grout_engine_1067,wire_length_um,202928

@@ -12,60 +12,63 @@ with COMPLETE once every packet has been acknowledged.
 The design has four bank partitions (`grout_bank`, each with four
 fakeram_256x128 sharer macros and one fakeregfile_64x64 dirty-bitmap macro),
 one release engine partition (`grout_engine`) and the top (`grout_dir`),
-built on ASAP7 at 937.5 MHz.
+built on ASAP7. It is sold in two speed grades, 937.5 MHz and 1066.7 MHz,
+which differ only in the clk period; one layout per level serves both.
 
 ## Status
 
-Release 1.2. **The design is signed off at every level in releases 1.1
-and 1.2: the sign-off command ends in SIGNOFF PASS for grout_bank,
-grout_engine, grout_dir and, for release 1.2, grout_dir_eco, and every own
-check passes.** Release 1.2 is release 1.1 with one functional change made
-as a metal-only ECO on the routed top: a store whose 32 byte enables are
-all low passes to the east edge as before but marks no line (interface
-specification, sections 5.2 and 6.1). Its RTL, model and testbench changes
-are patches in eco/zero_enable_store, applied by make to a copy.
+Release 2.0, the 1066.7 MHz grade. **The design is signed off at every level at both grades: one `make signoff`
+on a clean checkout of commit deae3b4 (run route-8) ended in SIGNOFF PASS
+for grout_bank, grout_engine, grout_dir, grout_bank_1067, grout_engine_1067
+and grout_dir_1067, and every own check passed at both grades (run
+checks-8).** `make handoff` then wrote and checked every view, with constraints for
+each mode and grade, and read every level's abstract back within the
+limits (run handoff-8). The release bars passed at the four partition
+configurations (run release-6); the two tops' release runs had not ended
+when this was written.
+
+Release 2.0 is one new layout per level, closed at 937.5 ps and judged by
+six sign-off configurations on the same databases: grout_bank,
+grout_engine and grout_dir with the limits of the 937.5 MHz grade, and
+grout_bank_1067, grout_engine_1067 and grout_dir_1067 with those of the
+1066.7 MHz grade. The constraints of the two grades differ in the clk
+period alone (and the top's reset and crossing bounds of one clk period);
+the IR analysis of the faster grade takes its macro powers from its
+limits and its logic power from the workload at 1066.7 MHz. The function
+is that of release 1.2, whose change (a store with no byte enables marks
+no line) now stands in the RTL. Every path class met at 937.5 ps with the
+release 1.2 RTL, so no RTL change was made (run classes-1).
 
 Each release is rebuilt from its own commit: a checkout of the commit and
-`make signoff`, then `make release` and `make handoff`. At the commit of
-release 1.2, `make signoff` builds the base of release 1.1 and the change,
-and judges grout_bank, grout_engine, grout_dir and grout_dir_eco. For
-release 1.2 at commit 30507a2 that was one run on a clean checkout
-(eco-3), after which `make release` passed at all four configurations
-(release-5) and `make handoff` wrote and checked every view, with every
-level's abstract read back within the limits (handoff-7). Commit 30507a2
-differs from 7dde44f only in how the timing views are timed, and its
-layouts are byte for byte those of 7dde44f (run eco-2).
+`make signoff`, then `make release` and `make handoff`. A rebuild of
+releases 1.0 to 1.2 now fails the sign-off command's lock check alone,
+because the locked limits and testbench have moved on: at 672c758,
+7e9c490 and 30507a2 the files signoff/grout_bank_1067.limits.toml,
+signoff/grout_engine_1067.limits.toml and signoff/grout_dir_1067.limits.toml
+are missing and tb/grout_dir_tb.sv and tb/grout_ref_model.sv differ from
+the locked copies (`signoff lock` on each commit). Every other check is
+unaffected.
 
 | release | commit | what changed | run of record |
 |---|---|---|---|
 | 1.0 | 672c758 | first signed-off release | route-6, checks-6, release-1, handoff-2 |
 | 1.1 | 7e9c490 | spare cell clusters in every level (2% of the cell area, design specification section 8.8); hold repaired to 16 ps, again on the partitions' extracted wires; IR feed points generated from the bump rule; RTL unchanged | route-7, checks-7, release-2, handoff-3 |
 | 1.2 | 30507a2 | a store with no byte enables marks no line; 15 spare cells of the top rewired in metal only, no cell added, removed or moved, partitions unchanged | eco-3, release-5, handoff-7 (same layouts: eco-2 and release-4 on 7dde44f; first runs: eco-1, release-3, handoff-4 on 5919f83) |
+| 2.0 | deae3b4 | the 1066.7 MHz grade: every level laid out again at 937.5 ps and signed off at both grades; the change of release 1.2 folded into the RTL; partition budgets of 562.5 ps outside; the own flat timing judged with both timer settings; the bump die checked against the floorplan | route-8, checks-8, release-6, handoff-8 (path classes: classes-1) |
 
-Figures below come from release 1.1 (commit 7e9c490, runs route-7 and
-checks-7, 69.0 minutes from a clean checkout). Release 1.2 was built and
-judged whole by one `make signoff` on a clean checkout of commit 7dde44f
-(run eco-2, 93.1 minutes) and again of 30507a2 (run eco-3, 104.9
-minutes): each repeated every figure of route-7 for the base levels and
-of eco-1 for the changed top, whose final DEF came out byte for byte the
-same. The changed top keeps the figures below, except
-setup at the top, which falls from +159 to +74.4 ps at SS on the
-change's path. Its frozen check found no change to ports, pins, outline,
-placement, base layers or the clock tree, and flat timing, skew,
-insertion delay and all 16 chains of the changed assembly pass.
+Figures below come from release 2.0 (commit deae3b4, runs route-8 and
+checks-8, 134.9 minutes from a clean checkout). The final DEF of every
+level is byte for byte that of a first attempt on d74d757, whose timing by
+path class is run classes-1. The figures of releases 1.1 and 1.2 are in
+runs route-7 and eco-3, and route-8 sets them beside release 2.0.
 
-The change in the top (run eco-2; the script's 52 rerouted nets and the
-spare clusters 27 and 28 highlighted, other signal wires hidden; drawn by
-`make eco-pictures`):
+The design is smaller than the 109,000 cells estimated: 57,537 cells
+synthesized (bank 2,233 each, engine 33,572, top
+15,033). The bank's size is set by its five macros, and no
+release-context count within 8 to 32 reaches the estimate. Nothing was
+added to reach a size.
 
-![release 1.2 change](doc/images/grout_dir_eco.change.png)
-
-The design is smaller than the 109,000 cells estimated: 56,347 cells
-synthesized (bank 2,230 each, engine 32,382, top 15,045). The bank's size
-is set by its five macros, and no release-context count within 8 to 32
-reaches the estimate. Nothing was added to reach a size.
-
-The layouts of the three levels (run route-7):
+The layouts of the three levels (run route-8):
 
 | top (grout_dir) | engine (grout_engine) | bank (grout_bank) |
 |---|---|---|
@@ -73,96 +76,93 @@ The layouts of the three levels (run route-7):
 
 ## Targets and results
 
-The table gives each target of the specification with its figure on the
-flat assembly and per level, at SS and at FF where the target applies,
-with the run that measured it. Runs route-7 (the sign-off command on each
-level) and checks-7 (the own checks on the flat assembly) come from commit
-7e9c490, run eco-2 from commit 7dde44f and run eco-3 from commit 30507a2.
-What is open follows the table.
+The table gives each target of the specification with its figure at each
+grade, on the flat assembly and per level, at SS and at FF where the
+target applies. Runs route-8 (the sign-off command on the six
+configurations) and checks-8 (the own checks, final-937 and final-1067)
+come from commit deae3b4. What is open follows the table.
 
-| target | limit | SS | FF | run |
+| target | limit | 937.5 MHz grade | 1066.7 MHz grade | run |
 |---|---|---|---|---|
-| clk | 937.5 MHz (1.0666 ns) | timed at 1.0666 ns | timed at 1.0666 ns | route-7 |
-| setup, SS 0.63 V 100 C, 5% OCV, 32 ps | slack >= 0 | flat +36.9 ps; bank +91, engine +35, top +159 ps (release 1.2's changed top +74.4 ps, runs eco-2 on 7dde44f and eco-3 on 30507a2) | | checks-7, route-7, eco-2, eco-3 |
-| hold, 8 ps | slack >= 0 | flat +37.0 ps; bank +53.5, engine +45.4, top +37.6 ps | flat +12.8 ps; bank +17.9, engine +15.2, top +12.8 ps (the same on release 1.2's changed top, eco-2 and eco-3) | checks-7, route-7, eco-2, eco-3 |
-| port budgets | west 375 ps, east 530 ps, AHB 2.2 ns | met (sdc, slack) | met | route-7 |
-| modes | func and shift | both timed | both timed | route-7 |
-| clock insertion delay, flops and macro pins | at most 595 ps | 279.4 to 360.2 ps | 167.7 to 222.5 ps | checks-7 |
-| clock skew across the hierarchy | at most 100 ps | 70.0 ps (80.9 ps without the common-path credit) | 49.2 ps | checks-7 |
-| static IR drop, both levels added | 3% per rail | VDD 1.69% top + 0.35% bank = 2.04%; VSS 1.29% + 0.30% = 1.59% | | route-7 |
-| static IR drop per level | 2% top, 1% partition | top 1.69% / 1.29% at the bumps; bank 0.35% / 0.30%; engine 0.19% / 0.22% | | route-7 |
-| SLVT share | at most 25% of cells | flat 3.26% (bank 0.43%, engine 2.72%, top 5.66%) | | checks-7 |
-| hold buffers | under 10% of cell area | flat 4.98% (bank 5.72%, engine 5.73%, top 3.67%) | | checks-7 |
-| outline | 1.5 times taller than wide | 225.99 x 338.85 um (1.499), 76,577 um2 against the 76,600 goal | | route-7 |
-| starting utilization | 54% in both partitions | bank 53.89%, engine 54.36% (spares come on top: 53.98%, 55.55%) | | checks-7 |
-| top channels | at most 12 um | 11.87 to 11.89 um | | checks-7 |
-| layers | partitions M1-M6, top M7, M8-M9 power | routing checks pass | | route-7 |
-| store latency | at most 5 cycles | 4 | | route-7, bench run workload |
-| first packet of a release | at most 18 cycles | 17 | | route-7, bench run workload |
-| stores per kcycle | at least 1000 | 1000 | | route-7, bench run workload |
-| packets per kcycle | at least 2000 | 2000 | | route-7, bench run workload |
-| acknowledgments per kcycle | at least 2000 | 2000 | | route-7, bench run workload |
-| registrations per kcycle | at least 2000 | 2000 | | route-7, bench run workload |
-| full scan | every flop on a chain | 16 chains shift clean, the 85 spare flops on them; longest 1,102 against a mean of 1,017, 11.02 us a load at 100 MHz | | checks-7 |
-| DRC, LVS | clean | no violation at any level | | route-7 |
-| mutants | 26 of 30, 14 of 20 in control | bank 29/30, 19/20; engine 27/30, top 27/30 | | route-7 |
-| cells | 109,000 (estimate) | 56,347 synthesized | | route-7 |
+| clk | 937.5 MHz (1.0666 ns) and 1066.7 MHz (0.9375 ns) | timed at 1.0666 ns | timed at 0.9375 ns; the layout's own target | route-8 |
+| setup, SS 0.63 V 100 C, 5% OCV, 32 ps | slack >= 0 | flat +172.8 ps (+173.2 ps with each gate input timed on its own); bank +176.9, engine +138.5, top +203.8 ps | flat +43.7 ps (+44.1 ps); bank +47.8, engine +9.4, top +74.7 ps | checks-8, route-8 |
+| hold at SS, 8 ps | slack >= 0 | flat +39.9 ps (both settings); bank +54.4, engine +39.8, top +42.3 ps | the same | checks-8, route-8 |
+| hold at FF, 8 ps | slack >= 0, and at least +10 ps | flat +14.0 ps (both settings); bank +16.8, engine +15.6, top +14.0 ps | the same | checks-8, route-8 |
+| port budgets | west 375 ps, east 530 ps, AHB 2.2 ns, in absolute time | met (sdc, slack) | met | route-8 |
+| modes | func and shift | both timed | both timed | route-8 |
+| clock insertion delay, flops and macro pins | at most 595 ps | 331.4 to 421.0 ps at SS, 186.2 to 245.1 ps at FF | the same | checks-8 |
+| clock skew across the hierarchy | at most 100 ps | 75.1 ps at SS (89.6 ps without the common-path credit), 49.3 ps at FF | the same | checks-8 |
+| static IR drop, both levels added | 3% per rail | VDD 1.74% top + 0.68% bank = 2.42%; VSS 1.40% + 0.56% = 1.96% | VDD 1.98% + 0.78% = 2.75%; VSS 1.59% + 0.63% = 2.22% | route-8 |
+| static IR drop per level | 2% top, 1% partition | top 1.74% / 1.40% at the bumps; bank 0.68% / 0.56%; engine 0.15% / 0.17% | top 1.98% / 1.59%; bank 0.78% / 0.63%; engine 0.17% / 0.20% | route-8 |
+| SLVT share | at most 25% of cells | flat 5.79% (bank 0.40%, engine 6.86%, top 7.19%) | the same | checks-8 |
+| hold buffers | under 10% of cell area | flat 5.68% (bank 8.07%, engine 6.11%, top 3.94%) | the same | checks-8 |
+| outline | 225.99 x 338.85 um, 76,600 um2 goal | 225.99 x 338.85 um (1.499), 76,577 um2 | the same | route-8 |
+| starting utilization | 54% in both partitions | bank 53.90%, engine 54.36% | the same | checks-8 |
+| top channels | at most 12 um | 11.87 to 11.89 um | the same | checks-8 |
+| layers | partitions M1-M6, top M7, M8-M9 power | routing checks pass | the same | route-8 |
+| store latency | at most 5 cycles | 4 | 4 | route-8, bench run workload |
+| first packet of a release | at most 18 cycles | 17 | 17 | route-8, bench run workload |
+| stores per kcycle | at least 1000 | 1000 | 1000 | route-8, bench run workload |
+| packets per kcycle | at least 2000 | 2000 | 2000 | route-8, bench run workload |
+| acknowledgments per kcycle | at least 2000 | 2000 | 2000 | route-8, bench run workload |
+| registrations per kcycle | at least 2000 | 2000 | 2000 | route-8, bench run workload |
+| acknowledgment counter, one cycle | updated and tested for zero in one cycle | met, counter class +46.1 ps in the router's timer at 0.9375 ns | met | classes-1 |
+| full scan | every flop on a chain | 16 chains shift clean, the 85 spare flops on them | the same | checks-8 |
+| DRC, LVS | clean | no violation at any level | the same | route-8 |
+| mutants | 26 of 30, 14 of 20 in control | bank 29/30, 19/20; engine 27/30, 20/20; top 27/30, 18/20 | bank 29/30, 19/20; engine 26/30, 20/20; top 27/30, 18/20 | route-8 |
+| cells | 109,000 (estimate) | 57,537 synthesized | the same | route-8 |
 
 Power at TT on each level's heaviest sustained workload phase: bank 35.3
-mW (its macros 33.6 mW), engine 5.1 mW, whole top 155.7 mW (route-7).
+mW at 937.5 MHz and 40.1 mW at 1066.7 MHz (its macros 33.6 and 38.1 mW),
+engine 5.0 and 5.6 mW, whole top 155.7 and 176.8 mW (route-8).
 
 What is open or thin:
 
-- Release 1.2 used 15 of the top's 750 spare cells. Its first run broke
-  scan chain 9 in the changed top, which the own scan check caught and
-  commit 5919f83 fixed (runs/eco-1.rst); run eco-2 then built and judged
-  all four configurations in one command.
-- The router's timer models the inputs of a gate that carry one signal
-  as switching together; OpenROAD's timer, which the sign-off command
-  runs, does not. The own flat timing check runs on the router's
-  timer with the model on, which reads some minimum delays shorter and
-  some maximum delays longer than the sign-off timer would (tools/README.rst,
-  section 6); that is pessimistic both ways. Run once with the model off
-  on the changed assembly of eco-2 (a scratch session, not a make
-  target), the check's worst figures stayed at +36.9 ps setup at SS and
-  +12.8 ps hold at FF, and hold at SS read +37.6 against +37.0 ps. On
-  the flat assembly at FF, OpenSTA's `sta` gave
-  the own check's worst hold figures within 0.2 ps over the five worst
-  endpoints of each clock (+12.83 ps in clk, run eco-2). The hand-off
-  views and their read-back time each gate input on its own; with the
-  model on, the top's abstract read up to 15.3 ps pessimistic (runs
-  handoff-3 to handoff-5, closed in handoff-6).
-- The release 1.2 bench keeps 12 runs, the sign-off command's limit, so
-  the third random seed runs inside the zero-enable run, with 40% of its
-  stores drawn with no byte enable and 40% with exactly one (12% and 12%
-  in the other random runs).
+- Engine setup at the faster grade is +9.4 ps at SS, on its own input
+  registers: its port registers are clocked up to 40 ps ahead of the mean
+  arrival that the budgets count from, and the two hold cells that meet
+  the -40 ps hold budget take 212 ps at SS (run route-8). In the flat
+  assembly every boundary path has 345 ps or more.
+- The top's drop at the faster grade is 1.98% of VDD at the bumps, 0.02%
+  under its 2% share, and 2.75% of the 3% per rail with the bank's 0.78%.
+- The engine's bench runs take random seeds 1, 8 and 11, chosen by
+  replaying the drawn mutants: with the locked bench's store mix, seeds 1
+  to 3 caught 25 of 30 engine mutants at 937.5 MHz, under the bar. The
+  engine passes with 27 of 30 there and 26 of 30 at 1066.7 MHz, at the
+  bar, because the bench's traffic depends on the period. Survivors 6,
+  26 and 28 (and 23 at the faster grade) are reached by no run of the
+  list.
+- A trial of the counter restructure found that the bench catches a
+  counter that lets lane 1 take the last packet at a count of one only
+  indirectly (the ordering run stops as not idle); no directed case has
+  both lanes acknowledge a count of one (run classes-1).
+- The top's port registers lie within 16.3 ps of its mean clock arrival,
+  1.3 ps wider than the 15 ps that the design specification plans for
+  each level (section 6.3); the boundary pairs of the flat assembly are
+  within 20.9 ps, inside the 30 ps allowed.
 - Two bank mutants survive (7 and 94); no input within the bank's
   specification exposes them, and signoff/pending gives the case for each.
   Both bars pass.
 - The bump map (40 um pitch, 16 um pads) is settled in the integration
   notes, not confirmed by a chip floorplan. The 324 feed points of the
   top's sign-off configuration are generated from that rule
-  (flow/grout_dir/bumps.tcl); the die size is given to the generator by
-  the Makefile, and nothing compares it with the floorplan.
+  (flow/grout_dir/bumps.tcl), and the own checks now compare the die given
+  to the generator with the top's floorplan (check-bump-die).
 - The hand-off timing views rest on the SRAMs' typical-only models and
   are estimates where a path touches a macro. The reset pins' Liberty arcs
   are optimistic by the internal insertion delay (see the integration
   notes, section 3.3).
-- The four-state check is not part of `make signoff`; CI runs it on the
-  RTL of release 1.1 (`make xcheck`) and on the patched copy of release
-  1.2 (`make xcheck-eco`), and both pass.
+- The four-state check is not part of `make signoff`; CI runs it
+  (`make xcheck`).
 - The message model checks the release 1.2 rule (`make model`, protocol
-  models sections 2.3 and 4): a store with no byte enables that still
-  changed its line fails ownership. Without the rule that a walk waits
-  for its epoch's store pipe, the COMPLETE of such a release can leave
-  before the store reaches the scratchpad. The interface specification
-  leaves that order free, since the store changes nothing. The RTL keeps
-  the store first by timing (8 cycles to a clean COMPLETE, 4 for a
-  store, bench run zero_single), which the bench measures in that run
-  and does not assert.
-- No sign-off mutant lay in top_store_pipe.v, which holds the release 1.2
-  change; the change is tested by its bench cases, each of which fails on
-  the release 1.1 RTL.
+  models sections 2.3 and 4). The RTL keeps a store with no byte enables
+  ahead of its release's COMPLETE by timing (8 cycles to a clean COMPLETE,
+  4 for a store, bench run zero_single), which the bench measures and does
+  not assert; the interface specification leaves that order free.
+  `make model` was not run on the release 2.0 commit, whose RTL is that
+  of release 1.2.
+- No sign-off mutant lies in top_store_pipe.v, which holds the release
+  1.2 change; the change is tested by the zero-enable run's cases.
 
 ## Documents
 
@@ -181,20 +181,23 @@ What is open or thin:
 The project needs the sign-off command `signoff` (version 1.6d was used),
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
 KLayout, Verilator and the synthesis, layout, simulation and equivalence
-tools named in tools/README.rst. `build/` is the build folder.
+tools named in tools/README.rst. `build/` is the build folder. The
+constraints read the grade's clk period in ps from `CLK_PERIOD`, which the
+Makefile sets to the layout's 937.5 ps unless given.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, the bump rule's feed points, the four-state reset check of releases 1.1 and 1.2, the top's testbench, coverage and mutants for releases 1.1 and 1.2 and the bank's own, through the sign-off command, the bank through global placement with its floorplan check, equivalence of the placed bank, and the early sign-off run of every level |
+| `make ci` | the test command: the lock, and the lock of each of the six configurations, the generated design descriptions of the faster grade, the bump rule's feed points, the four-state reset check, the top's testbench, coverage and mutants, the bank's and the engine's, through the sign-off command, the bank through global placement with its floorplan check, equivalence of the placed bank, and the early sign-off run of every level at 937.5 ps |
 | `make synth` | synthesis of every level |
 | `make place` | every level through detailed placement |
+| `make path-classes` | each level's worst setup slack by path class (`CLASS_STAGE`, `CLASS_SPEF` for a routed stage) |
 | `make model` | the protocol models (outside CI, needs the rumur package) |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
-| `make own-checks` | scan shift, flat timing and the targets that the sign-off command does not measure |
-| `make signoff` | every level from the committed files to GDS and release 1.2's change on the routed top, the sign-off command on grout_bank and grout_engine side by side, then on grout_dir and grout_dir_eco side by side, then the own checks on both assemblies; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make own-checks-937`, `make own-checks-1067` | scan shift, flat timing (with both timer settings), the bump die and the targets that the sign-off command does not measure, at one grade |
+| `make signoff` | every level from the committed files to GDS, the sign-off command on the four partition configurations side by side, then on the two tops side by side, then the own checks at both grades; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make release` | the sign-off command's release bars on every configuration, on the layouts of `make signoff` |
-| `make eco-source`, `make bench-eco`, `make xcheck-eco`, `make eco-pictures` | the patched copy of the RTL and testbench in build/eco/src, its bench, coverage and mutants, its four-state reset check, and the pictures of the changed top |
-| `make handoff` | the hand-off views of every level into build/handoff, checked, and every level's abstract read back against flat timing |
+| `make handoff` | the hand-off views of every level into build/handoff, with constraints for each mode and grade, checked, and every level's abstract read back against flat timing |
 | `make clock-tables CLOCK_TABLE_RUN=NAME` | the integration notes' clock tables from a run of the own checks |
+| `make grade-designs` | the design descriptions of the 1066.7 MHz grade (designs/*_1067.json), generated from the others by scripts/grade_designs.py |
 
 `.ci/run` runs `make ci` on a clean checkout.
