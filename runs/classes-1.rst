@@ -34,10 +34,14 @@ top         scan ports to the partitions                 -47.7      +76.1
 =========== ============================================ ========== ==========
 
 Every class inside a partition met at placement, the counter with 74.6 ps
-to spare, so placed timing stood within 5% of the period (46.9 ps) at
-every level before the clock trees were built. The top's misses at
-placement (one west data bit, 26 epoch table endpoints, two scan ports)
-were repaired by the clock stage's timing repair, as in release 1.2. The
+to spare, so the partitions' placed timing stood within 5% of the period
+(46.9 ps) before the clock trees were built. The top's did not: one west
+data bit missed by 259.6 ps into S0, two store pipe paths into the
+steering by 129.5 ps, two scan ports by 47.7 ps and 26 epoch table
+endpoints by up to 7.6 ps. The top's flow repairs only slew and load at
+placement and leaves timing repair to the clock stage, which mended every
+one of them (+76.1 ps at the end), as in release 1.2. A timing repair at
+the top's placement stage was not tried. The
 worst path of each level on the final database is a port path: the
 engine's bank inputs, which carry two hold cells each (about 210 ps at SS)
 for the -40 ps hold budget, the bank's ``sreq_valid`` input at +45.3 ps,

@@ -136,6 +136,11 @@ What is open or thin:
   counter that lets lane 1 take the last packet at a count of one only
   indirectly (the ordering run stops as not idle); no directed case has
   both lanes acknowledge a count of one (run classes-1).
+- The top's placed timing, before the clock tree, misses by up to
+  259.6 ps on one west data bit (and 129.5 ps on two store pipe paths),
+  outside the 5% of the period asked for before clock tree synthesis: the
+  top's flow leaves timing repair to the clock stage, which mends them
+  (run classes-1). The partitions' placed timing meets.
 - The top's port registers lie within 16.3 ps of its mean clock arrival,
   1.3 ps wider than the 15 ps that the design specification plans for
   each level (section 6.3); the boundary pairs of the flat assembly are
