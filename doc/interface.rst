@@ -56,7 +56,7 @@ The top level ``grout_dir`` has the following clock, reset and test ports.
 =============== ===== ======= ====================================================
 port            dir   width   description
 =============== ===== ======= ====================================================
-clk             in    1       mesh clock, 937.5 MHz
+clk             in    1       mesh clock, 937.5 or 1066.7 MHz by speed grade
 rst_n           in    1       clk-domain reset, asynchronous assert, low active
 hclk            in    1       AHB clock, 250 MHz, asynchronous to clk
 hresetn         in    1       hclk-domain reset, asynchronous assert, low active
