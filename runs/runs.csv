@@ -65,3 +65,4 @@ route-8,2026-12-26,grout_engine,signoff,0.1385,0.000,0.0156,0,0,5647.8,41760,rel
 route-8,2026-12-26,grout_dir,signoff,0.2038,0.000,0.0140,0,0,4304.3,24987,release 2.0 at deae3b4; SIGNOFF PASS; +74.7 ps setup at 1066.7 MHz (grout_dir_1067 PASS); IR VDD 1.98% at 1066.7 MHz
 checks-8,2026-12-26,flat,own checks,0.0437,0.000,0.0140,,,12068.7,81567,own checks at both grades pass (final-937 and final-1067); flat setup +43.7 ps joint / +44.1 ps single at 1066.7 MHz and +172.8 / +173.2 at 937.5 MHz; skew 75.1 ps SS
 handoff-8,2026-12-26,grout_dir,handoff,,,,,,,,release 2.0 views at deae3b4 with SDC per mode and grade: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
+release-6,2026-12-26,grout_dir,release,0.0747,0.000,0.0140,0,0,4304.3,24987,release 2.0: the release bars of make release on the route-8 build at deae3b4; SIGNOFF PASS at all six configurations (partitions 69.7 min and tops 73.1 min)

@@ -23,9 +23,8 @@ for grout_bank, grout_engine, grout_dir, grout_bank_1067, grout_engine_1067
 and grout_dir_1067, and every own check passed at both grades (run
 checks-8).** `make handoff` then wrote and checked every view, with constraints for
 each mode and grade, and read every level's abstract back within the
-limits (run handoff-8). The release bars passed at the four partition
-configurations (run release-6); the two tops' release runs had not ended
-when this was written.
+limits (run handoff-8). The release bars passed on all six
+configurations (run release-6).
 
 Release 2.0 is one new layout per level, closed at 937.5 ps and judged by
 six sign-off configurations on the same databases: grout_bank,
