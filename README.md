@@ -79,7 +79,9 @@ The table gives each target of the specification with its figure at each
 grade, on the flat assembly and per level, at SS and at FF where the
 target applies. Runs route-8 (the sign-off command on the six
 configurations) and checks-8 (the own checks, final-937 and final-1067)
-come from commit deae3b4. What is open follows the table.
+come from commit deae3b4; run classes-1 (the counter row) read the
+layouts of commit d74d757, whose final DEFs are byte for byte those of
+route-8. What is open follows the table.
 
 | target | limit | 937.5 MHz grade | 1066.7 MHz grade | run |
 |---|---|---|---|---|
