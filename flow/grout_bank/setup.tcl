@@ -57,6 +57,13 @@ set setup_margin 10
 set hold_margin  16
 set slew_margin  10
 
+# Setup repair at placement, with ideal clocks. Every path of the partition
+# met there without it (run classes-1), so it is left out. Even a repair
+# that found nothing to mend turned 144 of the engine's cells to the other
+# orientation, and its routed slack then fell from 15.8 to 2.6 ps in the
+# router's timer.
+set place_setup_repair 0
+
 # Decap cells fill the wide gaps and keep the filler count down. One set per
 # flavor, since each gap takes the implant of its neighbours.
 set filler_cells {}

@@ -62,6 +62,12 @@ set setup_margin 10
 set hold_margin  16
 set slew_margin  10
 
+# Setup repair at placement, with ideal clocks. Long top wires to and from
+# the store pipe missed by up to 260 ps without it (run classes-1). The
+# whole repair runs, since a repair limited to a few cells a step gave up at
+# -168 ps.
+set place_setup_repair 1
+
 # Decap cells fill the wide gaps and keep the filler count down. One set per
 # flavor, since each gap takes the implant of its neighbours.
 set filler_cells {}

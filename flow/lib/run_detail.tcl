@@ -32,6 +32,16 @@ buffer_ports -inputs -outputs
 repair_design -case_ports
 estimate_parasitics -placement
 
+# Setup is repaired with ideal clocks too, so that the placed timing stands
+# near the period before the tree is built. At the top, long wires from the
+# ports and the store pipe missed by up to 260 ps here when only slew and
+# load were repaired (run classes-1), though the clock stage mended them.
+# Each level's setup says whether it runs.
+if {$place_setup_repair} {
+    repair_timing -setup -setup_margin $setup_margin
+    estimate_parasitics -placement
+}
+
 # ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
