@@ -30,7 +30,7 @@ power-1,2026-12-25,grout_dir,power,0.149,0.000,0.0083,0,0,,,route-5 layouts with
 route-6,2026-12-25,grout_bank,signoff,0.138,0.000,0.0058,0,0,499.1,3250,make signoff on a clean checkout of 672c758; SIGNOFF PASS; mutants 29 of 30
 route-6,2026-12-25,grout_engine,signoff,0.033,0.000,0.0083,0,0,5307.7,37821,make signoff on a clean checkout of 672c758; SIGNOFF PASS; six scan chains
 route-6,2026-12-25,grout_dir,signoff,0.154,0.000,0.0089,0,0,4173.1,23489,make signoff on a clean checkout of 672c758; SIGNOFF PASS; drop 1.59% at the bumps
-checks-6,2026-12-25,flat,own checks,0.032,0.000,0.0084,,,11477.3,74310,flat setup and hold at SS and FF; skew 74.2 ps at SS and 48.9 ps at FF; 16 chains clean, longest 1097
+checks-6,2026-12-25,flat,own checks,0.032,0.000,0.0084,,,11477.3,74310,flat setup and hold at SS and FF; skew 74.2 ps at SS and 48.9 ps at FF; 16 chains clean; longest 1097
 handoff-2,2026-12-25,grout_dir,handoff,,,,,,,,views of every level from route-6 (672c758); top abstract read back: 3480 port arcs within +2.0 and -8.3 ps
 xcheck-2,2026-12-25,grout_dir,four-state,,,,,,,,make xcheck on the RTL of 672c758 (six engine chains and the vector queue fix): XCHECK PASS
 release-1,2026-12-25,grout_bank,release,0.138,0.000,0.0058,0,0,499.1,3250,signoff run --release on the route-6 layouts of 672c758; SIGNOFF PASS
@@ -41,11 +41,11 @@ bankbench-1,2026-12-25,grout_bank,bench,,,,,,,,bank's own bench: mutants 29 of 3
 route-7,2026-12-26,grout_bank,signoff,0.091,0.000,0.0179,0,0,514.2,3479,release 1.1: make signoff on a clean checkout of 7e9c490; SIGNOFF PASS; 4 spare clusters
 route-7,2026-12-26,grout_engine,signoff,0.035,0.000,0.0152,0,0,5554.3,40660,release 1.1: make signoff on a clean checkout of 7e9c490; SIGNOFF PASS; 39 spare clusters; hold ECO stage
 route-7,2026-12-26,grout_dir,signoff,0.159,0.000,0.0128,0,0,4313.6,25529,release 1.1: make signoff on a clean checkout of 7e9c490; SIGNOFF PASS; 30 spare clusters; drop 1.69% at the bumps
-checks-7,2026-12-26,flat,own checks,0.037,0.000,0.0128,,,11924.9,80105,flat setup and hold at SS and FF; skew 70.0 ps at SS and 49.2 ps at FF; 16 chains clean with 85 spare flops, longest 1102
+checks-7,2026-12-26,flat,own checks,0.037,0.000,0.0128,,,11924.9,80105,flat setup and hold at SS and FF; skew 70.0 ps at SS and 49.2 ps at FF; 16 chains clean with 85 spare flops; longest 1102
 release-2,2026-12-26,grout_bank,release,0.091,0.000,0.0179,0,0,514.2,3479,release 1.1: signoff run --release on the route-7 layouts of 7e9c490; SIGNOFF PASS
 release-2,2026-12-26,grout_engine,release,0.035,0.000,0.0152,0,0,5554.3,40660,release 1.1: signoff run --release on the route-7 layouts of 7e9c490; SIGNOFF PASS
 release-2,2026-12-26,grout_dir,release,0.159,0.000,0.0128,0,0,4313.6,25529,release 1.1: signoff run --release on the route-7 layouts of 7e9c490; SIGNOFF PASS
-handoff-3,2026-12-26,grout_dir,handoff,,,,,,,,views of every level from route-7 (7e9c490): VIEWS PASS; READBACK FAIL on 11 AHB read-data hold arcs, 12.3 to 15.3 ps pessimistic against 10 ps
+handoff-3,2026-12-26,grout_dir,handoff,,,,,,,,views of every level from route-7 (7e9c490): VIEWS PASS; READBACK FAIL on 11 AHB read-data hold arcs (12.3 to 15.3 ps pessimistic against 10 ps)
 eco-1,2026-12-26,grout_dir_eco,signoff,0.074,0.000,0.0128,0,0,4313.6,25529,release 1.2: metal-only change on the routed top of release 1.1 (5919f83); SIGNOFF PASS; 15 spares rewired; 0 cells added removed or moved; own checks pass
 handoff-4,2026-12-26,grout_dir,handoff,,,,,,,,release 1.2 views (top from the changed layout): VIEWS PASS; READBACK FAIL on the same 11 AHB read-data hold arcs as handoff-3
 release-3,2026-12-26,grout_bank,release,0.091,0.000,0.0179,0,0,514.2,3479,release 1.2 base: signoff run --release in the eco-1 build; SIGNOFF PASS
@@ -66,3 +66,11 @@ route-8,2026-12-26,grout_dir,signoff,0.2038,0.000,0.0140,0,0,4304.3,24987,releas
 checks-8,2026-12-26,flat,own checks,0.0437,0.000,0.0140,,,12068.7,81567,own checks at both grades pass (final-937 and final-1067); flat setup +43.7 ps joint / +44.1 ps single at 1066.7 MHz and +172.8 / +173.2 at 937.5 MHz; skew 75.1 ps SS
 handoff-8,2026-12-26,grout_dir,handoff,,,,,,,,release 2.0 views at deae3b4 with SDC per mode and grade: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
 release-6,2026-12-26,grout_dir,release,0.0747,0.000,0.0140,0,0,4304.3,24987,release 2.0: the release bars of make release on the route-8 build at deae3b4; SIGNOFF PASS at all six configurations (partitions 69.7 min and tops 73.1 min)
+place-3,2026-12-26,grout_dir,place_detail,0.0551,0.000,0.0026,,,3913.9,25572,setup repair at the top's detailed placement (8e0e8cc): placed worst slack -259.6 to +55.1 ps with ideal clocks; partitions unchanged; quick sign-off +64.8 ps setup at 1066.7 MHz and +12.4 ps hold at FF
+route-9,2026-12-27,grout_bank,signoff,0.1769,0.000,0.0168,0,0,529.1,3705,release 2.0 run of record at 8e0e8cc (137.6 min); SIGNOFF PASS; layout and figures as route-8; +47.8 ps setup at 1066.7 MHz (grout_bank_1067 PASS)
+route-9,2026-12-27,grout_engine,signoff,0.1385,0.000,0.0156,0,0,5647.8,41760,release 2.0 at 8e0e8cc; SIGNOFF PASS; layout and figures as route-8; +9.4 ps setup at 1066.7 MHz (grout_engine_1067 PASS); mutants 27/30 and 26/30
+route-9,2026-12-27,grout_dir,signoff,0.1939,0.000,0.0124,0,0,4318.6,25693,release 2.0 at 8e0e8cc; SIGNOFF PASS; +64.8 ps setup at 1066.7 MHz (grout_dir_1067 PASS); IR VDD 1.97% at 1066.7 MHz; port registers within 8.1 ps of the mean
+checks-9,2026-12-27,flat,own checks,0.0437,0.000,0.0124,,,12083.0,82273,own checks of route-9 at both grades pass (final-937 and final-1067); flat setup +43.7 ps joint / +44.1 ps single at 1066.7 MHz and +172.8 / +173.2 at 937.5 MHz; hold FF +12.4 ps; skew 68.0 ps SS
+release-7,2026-12-27,grout_dir,release,0.0648,0.000,0.0124,0,0,4318.6,25693,release 2.0: the release bars of make release on the route-9 build at 8e0e8cc; SIGNOFF PASS at all six configurations (partitions 94.7 min and tops 63.4 min)
+handoff-9,2026-12-27,grout_dir,handoff,,,,,,,,release 2.0 views at 8e0e8cc with SDC per mode and grade: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
+model-2,2026-12-27,protocol,model,,,,,,,,make model on 8e0e8cc: 11 runs as expected; passing runs explore the same states as model-1
