@@ -352,8 +352,8 @@ releases 1.1 and 1.2 raised the findings below.
        and with each input timed on its own (``check-flat-timing-joint``
        and ``check-flat-timing-single``), at both grades, and fails on
        either.
-     - The own checks of route-8 at both grades, with both settings
-       recorded.
+     - The own checks of route-8 and of route-9 at both grades, with both
+       settings recorded.
    * - F2
      - The generator of the top's IR feed points took the die from the
        Makefile, and nothing compared it with the floorplan. A die change
@@ -363,8 +363,8 @@ releases 1.1 and 1.2 raised the findings below.
        fails when it differs from the die given to the generator, or when
        the DEF has no single UNITS or DIEAREA line. It runs with the own
        checks, since CI builds no top floorplan.
-     - Own checks of route-8. Seen failing on a die 0.05 um wider and on
-       a floorplan copy with a changed DIEAREA.
+     - Own checks of route-8 and route-9. Seen failing on a die 0.05 um
+       wider and on a floorplan copy with a changed DIEAREA.
    * - F3
      - Run eco-2's frozen check counted 72 rerouted nets against the 52 of
        the change's own list, with no account of the difference.

@@ -37,7 +37,7 @@ release commit   change
 1.1     7e9c490  spare cells in every level, hold margin, RTL unchanged
 1.2     30507a2  a store with no byte enable marks no line (metal-only ECO
                  of the top of release 1.1)
-2.0     deae3b4  the 1066.7 MHz speed grade: one new layout per level,
+2.0     8e0e8cc  the 1066.7 MHz speed grade: one new layout per level,
                  signed off at 937.5 and 1066.7 MHz, with the change of
                  release 1.2 in the RTL
 ======= ======== ==========================================================
@@ -54,8 +54,11 @@ release 1.2 and adds the 1066.7 MHz grade. Every level was laid out again,
 so its views replace those of release 1.2. The engine is 2.5 um wider
 inside the top, which keeps its channels. The design is signed off at
 every level at both grades. The figures of this datasheet come from the
-layouts of commit deae3b4 (runs route-8, checks-8 and handoff-8) unless
-another run is named beside them.
+layouts of commit 8e0e8cc (runs route-9, checks-9 and handoff-9) unless
+another run is named beside them. A first build of release 2.0 at commit
+deae3b4 (runs route-8 and handoff-8) had the same partitions and a top
+laid out without a timing repair at placement; its views are replaced
+by these.
 
 2 Clocks
 ========
@@ -90,18 +93,18 @@ The port budgets count from the mean clock arrival at the top's own
 registers, not from the clock pin. The neighbours' registers that launch
 into or capture from the ports must therefore be clocked at that arrival,
 which is given below in ps after the edge at the pin (hand-off constraints
-of run handoff-8, the same at both grades).
+of run handoff-9, the same at both grades).
 
 ====== ======= =======
 clock  SS      FF
 ====== ======= =======
-clk    369.4   213.1
-hclk   152.4   92.0
+clk    323.6   193.7
+hclk   153.6   95.1
 ====== ======= =======
 
-The top's port registers lie within 16.3 ps of the mean (sign-off run of
-route-8), 1.3 ps wider than the 15 ps that the design specification plans
-(section 6.3). A neighbour clocked later loses setup time from its own share of
+The top's port registers lie within 8.1 ps of the mean (sign-off run of
+route-9), inside the 15 ps that the design specification plans (section
+6.3). A neighbour clocked later loses setup time from its own share of
 the budget. A neighbour clocked earlier eats into the block's hold margin,
 because the minimum delays at the ports are 0 ps. The top's Liberty views
 carry this latency in their arcs, so a tile timed with them sees the
@@ -110,19 +113,19 @@ alignment directly.
 2.3 Insertion delay
 -------------------
 
-.. clock table, written by scripts/clock_table.tcl from run checks-8
+.. clock table, written by scripts/clock_table.tcl from run checks-9
 
 The insertion delay from each clock pin to its flip-flops and macro clock
-pins is given below in ps, as read on the flat assembly in run checks-8
+pins is given below in ps, as read on the flat assembly in run checks-9
 (functional mode). Skew is taken with the common clock path credited.
 
 ====== ====== ====== ========== ========== ========
 clock  corner sinks  earliest   latest     skew
 ====== ====== ====== ========== ========== ========
-clk    SS     16195  331.4      421.0      75.1
-clk    FF     16195  186.2      245.1      49.3
-hclk   SS     107    138.9      166.2      15.1
-hclk   FF     107    83.5       102.0      11.8
+clk    SS     16195  288.8      372.1      68.0
+clk    FF     16195  170.2      229.2      50.8
+hclk   SS     107    140.4      167.8      15.4
+hclk   FF     107    87.2       105.4      11.4
 ====== ====== ====== ========== ========== ========
 
 .. end of clock table
@@ -337,8 +340,8 @@ figures at the bumps of section 6.1 are listed below for both grades.
 ========= ================================ =========== ========== ==========
 level     window                           power       VDD        VSS
 ========= ================================ =========== ========== ==========
-top       store phase, 937.5 MHz           155.7 mW    1.74%      1.40%
-top       store phase, 1066.7 MHz          176.8 mW    1.98%      1.59%
+top       store phase, 937.5 MHz           155.7 mW    1.74%      1.42%
+top       store phase, 1066.7 MHz          176.8 mW    1.97%      1.62%
 bank      sustained phase, 937.5 MHz       35.3 mW     0.68%      0.56%
 bank      sustained phase, 1066.7 MHz      40.1 mW     0.78%      0.63%
 engine    packet phase, 937.5 MHz          4.97 mW     0.15%      0.17%
@@ -346,55 +349,54 @@ engine    packet phase, 1066.7 MHz         5.63 mW     0.17%      0.20%
 ========= ================================ =========== ========== ==========
 
 At 176.8 mW each rail carries 253 mA, 9.3 mA a bump on average (run
-route-8). The bank's worst drop lies at a clock buffer in its top row
+route-9). The bank's worst drop lies at a clock buffer in its top row
 (``clkbuf_leaf_18_clk``), and the top's at the output buffers of the east
-edge near y = 218 um. At 1066.7 MHz the top's drop is 0.02% under its 2%.
-A bump
-grid other than that of section 6.1 needs the analysis repeated.
+edge near y = 218 um. At 1066.7 MHz the top's drop is 0.03% under its 2%.
+A bump grid other than that of section 6.1 needs the analysis repeated.
 
 7 Clock insertion delay
 =======================
 
-.. insertion-delay table, written by scripts/clock_table.tcl from run checks-8
+.. insertion-delay table, written by scripts/clock_table.tcl from run checks-9
 
 The insertion delay at each group of sinks is given below in ps, as min,
-mean and max of the mean of early and late arrival, from run checks-8. The
+mean and max of the mean of early and late arrival, from run checks-9. The
 registers facing a partition are the top's registers at the other end of
 its port paths.
 
 ======================================== ======================= ======================= ======
 sinks                                    SS min / mean / max     FF min / mean / max     count
 ======================================== ======================= ======================= ======
-u_bank0 input port registers             368.0 / 369.3 / 371.9   203.7 / 204.8 / 207.8   78
-u_bank0 output port registers            362.9 / 370.7 / 373.8   200.5 / 207.1 / 209.7   217
-u_bank0 macro clock pins                 368.8 / 370.6 / 373.2   205.4 / 210.8 / 215.8   6
-u_bank0 all flip-flops                   360.5 / 369.9 / 375.2   200.1 / 206.3 / 211.0   732
-registers facing u_bank0                 364.6 / 369.4 / 382.1   209.8 / 218.1 / 223.3   295
-u_bank1 input port registers             383.4 / 384.8 / 387.3   218.5 / 219.6 / 222.6   78
-u_bank1 output port registers            378.3 / 386.1 / 389.2   215.2 / 221.9 / 224.5   217
-u_bank1 macro clock pins                 384.3 / 386.1 / 388.6   220.2 / 225.6 / 230.6   6
-u_bank1 all flip-flops                   375.9 / 385.3 / 390.6   214.9 / 221.1 / 225.8   732
-registers facing u_bank1                 365.2 / 369.7 / 382.9   211.4 / 218.2 / 224.5   295
-u_bank2 input port registers             367.2 / 368.6 / 371.1   209.8 / 210.9 / 213.9   78
-u_bank2 output port registers            362.1 / 369.9 / 373.0   206.6 / 213.2 / 215.9   217
-u_bank2 macro clock pins                 368.0 / 369.8 / 372.4   211.5 / 216.9 / 221.9   6
-u_bank2 all flip-flops                   359.7 / 369.1 / 374.4   206.2 / 212.5 / 217.1   732
-registers facing u_bank2                 359.0 / 367.1 / 372.2   208.1 / 218.4 / 224.1   295
-u_bank3 input port registers             368.7 / 370.1 / 372.6   210.2 / 211.4 / 214.4   78
-u_bank3 output port registers            363.6 / 371.4 / 374.5   207.0 / 213.6 / 216.3   217
-u_bank3 macro clock pins                 369.6 / 371.4 / 373.9   212.0 / 217.4 / 222.4   6
-u_bank3 all flip-flops                   361.2 / 370.6 / 375.9   206.7 / 212.9 / 217.6   732
-registers facing u_bank3                 363.4 / 367.9 / 372.0   210.4 / 218.6 / 222.7   295
-u_engine input port registers            357.8 / 367.7 / 372.2   215.0 / 219.4 / 222.8   983
-u_engine output port registers           363.4 / 367.9 / 373.3   214.9 / 219.7 / 224.1   204
-u_engine all flip-flops                  357.8 / 367.6 / 373.8   214.9 / 219.5 / 226.5   6252
-registers facing u_engine                362.8 / 373.5 / 389.1   203.7 / 213.6 / 224.5   1187
-top flip-flops on clk                    359.7 / 369.4 / 387.7   205.7 / 213.1 / 224.5   6991
-top flip-flops on hclk                   150.2 / 152.4 / 154.3   89.7 / 92.0 / 95.2      107
+u_bank0 input port registers             327.5 / 328.9 / 331.4   193.8 / 195.0 / 198.0   78
+u_bank0 output port registers            322.4 / 330.2 / 333.3   190.6 / 197.2 / 199.9   217
+u_bank0 macro clock pins                 328.4 / 330.2 / 332.7   195.6 / 201.0 / 205.9   6
+u_bank0 all flip-flops                   320.0 / 329.4 / 334.7   190.2 / 196.5 / 201.1   732
+registers facing u_bank0                 321.2 / 329.8 / 334.3   185.1 / 200.4 / 204.7   295
+u_bank1 input port registers             328.1 / 329.5 / 332.0   194.5 / 195.6 / 198.6   78
+u_bank1 output port registers            323.0 / 330.8 / 333.9   191.3 / 197.9 / 200.5   217
+u_bank1 macro clock pins                 329.0 / 330.8 / 333.3   196.2 / 201.6 / 206.6   6
+u_bank1 all flip-flops                   320.6 / 330.0 / 335.3   190.9 / 197.1 / 201.8   732
+registers facing u_bank1                 322.4 / 330.1 / 334.0   188.9 / 199.9 / 204.0   295
+u_bank2 input port registers             333.8 / 335.2 / 337.7   198.9 / 200.1 / 203.1   78
+u_bank2 output port registers            328.7 / 336.5 / 339.6   195.7 / 202.3 / 205.0   217
+u_bank2 macro clock pins                 334.6 / 336.4 / 339.0   200.7 / 206.1 / 211.1   6
+u_bank2 all flip-flops                   326.3 / 335.7 / 341.0   195.4 / 201.6 / 206.2   732
+registers facing u_bank2                 316.9 / 327.5 / 334.5   187.5 / 200.7 / 206.5   295
+u_bank3 input port registers             336.5 / 337.9 / 340.4   202.8 / 204.0 / 207.0   78
+u_bank3 output port registers            331.4 / 339.2 / 342.3   199.6 / 206.2 / 208.9   217
+u_bank3 macro clock pins                 337.4 / 339.2 / 341.7   204.6 / 210.0 / 215.0   6
+u_bank3 all flip-flops                   329.0 / 338.4 / 343.8   199.2 / 205.5 / 210.1   732
+registers facing u_bank3                 319.4 / 329.1 / 334.3   191.4 / 200.8 / 205.2   295
+u_engine input port registers            320.1 / 329.9 / 334.5   197.5 / 201.8 / 205.3   983
+u_engine output port registers           325.6 / 330.1 / 335.6   197.3 / 202.1 / 206.5   204
+u_engine all flip-flops                  320.1 / 329.8 / 336.0   197.3 / 201.9 / 209.0   6252
+registers facing u_engine                319.6 / 332.5 / 342.2   189.6 / 199.6 / 208.9   1187
+top flip-flops on clk                    312.8 / 323.6 / 339.1   183.2 / 193.7 / 200.7   6991
+top flip-flops on hclk                   151.6 / 153.6 / 155.8   93.5 / 95.1 / 98.4      107
 ======================================== ======================= ======================= ======
 
-The worst pair of port registers across a boundary is 20.9 ps apart at SS and
-18.2 ps at FF.
+The worst pair of port registers across a boundary is 22.9 ps apart at SS and
+13.8 ps at FF.
 
 .. end of insertion-delay table
 

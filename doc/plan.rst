@@ -460,6 +460,8 @@ SS      checks-6 289.6 ps   374.1 ps   74.2 ps   84.5 ps       51.5 ps
 FF      checks-6 169.7 ps   226.2 ps   48.9 ps   56.5 ps       36.8 ps
 SS      checks-8 331.4 ps   421.0 ps   75.1 ps   89.6 ps       52.1 ps
 FF      checks-8 186.2 ps   245.1 ps   49.3 ps   58.9 ps       37.5 ps
+SS      checks-9 288.8 ps   372.1 ps   68.0 ps   83.3 ps       50.4 ps
+FF      checks-9 170.2 ps   229.2 ps   50.8 ps   59.0 ps       39.1 ps
 ======= ======== ========== ========== ========= ============= ==============
 
 The mean arrivals at SS moved as follows.
@@ -492,6 +494,13 @@ measured the layouts of release 2.0 (route-8), closed at 937.5 ps. The
 tree's arrivals at SS lie 52 to 61 ps later than in release 1.1 (279.4 to
 360.2 ps in checks-7), a change not analysed further, and the skew is
 75.1 ps at SS and 49.3 ps at FF, with the worst boundary pair at 20.9 ps.
+Run checks-9 measured the layouts of route-9, whose partitions are those
+of route-8 and whose top repairs setup at its placement (section 8.4).
+The top's tree came out shorter: the mean arrival of its registers at SS
+fell from 369.4 to 323.6 ps, the flat arrivals lie 288.8 to 372.1 ps at
+SS, the skew is 68.0 ps at SS and 50.8 ps at FF, the worst boundary pair
+22.9 ps, and the top's port registers lie within 8.1 ps of its mean
+(16.3 ps in route-8, against the 15 ps of section 6.3).
 
 7 Port budgets
 ==============
@@ -658,9 +667,9 @@ object         orientation   lower left          size
 u_bank2        MX            (1.82, 0)           105.25 x 120.42
 u_bank3        R180          (118.94, 0)         105.25 x 120.42
 south channel  none          (0, 120.42)         225.99 x 11.87
-ingress region none          (0, 132.29)         46.61 x 74.25
-u_engine       R0            (46.61, 132.29)     132.79 x 74.25
-egress region  none          (179.40, 132.29)    46.59 x 74.25
+ingress region none          (0, 132.29)         45.36 x 74.25
+u_engine       R0            (45.36, 132.29)     135.27 x 74.25
+egress region  none          (180.63, 132.29)    45.36 x 74.25
 store channel  none          (0, 206.54)         225.99 x 11.89
 u_bank0        R0            (1.82, 218.43)      105.25 x 120.42
 u_bank1        MY            (118.94, 218.43)    105.25 x 120.42
@@ -674,6 +683,22 @@ its engine groups on the inner 44 um of its port edge, which is the east
 end in its own coordinates, and its top groups on the rest. The ingress
 holds about 69% of the top's flip-flops (lanes, registration queues,
 release queue and epoch table), so the west region is the denser one.
+The engine is centred on the die's width; release 2.0 widened it from
+132.79 to 135.27 um (synthesis at 0.9375 ns gave it 2.3% more cell area at
+the same 54% starting utilization), and the ingress and egress regions
+narrowed to 45.36 um each.
+
+Placed timing is judged at SS after detailed placement, with ideal clocks
+and with the scan flops, clock gates, OCV and uncertainty in, and is to
+stand within about 5% of the period (46.9 ps at 0.9375 ns) before the
+clock trees are built. Inside the partitions every path class met at
+placement without a timing repair there (worst classes +51.6 ps in the
+engine and +93.1 ps in the bank, run classes-1). The top's long wires
+from the west ports and from the store pipe to the steering and the epoch
+table did not (-259.6 ps), so the top's detailed placement stage repairs
+setup with ideal clocks; every class of the top then met, the worst at
++55.1 ps (run place-3). The partitions leave that repair out, since it
+changes their layouts with nothing to mend.
 
 8.5 Macros inside a bank
 ------------------------
