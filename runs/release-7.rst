@@ -30,3 +30,21 @@ rather than by one ``make release`` command, so that they could use the
 cores left free by route-9's runs. The partition group ran with two jobs
 a configuration where ``make release`` gives three; the commands, build
 and checks are otherwise those of ``make release``.
+
+make release as one command
+===========================
+
+``make release`` then ran as one command on the same build and commit,
+with its output in a folder of its own (``BUILD`` set to a scratch folder
+beside the build, so the runs above were kept; the configurations read
+route-9's layouts and sign-off reports from the build as always), beside
+a CI run for its first 50 minutes. It ended with exit 0 after 151.5
+minutes, the partitions with three jobs each and the tops with six, and
+gave the same six verdicts::
+
+    SIGNOFF PASS grout_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS grout_bank_1067: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS grout_engine_1067: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS grout_engine: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS grout_dir_1067: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS grout_dir: 30 passed; not applicable: frozen, antenna, rebuilt, faults

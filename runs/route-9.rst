@@ -111,10 +111,14 @@ flat     +43.7 ps   inside the engine; the worst path that crosses a partition
                     every path between two partitions has 337.9 ps or more
 ======== ========== =================================================================
 
-The engine's port registers are clocked up to 40 ps ahead of the mean
-arrival that its budgets count from, so the -40 ps hold budget at its
-inputs is met with two hold cells a bit, and those cells cost the setup
-side 212 ps at SS.
+On the engine's worst path the input register's clock arrives at
+201.0 ps at SS (early, with the derates) and the pin that the budgets
+count from at 241.5 ps (late), 19.6 ps after the mean arrival of the
+engine's port registers (221.9 ps), whose spread about that mean is
+9.7 ps. The -40 ps hold budget at the inputs is met with two
+hold cells a bit, and those cells cost the setup side 212 ps at SS.
+Route-8 had called this 40 ps ahead of the mean; it is 40.5 ps ahead of
+the reference pin, OCV included.
 
 Route-8 said that every boundary path of the flat assembly had 345 ps or
 more. That held for the paths between two partitions only: the engine's

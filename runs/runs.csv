@@ -71,6 +71,6 @@ route-9,2026-12-27,grout_bank,signoff,0.1769,0.000,0.0168,0,0,529.1,3705,release
 route-9,2026-12-27,grout_engine,signoff,0.1385,0.000,0.0156,0,0,5647.8,41760,release 2.0 at 8e0e8cc; SIGNOFF PASS; layout and figures as route-8; +9.4 ps setup at 1066.7 MHz (grout_engine_1067 PASS); mutants 27/30 and 26/30
 route-9,2026-12-27,grout_dir,signoff,0.1939,0.000,0.0124,0,0,4318.6,25693,release 2.0 at 8e0e8cc; SIGNOFF PASS; +64.8 ps setup at 1066.7 MHz (grout_dir_1067 PASS); IR VDD 1.97% at 1066.7 MHz; port registers within 8.1 ps of the mean
 checks-9,2026-12-27,flat,own checks,0.0437,0.000,0.0124,,,12083.0,82273,own checks of route-9 at both grades pass (final-937 and final-1067); flat setup +43.7 ps joint / +44.1 ps single at 1066.7 MHz and +172.8 / +173.2 at 937.5 MHz; hold FF +12.4 ps; skew 68.0 ps SS
-release-7,2026-12-27,grout_dir,release,0.0648,0.000,0.0124,0,0,4318.6,25693,release 2.0: the release bars of make release on the route-9 build at 8e0e8cc; SIGNOFF PASS at all six configurations (partitions 94.7 min and tops 63.4 min)
+release-7,2026-12-27,grout_dir,release,0.0648,0.000,0.0124,0,0,4318.6,25693,release 2.0: the release bars of make release on the route-9 build at 8e0e8cc; SIGNOFF PASS at all six configurations (partitions 94.7 min and tops 63.4 min); make release as one command then passed too (151.5 min)
 handoff-9,2026-12-27,grout_dir,handoff,,,,,,,,release 2.0 views at 8e0e8cc with SDC per mode and grade: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
 model-2,2026-12-27,protocol,model,,,,,,,,make model on 8e0e8cc: 11 runs as expected; passing runs explore the same states as model-1
