@@ -126,8 +126,9 @@ dirty bitmaps    grout_sram_dirty  1 x fakeregfile_64x64     4 epochs x 16 words
 
 Consecutive line indices of a bank fall in different sharer macros, so a
 walk or a run of registrations over neighbouring lines spreads over all
-four. The dirty macro has both clocks on clk. Its write port serves store
-marks alone. A mark that is the first of its word in an epoch writes the
+four. Each macro clock pin, the dirty macro's read and write clocks
+apart, is gated by the pin's own enable (section 6.8). The dirty macro's
+write port serves store marks alone. A mark that is the first of its word in an epoch writes the
 whole word with one bit set, and later marks write one bit through the
 write mask. The touched-word summary in the top (4 epochs x 64 bits)
 tells which words are valid. Reopening an epoch clears its summary, and
@@ -317,10 +318,11 @@ The clk tree has one root at the clk pin. A trunk runs in the store
 channel from the west edge to a tap above the centre of the engine. From
 the tap, branches run to the five partition clock pins and to the roots of
 the top's regions. Each partition builds a tree from its clock
-pin to its flip-flops and macro clock pins. The macro clock pins hang on
-the register tree of their partition and not on a separate macro tree,
-so the banks' macros are clocked with the flip-flops around them. The
-trunk and branches are routed on M5 and M7 with BUFx12 buffers.
+pin to its flip-flops and clock gates. Each macro clock pin is driven by
+a clock gate of its own (section 6.8), whose clock pin hangs on the
+register tree of the bank and not on a separate macro tree, so the banks'
+macros are clocked with the flip-flops around them. The trunk and
+branches are routed on M5 and M7 with BUFx12 buffers.
 
 6.2 Insertion delay budget
 --------------------------
@@ -501,6 +503,57 @@ fell from 369.4 to 323.6 ps, the flat arrivals lie 288.8 to 372.1 ps at
 SS, the skew is 68.0 ps at SS and 50.8 ps at FF, the worst boundary pair
 22.9 ps, and the top's port registers lie within 8.1 ps of its mean
 (16.3 ps in route-8, against the 15 ps of section 6.3).
+
+6.8 Macro clock gates
+---------------------
+
+The macros' Liberty views charge each clock pin on every rising edge,
+whatever the macro's enables, and the six macro clock pins of a bank took
+about 2.5 mW each at TT and 937.5 MHz in release 2.0. From release 2.1 each
+macro clock pin has a clock gate of its own (``grout_clock_gate``), whose
+enable is the enable of the port that the pin clocks. The clock runs only
+in the cycles in which that port reads or writes, and the enable pins of
+the macros stay connected as before, so every access is unchanged. The
+gates and their enables are listed below.
+
+========================================= ============== =========================================
+gate                                      macro pin      enable
+========================================= ============== =========================================
+``u_sharer_pipe.g_macro[N].u_clock_gate`` sharer ``clk`` the macro's ``ce``: the sweep, a start on
+                                                         the macro in its read slot, or a write to
+                                                         the macro in its write slot
+``u_dirty.u_read_gate``                   dirty ``rclk`` the ``walk_valid`` input register
+``u_dirty.u_write_gate``                  dirty ``wclk`` the ``mark_valid`` input register
+========================================= ============== =========================================
+
+Every enable comes from the bank's own registers in the cycle before the
+edge that it gates, and none from a pin. The dirty macro's two enables are
+input registers. The sharer enable is decoded in the start stage from the
+queue heads, the arbiter's phase and fence state, the write stage
+registers and the sweep counter, the same logic that drove the macro's
+``ce`` in release 2.0. The gate is a latch that is open while clk is low,
+so the enable must settle before the rising edge at the gate's clock pin,
+less the gate's setup time. That pin lies one gate delay ahead of the
+macro pin in the tree. At 937.5 ps the enable therefore has the period
+less the 32 ps of uncertainty, the gate's setup time and the difference
+between the launching register's clock and the gate's clock.
+
+In scan shift the test enable (``scan_en``) holds every gate open, as for
+every other gate of the design (section 5.2). The macros are then clocked
+in every shift cycle and take whatever their enables show, so their
+contents are not kept through a shift, as in release 2.0. In reset the
+sweep counter is held at word 0 and reports a sweep, so the four sharer
+gates stay open and the macros write zeros to word 0 until the reset ends
+and the sweep runs. The dirty macro's input registers are cleared in
+reset, so both dirty gates stay closed.
+
+The gates' clock pins are sinks of the bank's register tree, and the tree
+builder balances the gated branches, gate delay included, against the
+flip-flops. The macro clock pins therefore keep their place next to the
+bank's flip-flops (section 11.2). The tree builder picked SLVT clock gates
+throughout the bank, which the bank's LVT gates do not need at 937.5 ps,
+so the bank's flow bars SLVT clock gates. The rows that end at the dirty
+macro's halo stay free of cells for one strap pitch (section 9.1).
 
 7 Port budgets
 ==============

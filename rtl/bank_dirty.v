@@ -32,8 +32,27 @@ module bank_dirty (
     wire [5:0]  walk_address = {walk_epoch, walk_word};
     wire [63:0] read_data;
 
+    // Each port's clock runs only in the cycles that port reads or writes
+    wire read_clk;
+    wire write_clk;
+
+    grout_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (walk_valid),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    grout_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (mark_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
     grout_sram_dirty u_sram (
-        .clk   (clk),
+        .rclk  (read_clk),
+        .wclk  (write_clk),
         .ren   (walk_valid),
         .raddr (walk_address),
         .rdata (read_data),

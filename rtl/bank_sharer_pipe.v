@@ -114,8 +114,19 @@ module bank_sharer_pipe (
             wire       macro_we   = sweeping || !read_slot;
             wire [7:0] macro_addr = sweeping ? sweep_word : (read_slot ? start_word : write_word);
 
+            // The macro charges its clock pin on every edge, whatever its
+            // enable, so its clock runs only in the cycles it reads or writes.
+            wire macro_clk;
+
+            grout_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (macro_ce),
+                .test_enable (scan_en),
+                .gated_clk   (macro_clk)
+            );
+
             grout_sram_sharer u_sram (
-                .clk   (clk),
+                .clk   (macro_clk),
                 .ce    (macro_ce),
                 .we    (macro_we),
                 .addr  (macro_addr),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module grout_sram_dirty (
-    input         clk,
+    input         rclk,
+    input         wclk,
     input         ren,
     input  [5:0]  raddr,
     output [63:0] rdata,
@@ -13,13 +14,12 @@ module grout_sram_dirty (
     input  [63:0] wmask
 );
 
-    // Both ports run on the mesh clock
     fakeregfile_64x64 u_regfile (
-        .rclk      (clk),
+        .rclk      (rclk),
         .ren_in    (ren),
         .raddr_in  (raddr),
         .rdata_out (rdata),
-        .wclk      (clk),
+        .wclk      (wclk),
         .wen_in    (wen),
         .waddr_in  (waddr),
         .wdata_in  (wdata),
