@@ -40,7 +40,9 @@ set_load 10 [all_outputs]
 # skew between partitions, so the outside share is 937.5 - 375 = 562.5 ps.
 set boundary_max 562.5
 
-# Each partition adds its own hold delay behind its pins. With 40 ps on both
-# sides a boundary path tolerates 80 ps between the two partitions' mean clock
-# arrivals, and the flat timing checks the rest.
-set boundary_min -40
+# Each partition adds its own hold delay behind its pins. With 20 ps on both
+# sides a boundary path tolerates 40 ps between the two partitions' mean clock
+# arrivals: the 30 ps that the clock plan allows between two port registers,
+# and the derate on the top's branches to the two clock pins. The flat timing
+# checks the rest.
+set boundary_min -20

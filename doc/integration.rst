@@ -242,8 +242,8 @@ and at 1 in shift mode, and have no budget. The reset pins are bounded as
 section 3.3 gives. Cells and wires are derated by 5% early and late, and
 the SRAM macros by 10% because they have a typical view only.
 
-Inside the block every partition port has a maximum delay of 640 ps and a
-minimum of -40 ps, in both modes, counted from the partition's own mean
+Inside the block every partition port has a maximum delay of 562.5 ps and
+a minimum of -20 ps, in both modes, counted from the partition's own mean
 register arrival. That arrival is 152.7 ps at SS and 86.2 ps at FF in a
 bank, and 242.2 ps and 141.2 ps in the engine (run handoff-1). The design
 specification derives these budgets (section 7.2).

@@ -591,8 +591,8 @@ of the 937.5 ps period (375 ps), so the outside share is 562.5 ps.
 ============ ========== ========== ====================================
 ports        max delay  min delay  reference
 ============ ========== ========== ====================================
-inputs       562.5 ps   -40 ps     mean clock arrival of the partition
-outputs      562.5 ps   -40 ps     mean clock arrival of the partition
+inputs       562.5 ps   -20 ps     mean clock arrival of the partition
+outputs      562.5 ps   -20 ps     mean clock arrival of the partition
 ============ ========== ========== ====================================
 
 Each side then keeps 937.5 - 32 - 562.5 = 343 ps inside the partition at
@@ -603,12 +603,23 @@ partition pins is the 12 um store channel and the offset of facing pin
 groups, well inside that figure. Release 1.2 used 640 ps, 40% of its
 1066.6 ps period.
 
-For hold, each partition delays its inputs so that data changing
-40 ps before its mean arrival is still captured safely, and delays its
-outputs so that they change no earlier than 40 ps after it. A boundary
-path therefore holds for up to 80 ps between the mean arrivals of its
-two ends. The plan allows 30 ps (section 6.3), and flat timing at SS and
-FF with extracted parasitics checks the result.
+For hold, each partition delays its inputs so that data changing 20 ps
+before its mean arrival is still captured safely, and delays its outputs
+so that they change no earlier than 20 ps after it. A boundary path from
+partition A to partition B launches at A's port register, whose clock
+the partition's own check places against A's mean arrival, and is
+captured at B's port register, placed against B's mean arrival in the
+same way. The path therefore holds as long as B's mean arrival lies at
+most 20 + 20 = 40 ps after A's. The clock plan keeps the two port
+registers of a boundary path within 30 ps of each other (section 6.3),
+and the 10 ps left cover the derate on the top's branches from the tap
+to the two partition clock pins, which neither partition's check sees
+(5% each way on about 100 ps at FF). Release 2.0 used 40 ps on each side,
+80 ps in all, which cost hold cells at every partition pin
+(section 11.2). Route-9 measured at most 22.9 ps at SS and 13.8 ps at FF
+between the mean arrivals of the two registers of a boundary path, and
+flat timing at SS and FF with extracted parasitics checks the result at
+both grades.
 
 8 Floorplan
 ===========
@@ -1094,27 +1105,30 @@ targets in the README.
 Hold buffers must stay under 10% of the cell area, in each level and in
 the flat design. The estimate below uses the kit's HB delay cells
 (HB4xp67, about 32 ps at FF for 0.102 um2), which the flow frees from its
-ban on xp cells for hold repair alone. Each partition input is given 50 ps
-for the -40 ps budget, each partition output 25 ps for the +40 ps it must
+ban on xp cells for hold repair alone. Each partition input is given 30 ps
+for the -20 ps budget, each partition output 5 ps for the +20 ps it must
 hold, each top west input 18 ps and one scan link in ten 20 ps.
 
 ============ ========= ========= ========= ========= ========== =========
 level        inputs    outputs   scan      total     cell area  share
 ============ ========= ========= ========= ========= ========== =========
-bank         12.4 um2  17.5 um2  4.7 um2   34.6 um2  498.7 um2  6.5%
-engine       157.8 um2 24.5 um2  35.7 um2  218.0 um2 4,807 um2  4.3%
+bank         7.5 um2   3.5 um2   4.7 um2   15.7 um2  498.7 um2  3.1%
+engine       94.0 um2  4.9 um2   35.7 um2  134.6 um2 4,807 um2  2.8%
 top          59.0 um2  34.6 um2  48.1 um2  141.7 um2 4,297 um2  3.2%
 ============ ========= ========= ========= ========= ========== =========
 
 The share is of the cell area with the hold cells included, and the flat
-design comes to 4.3% (estimates). The bank is the tightest level, because
-its cell area is small next to its ports and macros. Its macro inputs
-need 50 ps of hold (55 ps with the 10% derate of a typical-only view), so
-the macro clock pins are tapped about 20 ps ahead of the bank's
-flip-flops, inside the bank's 40 ps window. The 694 macro inputs then
-need no hold cells, where they would otherwise add about 40 um2 and take
-the bank to 13%. With plain BUFx2 cells in place of the HB cells the bank
-would come to 10.2%, over the limit, so the HB cells are required.
+design comes to 3.0% (estimates). With the -40 ps budget of release 2.0
+the same estimate gave 6.5% for the bank, 4.3% for the engine and 4.3%
+flat, and the layouts of route-9 came to 8.07%, 6.11%, 4.24% and 5.79%
+flat, because the repair's 16 ps margin and the clock skew between the
+two ends of each scan link add to the estimate. The bank's macro inputs
+need 50 ps of hold (55 ps with the 10% derate of a typical-only view).
+Their clock gates are leaves of the bank's tree, balanced against its
+flip-flops, so the macro clock pins are clocked with the registers that
+drive the macro inputs and the 694 macro inputs need few hold cells.
+Without that balance each macro pin would lie a gate delay after the
+registers, and the macro inputs would need about 40 um2 of hold cells.
 
 12 Targets and checks
 =====================

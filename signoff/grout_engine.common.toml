@@ -24,12 +24,12 @@ reason = "scan flops are swapped in and chained by the layout flow after floorpl
 
 # Partition budgets derived from the top at the faster grade and kept in
 # absolute time at both: each side of a boundary keeps 40% of 937.5 ps, and
-# the minimum of -40 ps is the hold budget that the partition repairs behind
+# the minimum of -20 ps is the hold budget that the partition repairs behind
 # its own pins. Shift mode keeps the same budgets.
 [[timing.port]]
 name      = "*"
-input_ns  = [-0.040, 0.5625]
-output_ns = [-0.040, 0.5625]
+input_ns  = [-0.020, 0.5625]
+output_ns = [-0.020, 0.5625]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
