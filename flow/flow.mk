@@ -115,7 +115,7 @@ $(BUILD)/$(1)/route_detail.odb: $(BUILD)/$(1)/route_global.odb flow/lib/run_rout
 ECO_SCRIPT_$(1)   := $(wildcard flow/$(1)/eco.tcl)
 FINAL_SOURCE_$(1) := $$(if $$(ECO_SCRIPT_$(1)),eco,route_detail)
 
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route_detail.odb flow/lib/run_eco.tcl $$(ECO_SCRIPT_$(1))
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route_detail.odb flow/lib/run_eco.tcl flow/lib/recover_lvt.tcl $$(ECO_SCRIPT_$(1))
 	$(call run_stage,$(1),eco,run_eco.tcl)
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \

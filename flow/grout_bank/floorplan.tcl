@@ -121,3 +121,31 @@ tapcell -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source $flow_dir/lib/partition_grid.tcl
+
+# The core's straps stop at the macro halos, so the rails of the rows beside
+# the dirty macro end up to one strap pitch past their last via. A clock gate
+# at such a row end dropped 7.6 mV of VSS at 1066.7 MHz, so those row ends
+# stay free of cells, up to the end caps at the halo.
+set strap_pitch 5.4
+set block [ord::get_db_block]
+set pitch_units [expr {round($strap_pitch * [$block getDbUnitsPerMicron])}]
+set dirty_box [[$block findInst [get_full_name $dirty_macro]] getBBox]
+set west_edge [$dirty_box xMin]
+set east_edge [$dirty_box xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] < [$dirty_box yMin] || [$box yMax] > [$dirty_box yMax]} {
+        continue
+    }
+    if {[$box xMax] <= [$dirty_box xMin] && [$box xMax] > [$dirty_box xMin] - $pitch_units} {
+        set west_edge [expr {min($west_edge, [$box xMin])}]
+    }
+    if {[$box xMin] >= [$dirty_box xMax] && [$box xMin] < [$dirty_box xMax] + $pitch_units} {
+        set east_edge [expr {max($east_edge, [$box xMax])}]
+    }
+}
+odb::dbBlockage_create $block [expr {$west_edge - $pitch_units}] [$dirty_box yMin] $west_edge [$dirty_box yMax]
+odb::dbBlockage_create $block $east_edge [$dirty_box yMin] [expr {$east_edge + $pitch_units}] [$dirty_box yMax]

@@ -34,6 +34,14 @@ set scan_domains  {clk {0 1}}
 set scan_segments {}
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder gives every clock gate the SLVT flavor, and the bank's
+# LVT gates meet their enables at 937.5 ps, so SLVT gates are barred
+lappend dont_use_cells ICG*_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -56,6 +64,11 @@ set route_adjustment 0.25
 set setup_margin 10
 set hold_margin  16
 set slew_margin  10
+
+# SLVT cells go back to LVT on the extracted wires wherever the setup slack
+# through them stays at this figure in ps, in the router's timer at
+# 1066.7 MHz.
+set lvt_margin 30
 
 # Setup repair at placement, with ideal clocks. Every path of the partition
 # met there without it (run classes-1), so it is left out. Even a repair

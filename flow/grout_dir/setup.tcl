@@ -62,6 +62,11 @@ set setup_margin 10
 set hold_margin  16
 set slew_margin  10
 
+# SLVT cells go back to LVT on the extracted wires wherever the setup slack
+# through them stays at this figure in ps, which keeps the top's paths well
+# above the 40 ps that the flat assembly must keep at 1066.7 MHz.
+set lvt_margin 60
+
 # Setup repair at placement, with ideal clocks. Long top wires to and from
 # the store pipe missed by up to 260 ps without it (run classes-1). The
 # whole repair runs, since a repair limited to a few cells a step gave up at

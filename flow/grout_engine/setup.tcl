@@ -53,10 +53,16 @@ set route_adjustment 0.25
 # takes a few ps of hold from the repaired paths, and flat timing reads hold
 # inside a block a few ps worse than the block alone. A margin of 8 ps left
 # 5.8 to 8.9 ps at FF, so 16 ps is asked, on global routes and again in the
-# ECO stage on the extracted wires.
-set setup_margin 10
+# ECO stage on the extracted wires. Setup repair aims at 45 ps, because the
+# flat assembly must keep 40 ps at 1066.7 MHz on the engine's own paths,
+# such as the acknowledgment counters, which came out at 25 ps with 10.
+set setup_margin 45
 set hold_margin  16
 set slew_margin  10
+
+# SLVT cells go back to LVT on the extracted wires wherever the setup slack
+# through them stays at the setup repair's aim.
+set lvt_margin 45
 
 # Setup repair at placement, with ideal clocks. Every path of the partition
 # met there without it (run classes-1), so it is left out. Even a repair

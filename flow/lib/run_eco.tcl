@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/reports.tcl
+source $flow_dir/lib/recover_lvt.tcl
 
 set level $::env(LEVEL)
 set out_dir $::env(LEVEL_DIR)
@@ -25,6 +26,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+
+# A swap between threshold flavors keeps the cell's geometry and wires
+proc footprint {master} {
+    return [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]
+}
 
 proc net_pins {net} {
     set pins {}
@@ -58,7 +64,7 @@ set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before_cell($name)] &&
-        [lindex $before_cell($name) 0] eq [[$inst getMaster] getName] &&
+        [footprint [lindex $before_cell($name) 0]] eq [footprint [[$inst getMaster] getName]] &&
         [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
@@ -88,7 +94,7 @@ foreach net [$block getNets] {
             set inst [$iterm getInst]
             set inst_name [$inst getName]
             if {![info exists before_cell($inst_name)] ||
-                [lindex $before_cell($inst_name) 0] ne [[$inst getMaster] getName] ||
+                [footprint [lindex $before_cell($inst_name) 0]] ne [footprint [[$inst getMaster] getName]] ||
                 [lindex $before_cell($inst_name) 1] ne [$inst getLocation]} {
                 set changed 1
                 break
