@@ -149,7 +149,7 @@ check-flat-timing-$(1): $(CHECK_INPUTS)
 	FLAT_TIMING_HOOKS=$$(if $$(FLAT_HOOKS_$(1)),$$(abspath $$(FLAT_HOOKS_$(1)))) \
 	FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) FLAT_REPORT=$(CHECK_OUT)/flat/timing.$(1).txt \
 	    $(PNR) -no_init -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat/timing.$(1).log 2>&1; \
-	    status=$$$$?; grep -E "^(setup|hold|check|FLAT|# timer)" $(CHECK_OUT)/flat/timing.$(1).txt || \
+	    status=$$$$?; grep -E "^(setup|hold|check|FLAT|# timer|connection|unconnected|unloaded|loaded )" $(CHECK_OUT)/flat/timing.$(1).txt || \
 	    tail -n 20 $(CHECK_OUT)/flat/timing.$(1).log; test $$$$status -eq 0
 endef
 $(foreach setting,$(FLAT_SETTINGS),$(eval $(call flat_run,$(setting))))
