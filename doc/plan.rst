@@ -550,10 +550,17 @@ reset, so both dirty gates stay closed.
 The gates' clock pins are sinks of the bank's register tree, and the tree
 builder balances the gated branches, gate delay included, against the
 flip-flops. The macro clock pins therefore keep their place next to the
-bank's flip-flops (section 11.2). The tree builder picked SLVT clock gates
-throughout the bank, which the bank's LVT gates do not need at 937.5 ps,
-so the bank's flow bars SLVT clock gates. The rows that end at the dirty
-macro's halo stay free of cells for one strap pitch (section 9.1).
+bank's flip-flops (section 11.2). The bank's flow bars SLVT clock gates
+(section 11.1), and the tree builder sizes the LVT gates. The rows that
+end at the dirty macro's halo stay free of cells for one strap pitch,
+because a gate placed at such a row end dropped 7.6 mV of VSS in a trial.
+
+In the bank's workload window each sharer macro reads or writes in 41 to
+45% of the cycles (run power-2), so its gate should save about 1.5 mW of
+its clock pin's 2.5 mW at 937.5 MHz, and about 5.9 mW a bank. In that
+window the bench marks and walks in every cycle, so the two dirty gates
+save nothing there. They save only when fewer stores or walks reach the
+bank.
 
 7 Port budgets
 ==============
@@ -1064,7 +1071,18 @@ flip-flops of one clock, and at the top each bank chain as one item of
 364 flip-flops placed at its ``scan_in`` pin, are cut into vertical slices
 of equal flip-flop count, and each slice is ordered in a snake of 5 um
 bands. A bank chain that would take a slice past its count waits for the
-next slice. The chain lengths as stitched at global placement are listed
+next slice. From release 2.1 the engine's slices keep the flip-flops behind
+one clock gate together: the gated groups of a slice follow the snake
+order of their centres, and the flip-flops of each group follow their own
+snake. The tree builder may skew two gated branches against each other by
+up to its 20 ps limit, so a scan link between two branches needs hold
+cells far more often than a link inside one. In a trial with the snake
+alone, 3,756 of the engine's 6,133 links joined two branches and carried
+2,388 of its 2,437 scan hold cells, against 49 on the other 2,377. The
+banks and the top keep the snake, because the same order cost the bank
+1.9 um2 of hold cells, and at the top its tree left the store pipe's S0
+registers 50 ps late at FF in a trial, with west input hold cells that
+took the flat setup slack to 18 ps. The chain lengths as stitched at global placement are listed
 below for release 1.1, with the spare flip-flops of section 8.8 (the
 bank chains hold 366 each).
 
@@ -1095,9 +1113,16 @@ project script on the final netlist.
 At 937.5 ps no path class needed SLVT by plan (run classes-1), so none is
 placed by hand. Repair takes it where a path is short of time after
 placement. In the engine these are logic gates and inverters of repaired
-paths, in the top mostly the buffers that repair puts on long wires, and
-in the bank only clock gates. The measured shares are given with the
-targets in the README.
+paths, and in the top mostly the buffers that repair puts on long wires.
+In release 2.0 the bank's SLVT cells were 15 of its 16 clock gates. From
+release 2.1 the bank's flow bars SLVT clock gates, and the ECO stage of
+every level swaps each SLVT cell off the clock tree back to LVT wherever
+the setup slack through the cell and through its drivers stays above the
+level's margin at 937.5 ps (30 ps in the bank, 45 ps in the engine and
+60 ps at the top). The two flavors of a cell share their geometry apart
+from the implant, so no wire moves. The layout is closed at 937.5 ps, so
+a cell that this grade can do without is spare at 1066.6 ps too. The
+measured shares are given with the targets in the README.
 
 11.2 Hold buffers
 -----------------

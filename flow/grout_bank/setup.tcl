@@ -33,6 +33,11 @@ set pin_layers    M5
 set scan_domains  {clk {0 1}}
 set scan_segments {}
 
+# Scan links follow a snake of 5 um bands. Ordered by clock gate first, the
+# bank's chains took 1.9 um2 more hold cells in a trial, since its gated
+# groups are small.
+set scan_order snake
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

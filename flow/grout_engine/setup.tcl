@@ -34,6 +34,11 @@ set pin_layers_we {M4 M6}
 set scan_domains  {clk {0 1 2 3 4 5}}
 set scan_segments {}
 
+# Scan links keep the flops behind one clock gate together. In a trial with
+# the snake alone, 3,756 of the engine's 6,133 links joined flops behind
+# different gates and carried 2,388 of its 2,437 scan hold cells.
+set scan_order clock
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

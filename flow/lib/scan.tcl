@@ -103,9 +103,10 @@ proc clock_port_of {iterm} {
 # Chain stitching
 # ----------------------------------------------------------------------------
 
-# A chain item is a list {x y flops object}: a scan flop with a weight of
-# one, or a partition chain {instance bit} that counts with its own flops
-# and sits at its scan_in pin.
+# A chain item is a list {x y flops object group}: a scan flop with a
+# weight of one, or a partition chain {instance bit} that counts with its
+# own flops and sits at its scan_in pin. The group is the flop's clock net,
+# which a clock gate drives for a gated flop.
 proc item_name {item} {
     set object [lindex $item 3]
     if {[llength $object] == 2} {
@@ -130,6 +131,33 @@ proc snake_order {items band_height} {
     set ordered {}
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $entry 2]
+    }
+    return $ordered
+}
+
+# Orders the groups of a chain by the snake order of their centres, and the
+# items of each group in snake order. Branches behind different clock gates
+# may be skewed by up to the tree's limit, so a link between two of them
+# needs hold cells far more often than a link inside one.
+proc group_order {items band_height} {
+    set groups [dict create]
+    foreach item $items {
+        dict lappend groups [lindex $item 4] $item
+    }
+    set centres {}
+    dict for {group members} $groups {
+        set x 0
+        set y 0
+        foreach member $members {
+            incr x [lindex $member 0]
+            incr y [lindex $member 1]
+        }
+        set count [llength $members]
+        lappend centres [list [expr {$x / $count}] [expr {$y / $count}] 0 $group]
+    }
+    set ordered {}
+    foreach centre [snake_order $centres $band_height] {
+        lappend ordered {*}[snake_order [dict get $groups [lindex $centre 3]] $band_height]
     }
     return $ordered
 }
@@ -209,13 +237,14 @@ proc domain_items {clock_port segment_flops} {
                 set box [$pin getBBox]
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                lappend items [list $x $y $flops [list $inst $bit]]
+                lappend items [list $x $y $flops [list $inst $bit] "[$inst getName]/$bit"]
                 incr bit
             }
         } elseif {[string match SDFH* $master_name] &&
                   [clock_port_of [$inst findITerm CLK]] eq $clock_port} {
             lassign [$inst getLocation] x y
-            lappend items [list $x $y 1 $inst]
+            set clock_net [[$inst findITerm CLK] getNet]
+            lappend items [list $x $y 1 $inst [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]]
         }
     }
     return $items
@@ -270,7 +299,11 @@ proc stitch_domain {clock_port chain_indices segment_flops} {
             }
         }
 
-        set ordered [snake_order $members $band_height]
+        if {$::scan_order eq "clock"} {
+            set ordered [group_order $members $band_height]
+        } else {
+            set ordered [snake_order $members $band_height]
+        }
         set tail [llength $ordered]
         while {$tail > 0 && [string match *.stage1* [item_name [lindex $ordered [expr {$tail - 1}]]]]} {
             incr tail -1
