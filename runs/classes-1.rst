@@ -66,8 +66,10 @@ taken, because the layout of the release 1.2 RTL met with the margins
 above and the restructure would only add cells and a kept-net structure
 that synthesis must honour. The same trial showed that the bench catches
 the bad copy only indirectly (the ordering run stops as not idle after
-8,000 cycles), with no directed case of both lanes acknowledging a count
-of one.
+8,000 cycles). The statement first made here, that no directed case has
+both lanes acknowledge a count of one, was wrong: the ordering run has
+had such a case since its first commit, and what is indirect is how the
+fault shows (run mutants-1).
 
 The figures are the router's. The sign-off command's figures for the same
 layouts are in route-8.
