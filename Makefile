@@ -178,6 +178,13 @@ release:
 	    $(foreach config,$(TOP_CONFIGS),release-$(config)) || status=1; \
 	exit $$status
 
+# Figures of builds side by side for the run records, as LABEL=BUILD pairs
+RELEASE_TABLE_BUILDS ?= 2.1=$(BUILD)
+
+.PHONY: release-table
+release-table:
+	python3 scripts/release_table.py $(foreach build,$(RELEASE_TABLE_BUILDS),--build $(build))
+
 # --------------------------------------------------------------------------
 # IR feed points at the bumps
 # --------------------------------------------------------------------------
