@@ -74,3 +74,11 @@ checks-9,2026-12-27,flat,own checks,0.0437,0.000,0.0124,,,12083.0,82273,own chec
 release-7,2026-12-27,grout_dir,release,0.0648,0.000,0.0124,0,0,4318.6,25693,release 2.0: the release bars of make release on the route-9 build at 8e0e8cc; SIGNOFF PASS at all six configurations (partitions 94.7 min and tops 63.4 min); make release as one command then passed too (151.5 min)
 handoff-9,2026-12-27,grout_dir,handoff,,,,,,,,release 2.0 views at 8e0e8cc with SDC per mode and grade: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
 model-2,2026-12-27,protocol,model,,,,,,,,make model on 8e0e8cc: 11 runs as expected; passing runs explore the same states as model-1
+power-2,2026-12-27,grout_dir,power,,,,,,,,release 2.0 measured by power group on route-9: bank 35.30 mW (macros 33.58) and top 155.69 mW at 937.5 MHz; each sharer clock pin 2.54 mW; sharer macros access in 41.0 to 44.9% of cycles; the dirty macro in every cycle
+flatcheck-1,2026-12-27,flat,own checks,0.0437,0.000,0.0124,,,,,flat check classes its unannotated drivers at SS and FF on route-9: 2079 at each (1955 spare cell outputs; 120 unloaded ports and adder outputs; 4 unused tie cells); none held by case analysis and none on a loaded switching net; a doctored engine SPEF fails at FF
+mutants-1,2026-12-27,grout_engine,mutants,,,,,,,,no sign-off run; route-9 engine mutants read: 27/30 at 937.5 MHz and 26/30 at 1066.7 MHz against a bar of 85% (26 of 30); survivors 6 26 28 at both grades and 23 at 1066.7 MHz; a directed case catches 23 on a scratch copy; 6 hidden by the two-state index truncation; 26 and 28 change only timing and order left free
+route-10,2026-12-27,grout_bank,signoff,0.2061,0.000,0.0187,0,0,520.6,3477,release 2.1 run of record at eae6d78 (170.9 min); SIGNOFF PASS; gated SRAM clocks; 29.39 mW (35.30) at 937.5 MHz and 33.38 mW (40.09) at 1066.7 MHz; +77.0 ps setup at 1066.7 MHz; mutants 30/30 and 19/20
+route-10,2026-12-27,grout_engine,signoff,0.1723,0.000,0.0175,0,0,5500.7,39831,release 2.1 at eae6d78; SIGNOFF PASS; +43.2 ps setup at 1066.7 MHz (+9.4 in route-9); scan chains ordered by clock gate; hold cells 3.53%; SLVT 2.03%; mutants 27/30 and 26/30
+route-10,2026-12-27,grout_dir,signoff,0.1884,0.000,0.0121,0,0,4283.1,24938,release 2.1 at eae6d78; SIGNOFF PASS; 131.84 mW (155.69) at 937.5 MHz and 149.71 mW (176.81) at 1066.7 MHz; IR VDD 1.87% at 1066.7 MHz (target 1.80% missed); port registers within 14.8 ps of the mean
+checks-10,2026-12-27,flat,own checks,0.0488,0.000,0.0118,,,11866.1,78677,own checks of route-10 at both grades pass (final-937 and final-1067); flat setup +48.8 ps joint / +48.9 ps single at 1066.7 MHz and +177.9 / +178.0 at 937.5 MHz; hold FF +11.8 ps; hold cells 3.72%; SLVT 1.33%; skew 71.7 ps SS
+handoff-10,2026-12-27,grout_dir,handoff,,,,,,,,release 2.1 views at eae6d78 with SDC per mode and grade: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
