@@ -375,3 +375,115 @@ releases 1.1 and 1.2 raised the findings below.
        detailed router moved on the same layer, none renamed or removed
        and none a clock net.
      - Comparison of the base and changed DEFs of run eco-2.
+
+
+7 Release 2.1
+=============
+
+Release 2.1 puts each of the bank's six macro clock pins behind a clock
+gate of its own, enabled in the cycles in which that port reads or writes
+(plan, section 6.8). The review worked the new RTL through the sweep,
+reset, the slot schedule and its bypass, the mark-before-walk margin and
+scan shift, and found no functional fault. The bank testbench, coverage
+and mutants pass on the new RTL, as does the four-state check of the
+top. The enable timing was estimated on the route-9 bank, since no
+release 2.1 layout exists yet. A finding is minor when a check misses a
+fault or a statement is out of date, and no requirement fails. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The sharer enable is the deepest path into a macro. In route-9 it
+       reached macro 0's ``ce_in`` at 918.1 ps at SS and 937.5 ps, with
+       81.7 ps of slack (from ``u_sreq_queue.count[2]``). With a gate on
+       that net, the gate adds 146.1 ps (ICGx1, LVT, as the wrapper
+       instantiates it), 62.7 ps (ICGx3, LVT) or 52.6 ps (ICGx3, SLVT)
+       to the macro pin. If the tree keeps the macro pin at its route-9
+       arrival, as sections 6.8 and 11.2 require, the enable slack falls
+       by that delay, to about -64, +16 and +40 ps. If the macro pin
+       arrives late instead, the 694 macro inputs lose the same amount of
+       hold margin (-33.6 ps at ``wd_in`` at SS with ICGx1). The plan
+       states the budget without figures, and the bar on SLVT gates rests
+       on the old gates, whose enables have 440 ps or more of slack.
+     - moderate
+     - The tree builder sizes the gates, and it sized the four sharer
+       gates to ICGx8DC in LVT, since the bank bars SLVT gates. Section
+       6.8 derives the enable's budget. In route-10 the sharer enables
+       keep +144.8 ps at SS at 937.5 ps (from ``u_sreq_queue.count[0]``
+       to macro 3's gate) and the dirty macro's two enables +654.9 ps.
+       The macro clock pins' mean arrival lies 1.1 to 1.2 ps after that
+       of the bank's flip-flops at SS and 0.7 ps at FF (section 11.2), and
+       the worst macro input holds by +20.8 ps at FF.
+     - What-if timing on the route-9 bank at SS with a gate inserted
+       before each sharer macro, no wire on the new nets
+       (/var/cache/grout-dir/h21-review/sta20). Sign-off runs
+       grout_bank and grout_bank_1067 of route-10, and the flat clock
+       check of checks-10.
+   * - G2
+     - Section 6.8 gives the clock pin power (2.54 mW per sharer pin and
+       5.05 mW for the dirty macro's two pins at TT, route-9) but not the
+       saving. In the sustained phase of the workload, which sign-off
+       uses, each
+       sharer ``ce`` is high in 41 to 45% of cycles, and ``mark_valid``
+       and ``walk_valid`` are high in every cycle. The sharer gates
+       therefore save about 5.85 mW of the bank's 35.3 mW, and the two
+       dirty gates save nothing. That figure includes 17.5 mW that
+       sign-off adds to the macros for IR analysis (4.0 and 1.5 mW each),
+       which gating does not change.
+     - minor
+     - Section 6.8 now gives the expected saving and the dirty gates'
+       case. In route-10 each sharer clock pin rises on 41.0 to 44.9% of
+       the edges, its macro takes 1.18 to 1.28 mW at 937.5 MHz (2.70 to
+       2.75 mW in route-9), and the bank 29.4 mW (35.3 mW) and 33.4 mW
+       at 1066.7 MHz (40.1 mW). The dirty macro is unchanged at 5.19 mW.
+     - Estimate from the route-9 power and activity files of sign-off
+       (TT, 937.5 MHz, run power-2). Power checks of grout_bank and
+       grout_bank_1067 in route-10.
+   * - G3
+     - A gate that never closes is not detected. A copy of the RTL with
+       all six enables tied high passed all 11 bank testbench runs,
+       because each macro's enable pins still select the accesses. The
+       mutant check replaces such a mutant, since it changes only a
+       macro's pins while idle. Only the power figure shows it, and that
+       figure has no limit.
+     - minor
+     - Not made, because the testbench is locked. The case stands in the
+       pending list (``bank_gate_open``) with the assertion that would
+       catch it: each macro clock pin rises only in a cycle in which its
+       ``ce``, ``ren`` or ``wen`` is high.
+     - Simulator runs of the bank testbench on that copy, and on a copy
+       with the sharer enables tied low, which failed every run
+       (/var/cache/grout-dir/h21-review/stuck-open). Not covered in the
+       testbench.
+   * - G4
+     - The pending row ``bank_mutant_7`` says that mutant 7 (the dirty
+       macro's write clock inverted) survives. With the gated write
+       clock, the mutant writes with the next cycle's enable and data,
+       and ``reset_repeat`` now catches it. The row is out of date.
+     - minor
+     - The row is removed from the pending list. Survivor 94 remains and
+       its row still holds, because its logic is not part of this
+       change.
+     - Mutants of the sign-off run on the release 2.1 RTL, 30 of 30 and
+       19 of 20 caught (/var/cache/grout-dir/h21-review/so-bench), and
+       the same in route-10 at both grades.
+   * - G5
+     - Section 11.1 still says that the clock gates sized by the tree
+       builder may be SLVT and that in the bank only clock gates are
+       SLVT, which the bar of release 2.1 no longer allows. Section 6.8
+       says the tree builder picked SLVT gates throughout the bank, but
+       ``u_dirty.u_output_gate`` is an LVT ICGx3 in route-9.
+     - minor
+     - Sections 11.1 and 6.8 are corrected: 15 of the bank's 16 gates
+       were SLVT in route-9, and the bank bars SLVT gates from release
+       2.1.
+     - Route-9 power instance list of the bank. The own target check of
+       checks-10 counts no SLVT cell in the bank.

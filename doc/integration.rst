@@ -53,12 +53,18 @@ Release 2.0 keeps the function, ports, pins, outline and budgets of
 release 1.2 and adds the 1066.7 MHz grade. Every level was laid out again,
 so its views replace those of release 1.2. The engine is 2.5 um wider
 inside the top, which keeps its channels. The design is signed off at
-every level at both grades. The figures of this datasheet come from the
-layouts of commit 8e0e8cc (runs route-9, checks-9 and handoff-9) unless
-another run is named beside them. A first build of release 2.0 at commit
+every level at both grades. A first build of release 2.0 at commit
 deae3b4 (runs route-8 and handoff-8) had the same partitions and a top
-laid out without a timing repair at placement; its views are replaced
-by these.
+laid out without a timing repair at placement; its views were replaced by
+those of commit 8e0e8cc (runs route-9 and handoff-9).
+
+Release 2.1 keeps the function, ports, pins, outline and port budgets of
+release 2.0 and lowers the block's power. Each SRAM clock pin of a bank
+is gated by its own enable, the partitions' internal hold budget is
+-20 ps, and every level was laid out again, so its views replace those of
+release 2.0. The figures of this datasheet come from the layouts of
+commit eae6d78 (runs route-10, checks-10 and handoff-10) unless another
+run is named beside them.
 
 2 Clocks
 ========
@@ -93,17 +99,17 @@ The port budgets count from the mean clock arrival at the top's own
 registers, not from the clock pin. The neighbours' registers that launch
 into or capture from the ports must therefore be clocked at that arrival,
 which is given below in ps after the edge at the pin (hand-off constraints
-of run handoff-9, the same at both grades).
+of run handoff-10, the same at both grades).
 
 ====== ======= =======
 clock  SS      FF
 ====== ======= =======
-clk    323.6   193.7
-hclk   153.6   95.1
+clk    340.9   202.0
+hclk   169.3   102.6
 ====== ======= =======
 
-The top's port registers lie within 8.1 ps of the mean (sign-off run of
-route-9), inside the 15 ps that the design specification plans (section
+The top's port registers lie within 14.8 ps of the mean (sign-off run of
+route-10), inside the 15 ps that the design specification plans (section
 6.3). A neighbour clocked later loses setup time from its own share of
 the budget. A neighbour clocked earlier eats into the block's hold margin,
 because the minimum delays at the ports are 0 ps. The top's Liberty views
@@ -113,19 +119,19 @@ alignment directly.
 2.3 Insertion delay
 -------------------
 
-.. clock table, written by scripts/clock_table.tcl from run checks-9
+.. clock table, written by scripts/clock_table.tcl from run checks-10
 
 The insertion delay from each clock pin to its flip-flops and macro clock
-pins is given below in ps, as read on the flat assembly in run checks-9
+pins is given below in ps, as read on the flat assembly in run checks-10
 (functional mode). Skew is taken with the common clock path credited.
 
 ====== ====== ====== ========== ========== ========
 clock  corner sinks  earliest   latest     skew
 ====== ====== ====== ========== ========== ========
-clk    SS     16195  288.8      372.1      68.0
-clk    FF     16195  170.2      229.2      50.8
-hclk   SS     107    140.4      167.8      15.4
-hclk   FF     107    87.2       105.4      11.4
+clk    SS     16195  301.6      386.0      71.7
+clk    FF     16195  179.3      242.8      56.7
+hclk   SS     107    154.9      184.3      17.5
+hclk   FF     107    93.3       113.1      13.2
 ====== ====== ====== ========== ========== ========
 
 .. end of clock table
@@ -244,8 +250,8 @@ the SRAM macros by 10% because they have a typical view only.
 
 Inside the block every partition port has a maximum delay of 562.5 ps and
 a minimum of -20 ps, in both modes, counted from the partition's own mean
-register arrival. That arrival is 152.7 ps at SS and 86.2 ps at FF in a
-bank, and 242.2 ps and 141.2 ps in the engine (run handoff-1). The design
+register arrival. That arrival is 172.5 ps at SS and 101.8 ps at FF in a
+bank, and 223.9 ps and 135.4 ps in the engine (run handoff-10). The design
 specification derives these budgets (section 7.2).
 
 5 Credits and obligations
@@ -331,72 +337,73 @@ The specification limits static IR drop to 3% per rail from the bumps to
 the cells. The block takes 2% of it at the top, from the pads to the
 partitions' pins, and 1% inside each partition, so a drop in the package,
 the bumps or the pad layer is outside this limit. The analysis counts each
-partition at the power of its own run (a bank at 35.3 mW at 937.5 MHz,
-against the 17.5 mW that the specification's 4 mW per fakeram_256x128 and
-1.5 mW per fakeregfile_64x64 give its macros, and 40.1 mW at 1066.7 MHz
-with 4.56 and 1.71 mW) and the top's own cells in its store phase. The
+partition at the power of its own run (a bank at 29.4 mW at 937.5 MHz,
+of which 17.5 mW are the specification's 4 mW per fakeram_256x128 and
+1.5 mW per fakeregfile_64x64, and 33.4 mW at 1066.7 MHz with 4.56 and
+1.71 mW) and the top's own cells in its store phase. The
 figures at the bumps of section 6.1 are listed below for both grades.
 
 ========= ================================ =========== ========== ==========
 level     window                           power       VDD        VSS
 ========= ================================ =========== ========== ==========
-top       store phase, 937.5 MHz           155.7 mW    1.74%      1.42%
-top       store phase, 1066.7 MHz          176.8 mW    1.97%      1.62%
-bank      sustained phase, 937.5 MHz       35.3 mW     0.68%      0.56%
-bank      sustained phase, 1066.7 MHz      40.1 mW     0.78%      0.63%
-engine    packet phase, 937.5 MHz          4.97 mW     0.15%      0.17%
-engine    packet phase, 1066.7 MHz         5.63 mW     0.17%      0.20%
+top       store phase, 937.5 MHz           131.8 mW    1.65%      1.35%
+top       store phase, 1066.7 MHz          149.7 mW    1.87%      1.54%
+bank      sustained phase, 937.5 MHz       29.4 mW     0.35%      0.39%
+bank      sustained phase, 1066.7 MHz      33.4 mW     0.39%      0.44%
+engine    packet phase, 937.5 MHz          5.06 mW     0.16%      0.15%
+engine    packet phase, 1066.7 MHz         5.74 mW     0.18%      0.17%
 ========= ================================ =========== ========== ==========
 
-At 176.8 mW each rail carries 253 mA, 9.3 mA a bump on average (run
-route-9). The bank's worst drop lies at a clock buffer in its top row
-(``clkbuf_leaf_18_clk``), and the top's at the output buffers of the east
-edge near y = 218 um. At 1066.7 MHz the top's drop is 0.03% under its 2%.
+At 149.7 mW each rail carries 214 mA, 7.9 mA a bump on average (run
+route-10). The bank's worst drop lies at its dirty macro (VDD) and at a
+clock buffer (``clkbuf_1_0__f_clk``, VSS), and the top's at the output
+buffers of the east edge near y = 218 um. At 1066.7 MHz the top's drop is
+0.13% under its 2%.
 A bump grid other than that of section 6.1 needs the analysis repeated.
 
 7 Clock insertion delay
 =======================
 
-.. insertion-delay table, written by scripts/clock_table.tcl from run checks-9
+.. insertion-delay table, written by scripts/clock_table.tcl from run checks-10
 
 The insertion delay at each group of sinks is given below in ps, as min,
-mean and max of the mean of early and late arrival, from run checks-9. The
+mean and max of the mean of early and late arrival, from run checks-10. The
 registers facing a partition are the top's registers at the other end of
 its port paths.
 
 ======================================== ======================= ======================= ======
 sinks                                    SS min / mean / max     FF min / mean / max     count
 ======================================== ======================= ======================= ======
-u_bank0 input port registers             327.5 / 328.9 / 331.4   193.8 / 195.0 / 198.0   78
-u_bank0 output port registers            322.4 / 330.2 / 333.3   190.6 / 197.2 / 199.9   217
-u_bank0 macro clock pins                 328.4 / 330.2 / 332.7   195.6 / 201.0 / 205.9   6
-u_bank0 all flip-flops                   320.0 / 329.4 / 334.7   190.2 / 196.5 / 201.1   732
-registers facing u_bank0                 321.2 / 329.8 / 334.3   185.1 / 200.4 / 204.7   295
-u_bank1 input port registers             328.1 / 329.5 / 332.0   194.5 / 195.6 / 198.6   78
-u_bank1 output port registers            323.0 / 330.8 / 333.9   191.3 / 197.9 / 200.5   217
-u_bank1 macro clock pins                 329.0 / 330.8 / 333.3   196.2 / 201.6 / 206.6   6
-u_bank1 all flip-flops                   320.6 / 330.0 / 335.3   190.9 / 197.1 / 201.8   732
-registers facing u_bank1                 322.4 / 330.1 / 334.0   188.9 / 199.9 / 204.0   295
-u_bank2 input port registers             333.8 / 335.2 / 337.7   198.9 / 200.1 / 203.1   78
-u_bank2 output port registers            328.7 / 336.5 / 339.6   195.7 / 202.3 / 205.0   217
-u_bank2 macro clock pins                 334.6 / 336.4 / 339.0   200.7 / 206.1 / 211.1   6
-u_bank2 all flip-flops                   326.3 / 335.7 / 341.0   195.4 / 201.6 / 206.2   732
-registers facing u_bank2                 316.9 / 327.5 / 334.5   187.5 / 200.7 / 206.5   295
-u_bank3 input port registers             336.5 / 337.9 / 340.4   202.8 / 204.0 / 207.0   78
-u_bank3 output port registers            331.4 / 339.2 / 342.3   199.6 / 206.2 / 208.9   217
-u_bank3 macro clock pins                 337.4 / 339.2 / 341.7   204.6 / 210.0 / 215.0   6
-u_bank3 all flip-flops                   329.0 / 338.4 / 343.8   199.2 / 205.5 / 210.1   732
-registers facing u_bank3                 319.4 / 329.1 / 334.3   191.4 / 200.8 / 205.2   295
-u_engine input port registers            320.1 / 329.9 / 334.5   197.5 / 201.8 / 205.3   983
-u_engine output port registers           325.6 / 330.1 / 335.6   197.3 / 202.1 / 206.5   204
-u_engine all flip-flops                  320.1 / 329.8 / 336.0   197.3 / 201.9 / 209.0   6252
-registers facing u_engine                319.6 / 332.5 / 342.2   189.6 / 199.6 / 208.9   1187
-top flip-flops on clk                    312.8 / 323.6 / 339.1   183.2 / 193.7 / 200.7   6991
-top flip-flops on hclk                   151.6 / 153.6 / 155.8   93.5 / 95.1 / 98.4      107
+u_bank0 input port registers             333.3 / 335.5 / 338.2   204.8 / 207.1 / 209.6   78
+u_bank0 output port registers            333.7 / 339.6 / 340.6   206.0 / 209.0 / 211.3   217
+u_bank0 macro clock pins                 335.5 / 338.6 / 341.7   206.3 / 208.6 / 210.5   6
+u_bank0 all flip-flops                   333.3 / 337.4 / 340.6   204.8 / 207.9 / 211.3   732
+registers facing u_bank0                 337.7 / 351.4 / 357.1   200.2 / 217.0 / 222.9   295
+u_bank1 input port registers             341.0 / 343.1 / 345.9   205.6 / 207.8 / 210.3   78
+u_bank1 output port registers            341.3 / 347.2 / 348.2   206.8 / 209.7 / 212.1   217
+u_bank1 macro clock pins                 343.1 / 346.2 / 349.4   207.1 / 209.4 / 211.3   6
+u_bank1 all flip-flops                   341.0 / 345.1 / 348.2   205.6 / 208.7 / 212.1   732
+registers facing u_bank1                 341.2 / 353.3 / 356.6   197.2 / 216.0 / 223.6   295
+u_bank2 input port registers             331.3 / 333.5 / 336.2   203.3 / 205.5 / 208.1   78
+u_bank2 output port registers            331.7 / 337.6 / 338.6   204.5 / 207.5 / 209.8   217
+u_bank2 macro clock pins                 333.5 / 336.6 / 339.7   204.8 / 207.1 / 209.0   6
+u_bank2 all flip-flops                   331.3 / 335.4 / 338.6   203.3 / 206.4 / 209.8   732
+registers facing u_bank2                 330.5 / 350.2 / 357.3   193.0 / 215.7 / 222.7   295
+u_bank3 input port registers             344.0 / 346.1 / 348.9   210.9 / 213.1 / 215.6   78
+u_bank3 output port registers            344.3 / 350.2 / 351.2   212.1 / 215.0 / 217.4   217
+u_bank3 macro clock pins                 346.1 / 349.2 / 352.4   212.4 / 214.7 / 216.6   6
+u_bank3 all flip-flops                   344.0 / 348.1 / 351.2   210.9 / 214.0 / 217.4   732
+registers facing u_bank3                 338.8 / 352.7 / 357.4   201.6 / 217.9 / 223.9   295
+u_engine input port registers            343.5 / 353.9 / 357.4   215.4 / 219.8 / 223.4   983
+u_engine output port registers           343.6 / 353.5 / 357.3   215.4 / 220.6 / 223.9   204
+u_engine all flip-flops                  343.5 / 354.0 / 358.3   214.1 / 220.4 / 226.2   6252
+registers facing u_engine                331.5 / 343.3 / 351.2   195.5 / 208.8 / 217.4   1187
+top flip-flops on clk                    327.2 / 340.9 / 355.7   193.0 / 202.0 / 213.0   6991
+top flip-flops on hclk                   167.1 / 169.3 / 171.2   100.1 / 102.6 / 105.6   107
 ======================================== ======================= ======================= ======
 
-The worst pair of port registers across a boundary is 22.9 ps apart at SS and
-13.8 ps at FF.
+The worst pair of port registers across a boundary is 23.1 ps apart at SS and
+26.8 ps at FF.
 
 .. end of insertion-delay table
 

@@ -450,21 +450,23 @@ command's extraction. Run checks-5 measured the route-5 layouts, and run
 clock-1 the top of route-5 with its tree built again as section 6.2
 describes, on the same placement and the same partitions.
 
-======= ======== ========== ========== ========= ============= ==============
-corner  run      earliest   latest     skew      without       without
-                                                 credit        derates
-======= ======== ========== ========== ========= ============= ==============
-SS      checks-5 317.1 ps   426.0 ps   94.7 ps   108.9 ps      71.9 ps
-SS      clock-1  332.7 ps   423.6 ps   76.6 ps   90.9 ps       53.2 ps
-FF      checks-5 192.6 ps   258.3 ps   57.7 ps   65.7 ps       43.3 ps
-FF      clock-1  201.2 ps   257.5 ps   48.0 ps   56.2 ps       33.4 ps
-SS      checks-6 289.6 ps   374.1 ps   74.2 ps   84.5 ps       51.5 ps
-FF      checks-6 169.7 ps   226.2 ps   48.9 ps   56.5 ps       36.8 ps
-SS      checks-8 331.4 ps   421.0 ps   75.1 ps   89.6 ps       52.1 ps
-FF      checks-8 186.2 ps   245.1 ps   49.3 ps   58.9 ps       37.5 ps
-SS      checks-9 288.8 ps   372.1 ps   68.0 ps   83.3 ps       50.4 ps
-FF      checks-9 170.2 ps   229.2 ps   50.8 ps   59.0 ps       39.1 ps
-======= ======== ========== ========== ========= ============= ==============
+======= ========= ========== ========== ========= ============= ==============
+corner  run       earliest   latest     skew      without       without
+                                                  credit        derates
+======= ========= ========== ========== ========= ============= ==============
+SS      checks-5  317.1 ps   426.0 ps   94.7 ps   108.9 ps      71.9 ps
+SS      clock-1   332.7 ps   423.6 ps   76.6 ps   90.9 ps       53.2 ps
+FF      checks-5  192.6 ps   258.3 ps   57.7 ps   65.7 ps       43.3 ps
+FF      clock-1   201.2 ps   257.5 ps   48.0 ps   56.2 ps       33.4 ps
+SS      checks-6  289.6 ps   374.1 ps   74.2 ps   84.5 ps       51.5 ps
+FF      checks-6  169.7 ps   226.2 ps   48.9 ps   56.5 ps       36.8 ps
+SS      checks-8  331.4 ps   421.0 ps   75.1 ps   89.6 ps       52.1 ps
+FF      checks-8  186.2 ps   245.1 ps   49.3 ps   58.9 ps       37.5 ps
+SS      checks-9  288.8 ps   372.1 ps   68.0 ps   83.3 ps       50.4 ps
+FF      checks-9  170.2 ps   229.2 ps   50.8 ps   59.0 ps       39.1 ps
+SS      checks-10 301.6 ps   386.0 ps   71.7 ps   84.4 ps       50.2 ps
+FF      checks-10 179.3 ps   242.8 ps   56.7 ps   63.6 ps       42.5 ps
+======= ========= ========== ========== ========= ============= ==============
 
 The mean arrivals at SS moved as follows.
 
@@ -502,7 +504,14 @@ The top's tree came out shorter: the mean arrival of its registers at SS
 fell from 369.4 to 323.6 ps, the flat arrivals lie 288.8 to 372.1 ps at
 SS, the skew is 68.0 ps at SS and 50.8 ps at FF, the worst boundary pair
 22.9 ps, and the top's port registers lie within 8.1 ps of its mean
-(16.3 ps in route-8, against the 15 ps of section 6.3).
+(16.3 ps in route-8, against the 15 ps of section 6.3). Run checks-10
+measured the layouts of release 2.1 (route-10), with gated macro clocks
+and the engine's chains ordered by clock gate. The flat arrivals lie 301.6
+to 386.0 ps at SS, the skew is 71.7 ps at SS and 56.7 ps at FF, and the
+worst boundary pair is 23.1 ps at SS and 26.8 ps at FF, between the top's
+``u_ingress`` and the engine's acknowledgment inputs. The macro clock pins'
+mean arrival lies 1.1 to 1.2 ps after that of their bank's flip-flops at
+SS, and the top's port registers lie within 14.8 ps of its mean.
 
 6.8 Macro clock gates
 ---------------------
@@ -981,6 +990,18 @@ all       top window, partitions at      151.2 mW     96 mW
           their own runs' power
 ========= ============================== ============ ===========================
 
+Releases 2.0 and 2.1 take the bank on its own bench's sustained phase.
+Their power at TT on the same windows is listed below (runs power-2 and
+route-10).
+
+========= ================ ================ ================ ================
+level     2.0, 937.5 MHz   2.1, 937.5 MHz   2.0, 1066.7 MHz  2.1, 1066.7 MHz
+========= ================ ================ ================ ================
+bank      35.30 mW         29.39 mW         40.09 mW         33.38 mW
+engine    4.97 mW          5.06 mW          5.63 mW          5.74 mW
+all       155.69 mW        131.84 mW        176.81 mW        149.71 mW
+========= ================ ================ ================ ================
+
 The bank keeps the whole run until its own testbench gives it a window.
 Its macros take 33.37 mW of its 34.05 mW, from their Liberty views. The
 top's own cells draw 10.1 mW in the store phase and 2.5 mW in the packet
@@ -1147,7 +1168,10 @@ design comes to 3.0% (estimates). With the -40 ps budget of release 2.0
 the same estimate gave 6.5% for the bank, 4.3% for the engine and 4.3%
 flat, and the layouts of route-9 came to 8.07%, 6.11%, 4.24% and 5.79%
 flat, because the repair's 16 ps margin and the clock skew between the
-two ends of each scan link add to the estimate. The bank's macro inputs
+two ends of each scan link add to the estimate. With the -20 ps budget and the
+engine's chains ordered by clock gate (section 10), the layouts of
+route-10 came to 4.71% in the bank, 3.53% in the engine, 3.47% at the
+top and 3.72% flat. The bank's macro inputs
 need 50 ps of hold (55 ps with the 10% derate of a typical-only view).
 Their clock gates are leaves of the bank's tree, balanced against its
 flip-flops, so the macro clock pins are clocked with the registers that
