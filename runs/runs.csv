@@ -82,3 +82,4 @@ route-10,2026-12-27,grout_engine,signoff,0.1723,0.000,0.0175,0,0,5500.7,39831,re
 route-10,2026-12-27,grout_dir,signoff,0.1884,0.000,0.0121,0,0,4283.1,24938,release 2.1 at eae6d78; SIGNOFF PASS; 131.84 mW (155.69) at 937.5 MHz and 149.71 mW (176.81) at 1066.7 MHz; IR VDD 1.87% at 1066.7 MHz (target 1.80% missed); port registers within 14.8 ps of the mean
 checks-10,2026-12-27,flat,own checks,0.0488,0.000,0.0118,,,11866.1,78677,own checks of route-10 at both grades pass (final-937 and final-1067); flat setup +48.8 ps joint / +48.9 ps single at 1066.7 MHz and +177.9 / +178.0 at 937.5 MHz; hold FF +11.8 ps; hold cells 3.72%; SLVT 1.33%; skew 71.7 ps SS
 handoff-10,2026-12-27,grout_dir,handoff,,,,,,,,release 2.1 views at eae6d78 with SDC per mode and grade: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
+release-8,2026-12-27,grout_dir,release,0.0593,0.000,0.0121,0,0,4283.1,24938,release 2.1: the release bars of make release on the route-10 build at eae6d78; SIGNOFF PASS at all six configurations (partitions 126.8 min and tops 92.2 min); started by hand in the order of make release
