@@ -10,12 +10,20 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they take 10% each way.
+# The SRAM macros have a typical view only, so they take 10% each way at
+# every corner. -cell_delay widens their delay arcs (clock to read data):
+# 0.90 early and 1.10 late. -cell_check widens their timing checks: the
+# setup requirement of every macro input is taken late (1.10), and its hold
+# requirement early, where a factor above 1 lengthens it (1.10), so both
+# windows grow from the view's 50 ps to 55 ps. An early check factor below 1
+# would shorten the hold window.
 foreach macro {fakeram_256x128 fakeregfile_64x64} {
     set views [get_lib_cells -quiet */$macro]
     if {[llength $views]} {
         set_timing_derate -early 0.90 -cell_delay $views
         set_timing_derate -late  1.10 -cell_delay $views
+        set_timing_derate -early 1.10 -cell_check $views
+        set_timing_derate -late  1.10 -cell_check $views
     }
 }
 
