@@ -1113,7 +1113,10 @@ module grout_dir_tb;
         store_credit_lag = 0;
         lane_credit_lag = 0;
 
-        // Expansion over the registered lines, ACKs held
+        // Expansion over the registered lines, ACKs held. The injection
+        // port returns each credit 5 cycles after its packet, the longest
+        // return at which a lane keeps one packet per cycle.
+        inject_delay = '{4, 4};
         ack_hold = 1;
         packets_before = total_packets;
         release_from(0, 120);
@@ -1130,6 +1133,7 @@ module grout_dir_tb;
         if (total_packets != packets_before + registrations)
             fail(cycle, $sformatf("expansion sent %0d packets for %0d registrations",
                                   total_packets - packets_before, registrations));
+        inject_delay = '{1, 1};
 
         // Held ACKs at full lane rate
         ack_hold = 0;
