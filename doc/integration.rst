@@ -171,9 +171,9 @@ reset     ports                         effect
 ========= ============================= =============================================
 rst_n     ``w_st_credit``,              No credit is pulsed. Once the block is ready,
           ``w_ln0_credit``,             the initial credits are pulsed one per
-          ``w_ln1_credit``              cycle. With hclk running and ``hresetn``
-                                        high, it is ready at most 300 clk cycles
-                                        after ``rst_n`` rises.
+          ``w_ln1_credit``              cycle. With hclk running, it is ready at
+                                        most 300 clk cycles after the later of
+                                        the rises of ``rst_n`` and ``hresetn``.
 rst_n     ``e_st_valid``,               Held low until the block is ready.
           ``e_pk0_valid``,
           ``e_pk1_valid``
@@ -186,6 +186,11 @@ hresetn   ``ahb_hreadyout``,            High and OKAY while ``hresetn`` is low.
           ``ahb_hresp``                 After it rises, every transfer waits with
                                         ``ahb_hreadyout`` low until the hclk
                                         registers are loaded from the clk side.
+                                        When ``hresetn`` rises while ``rst_n`` is
+                                        low, there is no load: transfers wait at
+                                        most until 6 hclk cycles after ``hresetn``
+                                        rises, and then behave as in the
+                                        ``rst_n`` row above.
 hresetn   ``w_*``, ``e_*``              Unchanged. The clk domain keeps running with
                                         its copy of the configuration.
 ========= ============================= =============================================
@@ -264,10 +269,13 @@ the west lanes sustain one message per cycle under the credit round trips
 of the interface specification (sections 5.2 and 5.3).
 
 Each east packet lane has 8 credits. The block takes a returned credit
-into use two cycles after its pulse on ``e_pk0_credit`` or
-``e_pk1_credit``. A lane therefore sustains one packet per cycle when the
-injection port pulses the credit for each packet at most 6 cycles after
-the packet was on the pins. The workload run confirms this figure with
+into use three cycles after its pulse on ``e_pk0_credit`` or
+``e_pk1_credit``: it registers the pulse, then updates the lane's credit
+count and open flag, and then selects the packet that the east output
+register puts on the pins. A lane therefore sustains one packet per cycle
+when the injection port pulses the credit for each packet at most 5
+cycles after the packet was on the pins; at a 6-cycle return a lane
+carries 8 packets in 9 cycles. The workload run confirms this figure with
 that return delay.
 
 The mesh stop and the cores must keep the rules of the interface

@@ -205,7 +205,10 @@ sends INVALIDATE and clears the line's sharer vector as the walk reads it,
 when the engine issues the sharer operation for a line. The clear and the
 packet type of that line both follow that sample, so a POLICY write during
 a walk changes only lines whose sharer operation is issued after the write
-has reached the clk domain.
+has reached the clk domain. At most four lines of each bank have their
+sharer operation in flight, so after the write has reached the clk
+domain only those lines, and the packets in the top's egress buffers
+(four per lane), can still take the old type.
 
 5 Flow control
 ==============
@@ -258,7 +261,8 @@ its place in the order of stores and is counted by STORES. From release
 --------------
 
 Every lane message is taken off its lane in the cycle after it arrives.
-ACK, RELEASE and unknown messages return their credit at once. A REGISTER
+ACK, RELEASE and unknown messages return their credit within 4 cycles,
+later only behind other credits of the lane that fall due. A REGISTER
 returns its credit when it leaves the directory's registration queue for
 its bank. Each bank's queue holds 32 registrations, enough for every
 credit of both lanes, so a lane never stalls. A lane sustains one message
@@ -269,13 +273,15 @@ cycles.
 ---------------------
 
 The engine's packets alternate between the two east lanes, and each lane
-leaves one packet per cycle while it has credits. Of two packets issued in
-one cycle, the earlier in the order of section 6.3 takes the lane whose
-turn it is, and the last packet of a line can share its cycle with the
-first packet of the next line, of the same release or of the next. COMPLETE packets take
-whichever lane is free, lane 0 first. A packet lane with no credit holds
-its packets, and the engine then stops issuing packets. Stores,
-registrations, acknowledgments and releases are still accepted.
+leaves one packet per cycle while it has credits. The first packet after
+reset takes lane 0. Of two packets issued in one cycle, the earlier in
+the order of section 6.3 takes the lane whose turn it is, and the last
+packet of a line can share its cycle with the first packet of the next
+line, of the same release or of the next. COMPLETE packets take
+whichever lane is free, lane 0 first, at most one per cycle. A packet
+lane with no credit holds its packets, and the engine then stops issuing
+packets. Stores, registrations, acknowledgments and releases are still
+accepted.
 
 6 Behaviour at the ports
 ========================
@@ -306,8 +312,12 @@ log every store.
 A REGISTER sets bit ``tile`` of the line's sharer vector. Registrations
 to one bank are merged in the order in which they reached the west pins,
 lane 0 before lane 1 in the same cycle. Each bank merges at least one
-registration every other cycle while it has one queued, and one per cycle
-when consecutive registrations go to sharer macros of alternate parity.
+registration every other cycle while it has one queued, and two every
+three cycles when consecutive registrations go to sharer macros of
+alternate parity. The registration hop to a bank holds 4 bank credits
+and its credit loop takes 5 cycles, so each group of four registrations
+reaches the bank one slot off its macro parity and waits a cycle: four
+merges take six cycles at any phase.
 Registrations therefore sustain two per cycle over both lanes when they
 are spread evenly over the banks.
 
@@ -338,7 +348,10 @@ line order. The order between banks is free.
 
 A release completes once its walk is done, each of its packets has been
 acknowledged and every older release has completed. The directory then
-sends COMPLETE with the release's tag to the requesting tile.
+sends COMPLETE with the release's tag to the requesting tile. The
+release's context is then free, so packets of the next release in that
+context can leave before the COMPLETE, which can wait for a lane
+(section 5.4).
 
 6.4 Acknowledgments
 -------------------
@@ -396,7 +409,11 @@ on the two lanes
 two RELEASEs in one cycle            the lane 0 release is the older. When
                                      both close an epoch, the lane 1 release
                                      closes one cycle later and also walks
-                                     the stores of that cycle
+                                     the stores of that cycle. A RELEASE in
+                                     the next cycle closes after the lane 1
+                                     release, and whether the stores of its
+                                     cycle belong to its epoch or to the
+                                     lane 1 release's epoch is free
 store and the walk's first read of   a store on the pins in the RELEASE's
 its epoch                            cycle or earlier is walked
 ACK with nothing outstanding         dropped, ERRORS.ack_count incremented
@@ -424,10 +441,13 @@ can read the line from the scratchpad before the store has arrived. Its
 registration must therefore be merged before the walk reads the line,
 or the tile keeps stale data without a packet. The fence of a close
 counts every REGISTER that reaches the west pins up to and including the
-fourth cycle after the cycle of the RELEASE (or of the epoch's end that
-causes a bind). The top sends ``close_`` to the banks once that count is
-known, five cycles after the close, and the close reaches every bank at
-least two cycles before the first sharer operation of its epoch.
+fourth cycle after the cycle of the RELEASE (the fifth for the lane 1
+release of a pair that both close), or of the epoch's end that causes a
+bind. The top takes the counts a fixed number of cycles after each
+close, and the lane 1 release closes one cycle later and walks the
+stores of that cycle. The top sends ``close_`` to the banks once that
+count is known, five cycles after the close, and the close reaches every
+bank at least two cycles before the first sharer operation of its epoch.
 
 8 Resets
 ========
@@ -445,7 +465,9 @@ granted and every east valid is low.
 
 While the clk domain is in reset, AHB writes complete at once into the
 hclk registers, and AHB reads of clk-side registers (STATUS and the
-counters) answer ERROR. AHB reads of CTRL and POLICY answer as usual.
+counters) answer ERROR. A read in progress when ``rst_n`` falls, or one
+that starts within 4 hclk cycles after it rises, may answer either way.
+AHB reads of CTRL and POLICY answer as usual.
 When the reset ends, the hclk side sends every configuration register
 across before the directory is ready.
 
@@ -455,12 +477,20 @@ across before the directory is ready.
 ``hresetn`` resets the AHB slave and the hclk registers. The clk domain
 keeps running with its configuration copy unchanged. When the reset
 ends, the hclk registers are loaded from the clk-side copy, and every
-AHB transfer waits (``ahb_hreadyout`` low) until that load is done.
+AHB transfer waits (``ahb_hreadyout`` low) until that load is done. When
+``hresetn`` rises while ``rst_n`` is low, there is no load. Transfers
+wait at most until 6 hclk cycles after ``hresetn`` rises, and then
+behave as in section 8.1.
 While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
 OKAY.
 
 A configuration transfer in progress when either reset is asserted is
-abandoned on both sides.
+abandoned on both sides. A reset that begins before the directory is
+ready after ``rst_n``, or before the load after ``hresetn`` is done, can
+leave CTRL and POLICY at their reset values on both sides: both then
+read 0, and every packet and COMPLETE carries home tile 0. Both sides
+agree in either order of the resets. From about 14 clk cycles after the
+first reset ends, the values are kept.
 
 8.3 Reset to ready
 ------------------
@@ -469,8 +499,8 @@ After ``rst_n`` rises, each bank writes zeros to all 256 words of its
 four sharer macros, one word per macro per cycle. The directory is ready
 when every bank has finished and the configuration has been received
 from the hclk side. It then grants its initial credits. With hclk
-running and ``hresetn`` high, the directory is ready at most 300 clk
-cycles after ``rst_n`` rises. STATUS.ready reads 1 from then on.
+running, the directory is ready at most 300 clk cycles after the later
+of the rises of ``rst_n`` and ``hresetn``. STATUS.ready reads 1 from then on.
 
 8.4 Minimum reset lengths
 -------------------------
@@ -485,7 +515,9 @@ rst_n     16 clk cycles and 4 hclk cycles
 hresetn   4 hclk cycles and 4 clk cycles
 ========= ============================================
 
-Both clocks run during every reset.
+Both clocks run during every reset. hclk may stop while no AHB transfer
+is in progress. The clk side keeps running, and after ``rst_n`` it
+becomes ready only with hclk running.
 
 9 Obligations of the neighbours
 ===============================
@@ -507,8 +539,9 @@ relies on the following rules, which the mesh stop and the cores must keep.
 --------------
 
 Only word transfers are legal. Any other size, an unmapped address and a
-write to a read-only register answer ERROR with the usual two-cycle
-response. CTRL and POLICY are read without wait states. A write to CTRL
+write to a read-only register answer ERROR with the two-cycle response
+of AHB-Lite, with no wait state before it other than those of section
+8.2. CTRL and POLICY are read without wait states. A write to CTRL
 or POLICY holds ``ahb_hreadyout`` low until the new value has reached
 the clk domain. A read of a clk-side register holds ``ahb_hreadyout``
 low until the value has come back.
@@ -518,7 +551,10 @@ low until the value has come back.
 
 The following table lists the registers. Addresses are byte offsets in
 the window. Counters are 32 bits wide, wrap, and are cleared by
-``rst_n``.
+``rst_n``. Bits outside the fields read 0, and writes to them are
+ignored. A read of STATUS or a counter returns the value of one clk cycle
+between its address phase and its response, and a counter takes in an
+event at most 8 clk cycles after it is on the pins.
 
 ======= ========== ====== =========================================================
 offset  name       access fields
@@ -527,7 +563,9 @@ offset  name       access fields
 0x04    POLICY     RW     15:0 region policy, bit r for region r, 1 UPDATE,
                           0 INVALIDATE, reset 0
 0x08    STATUS     RO     0 ready, 2:1 open epoch, 8:3 free release contexts,
-                          9 a release waits in the release queue, 10 a
+                          9 a release waits in the release queue, for a
+                          free context or for its turn (one admission per
+                          cycle, none in a cycle that binds an epoch), 10 a
                           release waits for an epoch
 0x0C    STORES     RO     stores that reached the east pins
 0x10    REGISTERS  RO     REGISTER messages received
