@@ -212,3 +212,24 @@ own-checks:
 	@failed=""; for target in check-scan check-flat-timing check-targets check-bump-die; do \
 	    $(CHECKS_MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# ----------------------------------------------------------------------------
+# Setup and hold requirement at one SRAM macro input
+# ----------------------------------------------------------------------------
+# A report, not a check: the bank's routed netlist timed under MACRO_SDC,
+# with the library setup and hold requirement at MACRO_PIN and the worst
+# slack to it, at SS and FF. MACRO_TAG names the report, so that the same
+# pin under two SDCs can be set side by side.
+MACRO_PIN ?= u_sharer_pipe.g_macro[0].u_sram.u_ram/we_in
+MACRO_SDC ?= constraints/grout_bank.func.sdc
+MACRO_TAG ?= committed
+
+.PHONY: macro-window
+macro-window:
+	@mkdir -p $(CHECK_OUT)
+	@NETLIST=$(call check_netlist,grout_bank) PARASITICS=$(call check_parasitics,grout_bank) \
+	SDC=$(MACRO_SDC) PIN='$(MACRO_PIN)' CORNERS="slow fast" THREADS=$(PNR_THREADS) \
+	CLK_PERIOD=$(CLK_PERIOD) REPORT=$(CHECK_OUT)/macro_window.$(MACRO_TAG).txt \
+	    $(PNR) -no_init -exit scripts/macro_window.tcl > $(CHECK_OUT)/macro_window.$(MACRO_TAG).log 2>&1 || \
+	    { tail -n 20 $(CHECK_OUT)/macro_window.$(MACRO_TAG).log; exit 1; }
+	@cat $(CHECK_OUT)/macro_window.$(MACRO_TAG).txt
