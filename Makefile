@@ -178,12 +178,15 @@ release:
 	    $(foreach config,$(TOP_CONFIGS),release-$(config)) || status=1; \
 	exit $$status
 
-# Figures of builds side by side for the run records, as LABEL=BUILD pairs
-RELEASE_TABLE_BUILDS ?= 2.1=$(BUILD)
+# Figures of builds side by side for the run records, as LABEL=BUILD pairs,
+# after the columns of committed run records, as LABEL=FILE pairs
+RELEASE_TABLE_BUILDS  ?= 2.2=$(BUILD)
+RELEASE_TABLE_RECORDS ?=
 
 .PHONY: release-table
 release-table:
-	python3 scripts/release_table.py $(foreach build,$(RELEASE_TABLE_BUILDS),--build $(build))
+	python3 scripts/release_table.py $(foreach record,$(RELEASE_TABLE_RECORDS),--record $(record)) \
+	    $(foreach build,$(RELEASE_TABLE_BUILDS),--build $(build))
 
 # --------------------------------------------------------------------------
 # IR feed points at the bumps

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# release_table.py : figures of two builds side by side
+# release_table.py : figures of builds and of committed run records side by side
 # ============================================================================
 
 import argparse
@@ -104,6 +104,35 @@ def read_clock(build, grade):
     return figures
 
 
+def read_record(path, label, keys):
+    """Columns headed LABEL in the tables of a committed run record, by title
+    and by the first KEYS cells of each row, so that a build that no longer
+    exists can still be set beside a new one."""
+    if not path.is_file():
+        raise Missing(f"no record {path}")
+    lines = path.read_text().splitlines()
+    tables = {}
+    index = 0
+    while index < len(lines) - 4:
+        title, blank, rule, header = lines[index:index + 4]
+        if blank == "" and re.fullmatch(r"=+( =+)+", rule) and lines[index + 4] == rule:
+            starts = [match.start() for match in re.finditer(r"=+", rule)]
+            def cells(line):
+                return [line[start:end].strip() for start, end in zip(starts, starts[1:] + [None])]
+            names = cells(header)
+            if label in names:
+                column = names.index(label)
+                rows = {}
+                index += 5
+                while index < len(lines) and lines[index] != rule:
+                    row = cells(lines[index])
+                    rows[tuple(row[:keys])] = row[column]
+                    index += 1
+                tables[title] = rows
+        index += 1
+    return tables
+
+
 def table(title, header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = " ".join("=" * width for width in widths)
@@ -114,14 +143,44 @@ def table(title, header, rows):
     return "\n".join(lines)
 
 
+def merged(records, builds, title, header, rows):
+    """The table with each record's column set before the builds' columns.
+    A row that a record lacks fails the table."""
+    keys = len(header) - len(builds)
+    labels = []
+    columns = []
+    for label, path in records:
+        tables = read_record(path, label, keys)
+        if title not in tables:
+            raise Missing(f"no table '{title}' with a column {label} in {path}")
+        column = []
+        for row in rows:
+            key = tuple(row[:keys])
+            if key not in tables[title]:
+                raise Missing(f"no row {' / '.join(key)} in '{title}' of {path}")
+            column.append(tables[title][key])
+        labels.append(label)
+        columns.append(column)
+    header = header[:keys] + labels + header[keys:]
+    rows = [row[:keys] + [column[number] for column in columns] + row[keys:]
+            for number, row in enumerate(rows)]
+    return table(title, header, rows)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", action="append", required=True, metavar="LABEL=DIR")
+    parser.add_argument("--record", action="append", default=[], metavar="LABEL=FILE",
+                        help="a column of a committed run record, set before the builds")
     arguments = parser.parse_args()
     builds = []
     for entry in arguments.build:
         label, _, folder = entry.partition("=")
         builds.append((label, Path(folder)))
+    records = []
+    for entry in arguments.record:
+        label, _, path = entry.partition("=")
+        records.append((label, Path(path)))
 
     out = []
     try:
@@ -133,7 +192,7 @@ def main():
                     for _, build in builds:
                         row.append(f"{figure(read_report(build, level + suffix), key):.2f}")
                     rows.append(row)
-        out.append(table("Power at TT on the workload window, mW.", ["grade", "level", "group"] +
+        out.append(merged(records, builds, "Power at TT on the workload window, mW.", ["grade", "level", "group"] +
                          [label for label, _ in builds], rows))
 
         rows = []
@@ -144,7 +203,7 @@ def main():
                     for _, build in builds:
                         row.append(f"{rail_drops(read_report(build, level + suffix))[rail]:.2f}%")
                     rows.append(row)
-        out.append(table("Static IR drop per rail.", ["grade", "level", "rail"] + [label for label, _ in builds], rows))
+        out.append(merged(records, builds, "Static IR drop per rail.", ["grade", "level", "rail"] + [label for label, _ in builds], rows))
 
         rows = []
         for grade, suffix in GRADES:
@@ -159,7 +218,7 @@ def main():
                 for _, build in builds:
                     row.append(f"{read_flat(build, '1067' if suffix else '937')[name]:+.1f}")
                 rows.append(row)
-        out.append(table("Worst slack, ps.", ["grade", "level", "check"] + [label for label, _ in builds], rows))
+        out.append(merged(records, builds, "Worst slack, ps.", ["grade", "level", "check"] + [label for label, _ in builds], rows))
 
         rows = []
         for level in LEVELS + ["flat"]:
@@ -176,7 +235,7 @@ def main():
                 for _, build in builds:
                     row.append(f"{figure(read_report(build, level), 'utilisation_pct'):.1f}%")
                 rows.append(row)
-        out.append(table("Cells of the final netlists.", ["level", "figure"] + [label for label, _ in builds], rows))
+        out.append(merged(records, builds, "Cells of the final netlists.", ["level", "figure"] + [label for label, _ in builds], rows))
 
         rows = []
         for grade, suffix in GRADES:
@@ -186,7 +245,7 @@ def main():
                     for _, build in builds:
                         row.append(f"{read_clock(build, '1067' if suffix else '937')[name][index]:.1f}")
                     rows.append(row)
-        out.append(table("Flat clock arrivals and skew, ps.", ["grade", "corner", "figure"] +
+        out.append(merged(records, builds, "Flat clock arrivals and skew, ps.", ["grade", "corner", "figure"] +
                          [label for label, _ in builds], rows))
     except Missing as error:
         print(f"RELEASE TABLE FAIL: {error}", file=sys.stderr)
