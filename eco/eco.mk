@@ -7,7 +7,12 @@
 # and testbench, and a script eco/NAME/grout_dir.tcl that rewires spare cells
 # of the routed top in metal only, judged by signoff/grout_dir_eco.toml and
 # designs/grout_dir_eco.json. The partitions are not touched. Release 1.2
-# was made this way and has since been folded into the RTL.
+# was made this way (ECO=zero_enable_store) and has since been folded into
+# the RTL. Its patches, script, sign-off configuration and design
+# description stay in eco/zero_enable_store for reference: they run at
+# commit 30507a2, where the configuration and description stood in signoff/
+# and designs/. No later layout needs them, and neither the build nor CI
+# reads them.
 ECO_PATCHES   := $(addprefix eco/$(ECO)/,rtl.patch model.patch bench.patch)
 ECO_SCRIPT    := eco/$(ECO)/grout_dir.tcl
 ECO_LEVEL_DIR := $(ECO_BUILD)/grout_dir
