@@ -58,5 +58,36 @@ foreach corner $corners {
         incr found
     }
 }
+# The worst path into any macro input pin other than the clocks (clk,
+# rclk, wclk), at each corner, so that the change is judged at every macro
+# input
+set macro_inputs {}
+foreach instance [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    foreach input [get_pins -of_objects $instance -filter "direction == input"] {
+        if {![string match *clk [get_property $input lib_pin_name]]} {
+            lappend macro_inputs $input
+        }
+    }
+}
+if {![llength $macro_inputs]} {
+    puts "MACRO WINDOW FAIL: no macro input pins"
+    exit 1
+}
+foreach corner $corners {
+    foreach {kind check} {max setup min hold} {
+        set paths [find_timing_paths -to $macro_inputs -path_delay $kind -corner $corner]
+        if {[llength $paths] != 1} {
+            puts "MACRO WINDOW FAIL: no $check path into the macro inputs at $corner"
+            exit 1
+        }
+        set path [lindex $paths 0]
+        set line [format "%-4s %-5s worst of %d macro inputs: slack %.1f ps at %s" \
+                      $corner_tag($corner) $check [llength $macro_inputs] \
+                      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        puts $line
+        puts $report $line
+        incr found
+    }
+}
 close $report
 puts "MACRO WINDOW: $found figures"
