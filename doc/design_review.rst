@@ -487,3 +487,60 @@ findings are listed below.
        2.1.
      - Route-9 power instance list of the bank. The own target check of
        checks-10 counts no SLVT cell in the bank.
+
+8 Release 2.2
+=============
+
+Release 2.2 restores two checks of release 2.1 that were weaker than the
+specification and the integration notes state. The constraints and the
+workload run of release 2.1 were set against those documents, and each
+finding below was shown on a case. A finding is moderate when a check
+claimed in the documents did not run as stated. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Section 11.2 gives the bank's macro inputs 55 ps of hold with the
+       10% derate of a typical-only view, and the integration notes
+       (sections 4 and 9.1) say that the SRAM macros are timed under a
+       10% derate at every corner. The constraints derated the macros
+       with ``-cell_delay`` alone, which widens their clock-to-read-data
+       arcs but no timing check. A flip-flop into ``fakeram_256x128``
+       ``we_in`` kept the view's 50 ps setup and 50 ps hold requirement
+       at SS and FF, in the layout flow, the sign-off runs and the flat
+       check.
+     - moderate
+     - The constraints add ``-late 1.10 -cell_check`` (setup) and
+       ``-early 1.10 -cell_check`` (hold) on both macros' library cells.
+       An early check factor below 1 would shorten the hold window. Every
+       level was laid out again and signed off at both grades.
+     - ``make macro-window`` on the bank of route-11: at sharer macro 0's
+       ``we_in`` the library setup and hold requirement is 55.0 ps at SS
+       and FF under the committed constraints, and 50.0 ps under those
+       of bc51d56 on the same layout. Worst of the 694 macro inputs:
+       hold +18.2 ps at FF, setup +111.2 ps at SS at 937.5 ps. Slack
+       checks of all six configurations in route-11.
+   * - C2
+     - Integration notes section 5 gives the packet-lane credit return at
+       which a lane sustains one packet per cycle and says that the
+       workload run confirms it. The workload run pulsed every packet
+       credit 2 cycles after its packet, and no run measured the rate at
+       the stated return. The stated return itself was 6 cycles, one more
+       than the RTL sustains: the block takes a credit into use three
+       cycles after its pulse, and at a 6-cycle return a lane carries 8
+       packets in 9 cycles.
+     - moderate
+     - The locked testbench's packet phase now returns each credit 5
+       cycles after its packet, and the integration notes give the
+       three-cycle use and the 5-cycle return. The RTL is unchanged.
+     - Workload run of the top's and the engine's benches at both grades
+       in route-11: 2000 packets per kcycle. Mutants of the top and the
+       engine at both grades in route-11.

@@ -466,6 +466,8 @@ SS      checks-9  288.8 ps   372.1 ps   68.0 ps   83.3 ps       50.4 ps
 FF      checks-9  170.2 ps   229.2 ps   50.8 ps   59.0 ps       39.1 ps
 SS      checks-10 301.6 ps   386.0 ps   71.7 ps   84.4 ps       50.2 ps
 FF      checks-10 179.3 ps   242.8 ps   56.7 ps   63.6 ps       42.5 ps
+SS      checks-11 320.9 ps   413.7 ps   75.5 ps   92.7 ps       56.2 ps
+FF      checks-11 197.4 ps   256.8 ps   52.4 ps   59.4 ps       36.8 ps
 ======= ========= ========== ========== ========= ============= ==============
 
 The mean arrivals at SS moved as follows.
@@ -511,7 +513,16 @@ to 386.0 ps at SS, the skew is 71.7 ps at SS and 56.7 ps at FF, and the
 worst boundary pair is 23.1 ps at SS and 26.8 ps at FF, between the top's
 ``u_ingress`` and the engine's acknowledgment inputs. The macro clock pins'
 mean arrival lies 1.1 to 1.2 ps after that of their bank's flip-flops at
-SS, and the top's port registers lie within 14.8 ps of its mean.
+SS, and the top's port registers lie within 14.8 ps of its mean. Run
+checks-11 measured the layouts of release 2.2 (route-11), whose bank and
+top were laid out again under the macros' derated checks. The flat
+arrivals lie 320.9 to 413.7 ps at SS, the skew is 75.5 ps at SS and
+52.4 ps at FF, and the worst boundary pair is 24.8 ps at SS and 21.7 ps at
+FF. The macro clock pins' mean arrival lies 0.5 ps before that of
+their bank's flip-flops at SS and 2.1 ps after it at FF. The top's port
+registers lie within 21.5 ps of its mean at SS, over the 15 ps of section
+6.3; the sign-off command's port skew limit (5% of 937.5 ps) passes, and
+what widened the spread was not examined.
 
 6.8 Macro clock gates
 ---------------------
@@ -1171,8 +1182,12 @@ flat, because the repair's 16 ps margin and the clock skew between the
 two ends of each scan link add to the estimate. With the -20 ps budget and the
 engine's chains ordered by clock gate (section 10), the layouts of
 route-10 came to 4.71% in the bank, 3.53% in the engine, 3.47% at the
-top and 3.72% flat. The bank's macro inputs
-need 50 ps of hold (55 ps with the 10% derate of a typical-only view).
+top and 3.72% flat. With the macros' hold windows at 55 ps (release 2.2),
+route-11 came to 6.52% in the bank, 3.53% in the engine, 3.68% at the
+top and 4.12% flat. The bank's macro inputs
+need 50 ps of hold (55 ps with the 10% derate of a typical-only view,
+which the constraints apply to the macros' setup and hold checks at every
+corner; the worst of the 694 holds by +18.2 ps at FF in route-11).
 Their clock gates are leaves of the bank's tree, balanced against its
 flip-flops, so the macro clock pins are clocked with the registers that
 drive the macro inputs and the 694 macro inputs need few hold cells.
