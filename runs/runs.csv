@@ -83,3 +83,9 @@ route-10,2026-12-27,grout_dir,signoff,0.1884,0.000,0.0121,0,0,4283.1,24938,relea
 checks-10,2026-12-27,flat,own checks,0.0488,0.000,0.0118,,,11866.1,78677,own checks of route-10 at both grades pass (final-937 and final-1067); flat setup +48.8 ps joint / +48.9 ps single at 1066.7 MHz and +177.9 / +178.0 at 937.5 MHz; hold FF +11.8 ps; hold cells 3.72%; SLVT 1.33%; skew 71.7 ps SS
 handoff-10,2026-12-27,grout_dir,handoff,,,,,,,,release 2.1 views at eae6d78 with SDC per mode and grade: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
 release-8,2026-12-27,grout_dir,release,0.0593,0.000,0.0121,0,0,4283.1,24938,release 2.1: the release bars of make release on the route-10 build at eae6d78; SIGNOFF PASS at all six configurations (partitions 126.8 min and tops 92.2 min); started by hand in the order of make release
+route-11,2026-12-27,grout_bank,signoff,0.2176,0.000,0.0182,0,0,527.1,3603,release 2.2 run of record at 2862006 (243 min; make exited 2 as the top's 937.5 MHz run was killed for memory); SIGNOFF PASS at both grades (run again whole with the lock); macro setup and hold checks derated 10%: 55 ps windows; worst macro input hold +18.2 ps at FF; 29.37 / 33.36 mW; +88.5 ps setup at 1066.7 MHz; hold cells 6.52%; mutants 30/30 and 19/20
+route-11,2026-12-27,grout_engine,signoff,0.1723,0.000,0.0175,0,0,5500.7,39831,release 2.2 at 2862006; SIGNOFF PASS at both grades with the lock not applicable (no locked files beside the clone); lock checked alone and in release-9; figures equal to route-10; mutants 27/30 and 26/30 with the 5-cycle credit return
+route-11,2026-12-27,grout_dir,signoff,0.1875,0.000,0.0117,0,0,4278.3,24783,release 2.2 at 2862006; SIGNOFF PASS at 1066.7 MHz in the run of record and at 937.5 MHz in a second run alone on the same build; 149.70 mW at 1066.7 MHz; IR VDD 1.91% at 1066.7 MHz; port registers within 21.5 ps of the mean (plan 15 ps); packets 2000 per kcycle at a 5-cycle credit return; mutants 27/30 and 27/30
+checks-11,2026-12-27,flat,own checks,0.0488,0.000,0.0117,,,11887.3,79026,own checks of route-11 at both grades pass (final-937 and final-1067); flat setup +48.8 ps joint / +48.9 ps single at 1066.7 MHz and +177.9 at 937.5 MHz; hold FF +11.7 ps; hold cells 4.12%; SLVT 1.39%; skew 75.5 ps SS; macro-window 55.0 ps against 50.0 ps under the constraints of bc51d56
+handoff-11,2026-12-27,grout_dir,handoff,,,,,,,,release 2.2 views at 2862006 with SDC per mode and grade: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
+release-9,2026-12-27,grout_dir,release,0.1875,0.000,0.0117,0,0,4278.3,24783,release 2.2: the release bars of make release on the route-11 build at 2862006; SIGNOFF PASS at all six configurations; release-grout_dir run again alone after the second sign-off run of grout_dir had recorded its figures

@@ -7,18 +7,18 @@ grout_bank,bench_operations_per_kcycle,364
 grout_bank,bench_sustained_end_ns,8918.3
 grout_bank,bench_sustained_start_ns,390.3
 grout_bank,bench_walks_per_kcycle,1000
-grout_bank,cell_area_um2,520.579
+grout_bank,cell_area_um2,527.067
 grout_bank,core_area_um2,11717.5
 grout_bank,die_area_um2,12673.7
 grout_bank,excepted_endpoints,0
 grout_bank,exceptions,2
-grout_bank,hold_slack_ns,0.01873
+grout_bank,hold_slack_ns,0.018242
 grout_bank,period_ns,1.0666
-grout_bank,power_mw,29.3949
-grout_bank,setup_slack_ns,0.206063
-grout_bank,synth_cells,2242
+grout_bank,power_mw,29.3748
+grout_bank,setup_slack_ns,0.217574
+grout_bank,synth_cells,2246
 grout_bank,timed_endpoints,4794
-grout_bank,wire_length_um,66771.9
+grout_bank,wire_length_um,67291
 grout_bank_1067,bench_closes_per_kcycle,6
 grout_bank_1067,bench_cycles,8487
 grout_bank_1067,bench_marks_per_kcycle,1000
@@ -27,18 +27,18 @@ grout_bank_1067,bench_operations_per_kcycle,364
 grout_bank_1067,bench_sustained_end_ns,7847.4
 grout_bank_1067,bench_sustained_start_ns,343.4
 grout_bank_1067,bench_walks_per_kcycle,1000
-grout_bank_1067,cell_area_um2,520.579
+grout_bank_1067,cell_area_um2,527.067
 grout_bank_1067,core_area_um2,11717.5
 grout_bank_1067,die_area_um2,12673.7
 grout_bank_1067,excepted_endpoints,0
 grout_bank_1067,exceptions,2
-grout_bank_1067,hold_slack_ns,0.01873
+grout_bank_1067,hold_slack_ns,0.018242
 grout_bank_1067,period_ns,0.9375
-grout_bank_1067,power_mw,33.3802
-grout_bank_1067,setup_slack_ns,0.076963
-grout_bank_1067,synth_cells,2242
+grout_bank_1067,power_mw,33.3574
+grout_bank_1067,setup_slack_ns,0.088474
+grout_bank_1067,synth_cells,2246
 grout_bank_1067,timed_endpoints,4794
-grout_bank_1067,wire_length_um,66771.9
+grout_bank_1067,wire_length_um,67291
 grout_dir,bench_ack_end_ns,4829
 grout_dir,bench_ack_per_kcycle,2000
 grout_dir,bench_ack_start_ns,3763
@@ -53,19 +53,19 @@ grout_dir,bench_store_end_ns,1572
 grout_dir,bench_store_latency_cycles,4
 grout_dir,bench_store_per_kcycle,1000
 grout_dir,bench_store_start_ns,506
-grout_dir,cell_area_um2,4283.11
+grout_dir,cell_area_um2,4278.33
 grout_dir,core_area_um2,76576.7
 grout_dir,die_area_um2,76576.7
 grout_dir,excepted_endpoints,596
 grout_dir,exceptions,10
-grout_dir,hold_slack_ns,0.012097
+grout_dir,hold_slack_ns,0.0117
 grout_dir,max_delays_ns,5.0666
 grout_dir,period_ns,1.0666
-grout_dir,power_mw,131.839
-grout_dir,setup_slack_ns,0.188419
+grout_dir,power_mw,131.832
+grout_dir,setup_slack_ns,0.18751
 grout_dir,synth_cells,15033
 grout_dir,timed_endpoints,32428
-grout_dir,wire_length_um,288354
+grout_dir,wire_length_um,287134
 grout_dir_1067,bench_ack_end_ns,4261
 grout_dir_1067,bench_ack_per_kcycle,2000
 grout_dir_1067,bench_ack_start_ns,3323
@@ -80,19 +80,19 @@ grout_dir_1067,bench_store_end_ns,1394
 grout_dir_1067,bench_store_latency_cycles,4
 grout_dir_1067,bench_store_per_kcycle,1000
 grout_dir_1067,bench_store_start_ns,456
-grout_dir_1067,cell_area_um2,4283.11
+grout_dir_1067,cell_area_um2,4278.33
 grout_dir_1067,core_area_um2,76576.7
 grout_dir_1067,die_area_um2,76576.7
 grout_dir_1067,excepted_endpoints,596
 grout_dir_1067,exceptions,10
-grout_dir_1067,hold_slack_ns,0.012097
+grout_dir_1067,hold_slack_ns,0.0117
 grout_dir_1067,max_delays_ns,4.9375
 grout_dir_1067,period_ns,0.9375
-grout_dir_1067,power_mw,149.711
-grout_dir_1067,setup_slack_ns,0.059319
+grout_dir_1067,power_mw,149.703
+grout_dir_1067,setup_slack_ns,0.05841
 grout_dir_1067,synth_cells,15033
 grout_dir_1067,timed_endpoints,32428
-grout_dir_1067,wire_length_um,288354
+grout_dir_1067,wire_length_um,287134
 grout_engine,bench_ack_end_ns,4829
 grout_engine,bench_ack_per_kcycle,2000
 grout_engine,bench_ack_start_ns,3763
