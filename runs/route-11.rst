@@ -1,7 +1,6 @@
-===============================================================================
-route-11: release 2.2, SRAM macro checks derated and the packet rate at a
-5-cycle credit return, of record
-===============================================================================
+============================================================================
+route-11: release 2.2, derated SRAM macro checks and a 5-cycle credit return
+============================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
 2862006 with an empty build folder, on a new machine whose build cache was
