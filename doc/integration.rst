@@ -40,6 +40,12 @@ release commit   change
 2.0     8e0e8cc  the 1066.7 MHz speed grade: one new layout per level,
                  signed off at 937.5 and 1066.7 MHz, with the change of
                  release 1.2 in the RTL
+2.1     eae6d78  gated SRAM clocks in the banks and a -20 ps partition
+                 hold budget: lower power, every level laid out again
+2.2     2862006  the SRAM macros' setup and hold checks derated by 10%
+                 as their delays are, every level laid out again; the
+                 workload run measures the packet rate at a 5-cycle
+                 credit return; RTL unchanged
 ======= ======== ==========================================================
 
 Release 1.2 changes one behaviour at the ports. A store whose 32 byte
@@ -62,8 +68,15 @@ Release 2.1 keeps the function, ports, pins, outline and port budgets of
 release 2.0 and lowers the block's power. Each SRAM clock pin of a bank
 is gated by its own enable, the partitions' internal hold budget is
 -20 ps, and every level was laid out again, so its views replace those of
-release 2.0. The figures of this datasheet come from the layouts of
-commit eae6d78 (runs route-10, checks-10 and handoff-10) unless another
+release 2.0.
+
+Release 2.2 keeps the function, ports, pins, outline, budgets and RTL of
+release 2.1. The constraints now derate the setup and hold checks of the
+typical-only SRAM macros by 10%, as they derate the macros' delays, so
+every macro input needs 55 ps of setup and of hold at every corner, and
+every level was laid out again under them; its views replace those of
+release 2.1. The figures of this datasheet come from the layouts of
+commit 2862006 (runs route-11, checks-11 and handoff-11) unless another
 run is named beside them.
 
 2 Clocks
@@ -99,18 +112,19 @@ The port budgets count from the mean clock arrival at the top's own
 registers, not from the clock pin. The neighbours' registers that launch
 into or capture from the ports must therefore be clocked at that arrival,
 which is given below in ps after the edge at the pin (hand-off constraints
-of run handoff-10, the same at both grades).
+of run handoff-11, the same at both grades).
 
 ====== ======= =======
 clock  SS      FF
 ====== ======= =======
-clk    340.9   202.0
-hclk   169.3   102.6
+clk    363.7   220.4
+hclk   167.4   100.8
 ====== ======= =======
 
-The top's port registers lie within 14.8 ps of the mean (sign-off run of
-route-10), inside the 15 ps that the design specification plans (section
-6.3). A neighbour clocked later loses setup time from its own share of
+The top's port registers lie within 21.5 ps of the mean at SS and 13.2 ps
+at FF (sign-off runs of route-11), over the 15 ps that the design
+specification plans (section 6.3) and inside the sign-off limit of 5% of
+the faster grade's period (46.9 ps). A neighbour clocked later loses setup time from its own share of
 the budget. A neighbour clocked earlier eats into the block's hold margin,
 because the minimum delays at the ports are 0 ps. The top's Liberty views
 carry this latency in their arcs, so a tile timed with them sees the
@@ -119,19 +133,19 @@ alignment directly.
 2.3 Insertion delay
 -------------------
 
-.. clock table, written by scripts/clock_table.tcl from run checks-10
+.. clock table, written by scripts/clock_table.tcl from run checks-11
 
 The insertion delay from each clock pin to its flip-flops and macro clock
-pins is given below in ps, as read on the flat assembly in run checks-10
+pins is given below in ps, as read on the flat assembly in run checks-11
 (functional mode). Skew is taken with the common clock path credited.
 
 ====== ====== ====== ========== ========== ========
 clock  corner sinks  earliest   latest     skew
 ====== ====== ====== ========== ========== ========
-clk    SS     16195  301.6      386.0      71.7
-clk    FF     16195  179.3      242.8      56.7
-hclk   SS     107    154.9      184.3      17.5
-hclk   FF     107    93.3       113.1      13.2
+clk    SS     16195  320.9      413.7      75.5
+clk    FF     16195  197.4      256.8      52.4
+hclk   SS     107    154.1      180.9      14.8
+hclk   FF     107    92.7       110.2      10.8
 ====== ====== ====== ========== ========== ========
 
 .. end of clock table
@@ -251,12 +265,14 @@ Every input is driven by BUFx2_ASAP7_75t_R and every output carries 10 fF.
 ``scan_en`` and ``scan_mode`` are held by case analysis, at 0 in func mode
 and at 1 in shift mode, and have no budget. The reset pins are bounded as
 section 3.3 gives. Cells and wires are derated by 5% early and late, and
-the SRAM macros by 10% because they have a typical view only.
+the SRAM macros by 10% because they have a typical view only: their delay
+arcs by 0.90 early and 1.10 late, and their setup and hold checks by 1.10,
+which widens each window from the view's 50 ps to 55 ps.
 
 Inside the block every partition port has a maximum delay of 562.5 ps and
 a minimum of -20 ps, in both modes, counted from the partition's own mean
-register arrival. That arrival is 172.5 ps at SS and 101.8 ps at FF in a
-bank, and 223.9 ps and 135.4 ps in the engine (run handoff-10). The design
+register arrival. That arrival is 163.5 ps at SS and 91.9 ps at FF in a
+bank, and 223.9 ps and 135.4 ps in the engine (run handoff-11). The design
 specification derives these budgets (section 7.2).
 
 5 Credits and obligations
@@ -354,64 +370,64 @@ figures at the bumps of section 6.1 are listed below for both grades.
 ========= ================================ =========== ========== ==========
 level     window                           power       VDD        VSS
 ========= ================================ =========== ========== ==========
-top       store phase, 937.5 MHz           131.8 mW    1.65%      1.35%
-top       store phase, 1066.7 MHz          149.7 mW    1.87%      1.54%
-bank      sustained phase, 937.5 MHz       29.4 mW     0.35%      0.39%
-bank      sustained phase, 1066.7 MHz      33.4 mW     0.39%      0.44%
+top       store phase, 937.5 MHz           131.8 mW    1.68%      1.31%
+top       store phase, 1066.7 MHz          149.7 mW    1.91%      1.49%
+bank      sustained phase, 937.5 MHz       29.4 mW     0.53%      0.30%
+bank      sustained phase, 1066.7 MHz      33.4 mW     0.60%      0.35%
 engine    packet phase, 937.5 MHz          5.06 mW     0.16%      0.15%
 engine    packet phase, 1066.7 MHz         5.74 mW     0.18%      0.17%
 ========= ================================ =========== ========== ==========
 
 At 149.7 mW each rail carries 214 mA, 7.9 mA a bump on average (run
-route-10). The bank's worst drop lies at its dirty macro (VDD) and at a
-clock buffer (``clkbuf_1_0__f_clk``, VSS), and the top's at the output
-buffers of the east edge near y = 218 um. At 1066.7 MHz the top's drop is
-0.13% under its 2%.
+route-11). The bank's worst drop lies at the root buffer of a gated clock
+(``clkbuf_0__1312_``, VDD) and at its dirty macro (VSS), and the top's at
+the output buffers of the east edge near y = 218 um. At 1066.7 MHz the
+top's drop is 0.09% under its 2%.
 A bump grid other than that of section 6.1 needs the analysis repeated.
 
 7 Clock insertion delay
 =======================
 
-.. insertion-delay table, written by scripts/clock_table.tcl from run checks-10
+.. insertion-delay table, written by scripts/clock_table.tcl from run checks-11
 
 The insertion delay at each group of sinks is given below in ps, as min,
-mean and max of the mean of early and late arrival, from run checks-10. The
+mean and max of the mean of early and late arrival, from run checks-11. The
 registers facing a partition are the top's registers at the other end of
 its port paths.
 
 ======================================== ======================= ======================= ======
 sinks                                    SS min / mean / max     FF min / mean / max     count
 ======================================== ======================= ======================= ======
-u_bank0 input port registers             333.3 / 335.5 / 338.2   204.8 / 207.1 / 209.6   78
-u_bank0 output port registers            333.7 / 339.6 / 340.6   206.0 / 209.0 / 211.3   217
-u_bank0 macro clock pins                 335.5 / 338.6 / 341.7   206.3 / 208.6 / 210.5   6
-u_bank0 all flip-flops                   333.3 / 337.4 / 340.6   204.8 / 207.9 / 211.3   732
-registers facing u_bank0                 337.7 / 351.4 / 357.1   200.2 / 217.0 / 222.9   295
-u_bank1 input port registers             341.0 / 343.1 / 345.9   205.6 / 207.8 / 210.3   78
-u_bank1 output port registers            341.3 / 347.2 / 348.2   206.8 / 209.7 / 212.1   217
-u_bank1 macro clock pins                 343.1 / 346.2 / 349.4   207.1 / 209.4 / 211.3   6
-u_bank1 all flip-flops                   341.0 / 345.1 / 348.2   205.6 / 208.7 / 212.1   732
-registers facing u_bank1                 341.2 / 353.3 / 356.6   197.2 / 216.0 / 223.6   295
-u_bank2 input port registers             331.3 / 333.5 / 336.2   203.3 / 205.5 / 208.1   78
-u_bank2 output port registers            331.7 / 337.6 / 338.6   204.5 / 207.5 / 209.8   217
-u_bank2 macro clock pins                 333.5 / 336.6 / 339.7   204.8 / 207.1 / 209.0   6
-u_bank2 all flip-flops                   331.3 / 335.4 / 338.6   203.3 / 206.4 / 209.8   732
-registers facing u_bank2                 330.5 / 350.2 / 357.3   193.0 / 215.7 / 222.7   295
-u_bank3 input port registers             344.0 / 346.1 / 348.9   210.9 / 213.1 / 215.6   78
-u_bank3 output port registers            344.3 / 350.2 / 351.2   212.1 / 215.0 / 217.4   217
-u_bank3 macro clock pins                 346.1 / 349.2 / 352.4   212.4 / 214.7 / 216.6   6
-u_bank3 all flip-flops                   344.0 / 348.1 / 351.2   210.9 / 214.0 / 217.4   732
-registers facing u_bank3                 338.8 / 352.7 / 357.4   201.6 / 217.9 / 223.9   295
-u_engine input port registers            343.5 / 353.9 / 357.4   215.4 / 219.8 / 223.4   983
-u_engine output port registers           343.6 / 353.5 / 357.3   215.4 / 220.6 / 223.9   204
-u_engine all flip-flops                  343.5 / 354.0 / 358.3   214.1 / 220.4 / 226.2   6252
-registers facing u_engine                331.5 / 343.3 / 351.2   195.5 / 208.8 / 217.4   1187
-top flip-flops on clk                    327.2 / 340.9 / 355.7   193.0 / 202.0 / 213.0   6991
-top flip-flops on hclk                   167.1 / 169.3 / 171.2   100.1 / 102.6 / 105.6   107
+u_bank0 input port registers             362.0 / 364.2 / 367.3   221.1 / 223.3 / 224.7   78
+u_bank0 output port registers            361.9 / 366.5 / 369.8   217.3 / 222.3 / 224.9   217
+u_bank0 macro clock pins                 362.1 / 364.7 / 368.2   222.4 / 224.4 / 226.8   6
+u_bank0 all flip-flops                   360.8 / 365.2 / 369.8   217.3 / 222.3 / 224.9   732
+registers facing u_bank0                 365.6 / 375.7 / 379.3   218.8 / 232.5 / 236.3   295
+u_bank1 input port registers             372.2 / 374.4 / 377.5   226.6 / 228.7 / 230.2   78
+u_bank1 output port registers            372.0 / 376.6 / 380.0   222.8 / 227.7 / 230.3   217
+u_bank1 macro clock pins                 372.2 / 374.9 / 378.4   227.8 / 229.9 / 232.3   6
+u_bank1 all flip-flops                   371.0 / 375.4 / 380.0   222.8 / 227.8 / 230.3   732
+registers facing u_bank1                 354.0 / 374.9 / 378.9   216.5 / 230.5 / 237.1   295
+u_bank2 input port registers             357.5 / 359.7 / 362.8   216.9 / 219.1 / 220.5   78
+u_bank2 output port registers            357.4 / 362.0 / 365.3   213.1 / 218.1 / 220.7   217
+u_bank2 macro clock pins                 357.5 / 360.2 / 363.7   218.2 / 220.3 / 222.7   6
+u_bank2 all flip-flops                   356.3 / 360.7 / 365.3   213.1 / 218.2 / 220.7   732
+registers facing u_bank2                 351.7 / 373.4 / 379.6   214.7 / 230.2 / 236.1   295
+u_bank3 input port registers             362.7 / 364.9 / 368.0   223.0 / 225.2 / 226.6   78
+u_bank3 output port registers            362.6 / 367.2 / 370.5   219.2 / 224.2 / 226.8   217
+u_bank3 macro clock pins                 362.8 / 365.4 / 368.9   224.3 / 226.3 / 228.7   6
+u_bank3 all flip-flops                   361.5 / 365.9 / 370.5   219.2 / 224.2 / 226.8   732
+registers facing u_bank3                 351.3 / 373.2 / 379.7   212.8 / 231.3 / 237.3   295
+u_engine input port registers            365.8 / 376.2 / 379.7   228.9 / 233.3 / 236.9   983
+u_engine output port registers           365.8 / 375.8 / 379.6   228.9 / 234.0 / 237.3   204
+u_engine all flip-flops                  365.8 / 376.2 / 380.5   227.6 / 233.9 / 239.6   6252
+registers facing u_engine                353.7 / 366.8 / 380.0   212.0 / 222.4 / 230.3   1187
+top flip-flops on clk                    346.6 / 363.7 / 386.4   212.0 / 220.4 / 233.5   6991
+top flip-flops on hclk                   166.7 / 167.4 / 168.9   99.5 / 100.8 / 102.9    107
 ======================================== ======================= ======================= ======
 
-The worst pair of port registers across a boundary is 23.1 ps apart at SS and
-26.8 ps at FF.
+The worst pair of port registers across a boundary is 24.8 ps apart at SS and
+21.7 ps at FF.
 
 .. end of insertion-delay table
 
@@ -496,7 +512,8 @@ comments.
 
 The bank's timing views are estimates at every corner, because
 fakeram_256x128 and fakeregfile_64x64 have a typical view only, which the
-bank is timed with at every corner under the 10% derate. No port arc of a
+bank is timed with at every corner under the 10% derate of its delays and
+checks. No port arc of a
 bank passes a macro pin (bank 0 at SS, run handoff-1), so the estimate
 lies in the bank's minimum period and inside timing.
 

@@ -17,35 +17,58 @@ which differ only in the clk period; one layout per level serves both.
 
 ## Status
 
-Release 2.1, power and area recovery at both grades. **The design is
-signed off at every level at both grades: one `make signoff` on a clean
-checkout of commit eae6d78 (run route-10) ended in SIGNOFF PASS for
-grout_bank, grout_engine, grout_dir, grout_bank_1067, grout_engine_1067
-and grout_dir_1067, and every own check passed at both grades (run
-checks-10).** `make handoff` then wrote and checked every view and read
-every level's abstract back (run handoff-10), and the release bars passed
-on all six configurations (run release-8).
+Release 2.2, the SRAM macros' timing checks derated and the packet rate
+measured at the stated credit return. **The design is signed off at every
+level at both grades on the layouts of one `make signoff` on a clean
+checkout of commit 2862006 (run route-11): SIGNOFF PASS for grout_bank,
+grout_engine, grout_dir, grout_bank_1067, grout_engine_1067 and
+grout_dir_1067, and every own check passed at both grades (run
+checks-11).** That `make signoff` itself ended in error, because the run
+of grout_dir was killed for want of memory while four top runs shared the
+machine; grout_dir was then signed off alone by the same command on the
+same build. The four partition runs had no locked files beside the clone
+when they started, so their lock check was not applicable: the banks were
+signed off again whole with it, and the engine's lock was checked on its
+own and in its release runs (run route-11 gives each command). `make
+handoff` wrote and checked every view and read every level's abstract
+back (run handoff-11), and the release bars passed on all six
+configurations (run release-9).
 
-Release 2.1 keeps the outline, the ports, the function and the locked
-testbench of release 2.0. Each of the bank's six SRAM clock pins now sits
-behind a clock gate of its own, which runs the clock only in the cycles
-in which that port reads or writes (design specification, section 6.8).
-The partition hold budget is -20 ps at inputs and outputs, where it was
--40 ps (section 7.2). Every level's ECO stage swaps SLVT cells back to LVT
-where the setup slack allows, the bank bars SLVT clock gates, and the
-engine's scan chains keep the flip-flops behind one clock gate together
-(section 10). Against release 2.0, a bank takes 16.7% less power and the
-whole top 15.3% less at both grades, hold cells fall from 5.79% to 3.72%
-of the flat cell area, SLVT from 5.88% to 1.33% of the flat cells, and
-the engine's setup slack at 1066.7 MHz rises from +9.4 to +43.2 ps. The
-top's static drop at 1066.7 MHz (1.87% of VDD) misses the release's
-1.80% target; it is listed below.
+Release 2.2 keeps the RTL, the outline, the ports and the budgets of
+release 2.1. The constraints now derate the setup and hold checks of the
+typical-only SRAM macros by 10% at every corner, as they derate the
+macros' delays, so every macro input needs 55 ps of setup and of hold
+where the view gives 50 ps (design specification, section 11.2;
+integration notes, section 4). The bank and the top were laid out again
+under them; the engine, which has no macro, came out with the same
+figures and the same layout picture. The
+worst of the 694 macro inputs holds by +18.2 ps at FF, and the bank's
+hold cells rose from 4.71% to 6.52% of its cell area. The top's workload
+run now returns each packet-lane credit 5 cycles after its packet, the
+return that the integration notes give (section 5), and still measures
+2000 packets per kcycle at both grades; no mutant bar moved. The
+interface specification and the integration notes correct the packet
+lane's credit use (three cycles after the pulse), a bank's merge rate for
+alternate-parity registrations (two every three cycles), and state the
+points of resets, credits, lanes, the fence and the registers that they
+left open.
+
+Release 2.1 lowered the power: each of the bank's six SRAM clock pins
+sits behind a clock gate of its own, which runs the clock only in the
+cycles in which that port reads or writes (section 6.8), the partition
+hold budget is -20 ps at inputs and outputs (section 7.2), every level's
+ECO stage swaps SLVT cells back to LVT where the setup slack allows, the
+bank bars SLVT clock gates, and the engine's scan chains keep the
+flip-flops behind one clock gate together (section 10). The top's static
+drop at 1066.7 MHz (1.91% of VDD in release 2.2) misses release 2.1's
+1.80% target, and the top's port registers now lie within 21.5 ps of
+their mean arrival, over the plan's 15 ps; both are listed below.
 
 Release 2.0 is one new layout per level, closed at 937.5 ps and judged by
 six sign-off configurations on the same databases: grout_bank,
 grout_engine and grout_dir with the limits of the 937.5 MHz grade, and
 grout_bank_1067, grout_engine_1067 and grout_dir_1067 with those of the
-1066.7 MHz grade. Release 2.1 keeps that scheme. The constraints of the
+1066.7 MHz grade. Releases 2.1 and 2.2 keep that scheme. The constraints of the
 two grades differ in the clk period alone (and the top's reset and
 crossing bounds of one clk period); the IR analysis of the faster grade
 takes its macro powers from its limits and its logic power from the
@@ -71,19 +94,20 @@ unaffected.
 | 1.2 | 30507a2 | a store with no byte enables marks no line; 15 spare cells of the top rewired in metal only, no cell added, removed or moved, partitions unchanged | eco-3, release-5, handoff-7 (same layouts: eco-2 and release-4 on 7dde44f; first runs: eco-1, release-3, handoff-4 on 5919f83) |
 | 2.0 | 8e0e8cc | the 1066.7 MHz grade: every level laid out again at 937.5 ps and signed off at both grades; the change of release 1.2 folded into the RTL; partition budgets of 562.5 ps outside; the own flat timing judged with both timer settings; the bump die checked against the floorplan; the top repairs setup at placement | route-9, checks-9, release-7, handoff-9, model-2 (path classes: classes-1, place-3; first layout of 2.0, whose top had no repair at placement: route-8, checks-8, release-6, handoff-8 on deae3b4) |
 | 2.1 | eae6d78 | each bank SRAM clock pin behind a clock gate of its own; partition hold budget -20 ps; SLVT cells back to LVT on the routed databases and no SLVT clock gate in the bank; the engine's scan chains ordered by clock gate; row ends beside the dirty macro kept free; the own flat check classes every driver without parasitics at each corner | route-10, checks-10, release-8, handoff-10 (release 2.0 measured: power-2; trials in route-10) |
+| 2.2 | 2862006 | the SRAM macros' setup and hold checks derated by 10% (55 ps windows), bank and top laid out again; the workload run's packet phase returns each credit 5 cycles after its packet; RTL unchanged | route-11, checks-11, release-9, handoff-11 |
 
-Figures below come from release 2.1 (commit eae6d78, runs route-10 and
-checks-10, 170.9 minutes from a clean checkout). Run route-10 sets them
-beside release 2.0 (route-9 and checks-9) in a before-and-after table,
-and runs route-7 and eco-3 hold the figures of releases 1.1 and 1.2.
+Figures below come from release 2.2 (commit 2862006, runs route-11 and
+checks-11, from a clean checkout). Run route-11 sets them beside release
+2.1 (route-10 and checks-10) in a before-and-after table, and runs
+route-9, route-7 and eco-3 hold the figures of releases 2.0, 1.1 and 1.2.
 
-The design is smaller than the 109,000 cells estimated: 57,573 cells
-synthesized (bank 2,242 each, engine 33,572, top
-15,033). The bank's size is set by its five macros, and no
+The design is smaller than the 109,000 cells estimated: 57,614 cells
+synthesized (bank 2,251 each, engine 33,572, top
+15,038). The bank's size is set by its five macros, and no
 release-context count within 8 to 32 reaches the estimate. Nothing was
 added to reach a size.
 
-The layouts of the three levels (run route-10):
+The layouts of the three levels (run route-11):
 
 | top (grout_dir) | engine (grout_engine) | bank (grout_bank) |
 |---|---|---|
@@ -93,47 +117,50 @@ The layouts of the three levels (run route-10):
 
 The table gives each target of the specification and of release 2.1 with
 its figure at each grade, on the flat assembly and per level, at SS and at
-FF where the target applies. Runs route-10 (the sign-off command on the
-six configurations) and checks-10 (the own checks, final-937 and
-final-1067) come from commit eae6d78; runs classes-1 (the counter row) and
-place-3 read the layouts of release 2.0. What is open follows the table.
+FF where the target applies. Runs route-11 (the sign-off command on the
+six configurations; grout_dir from its second run) and checks-11 (the own
+checks, final-937 and final-1067) come from commit 2862006; runs
+classes-1 (the counter row) and place-3 read the layouts of release 2.0.
+What is open follows the table.
 
 | target | limit | 937.5 MHz grade | 1066.7 MHz grade | run |
 |---|---|---|---|---|
-| clk | 937.5 MHz (1.0666 ns) and 1066.7 MHz (0.9375 ns) | timed at 1.0666 ns | timed at 0.9375 ns; the layout's own target | route-10 |
-| setup, SS 0.63 V 100 C, 5% OCV, 32 ps | slack >= 0 | flat +177.9 ps (+178.0 ps with each gate input timed on its own); bank +206.1, engine +172.3, top +188.4 ps | flat +48.8 ps (+48.9 ps); bank +77.0, engine +43.2, top +59.3 ps | checks-10, route-10 |
-| engine and flat setup at 1066.7 MHz (release 2.1) | engine at least +25 ps, flat at least +40 ps | | engine +43.2 ps, flat +48.8 ps | route-10, checks-10 |
-| placed timing before the clock tree, SS, ideal clocks | within about 5% of the period (46.9 ps at 0.9375 ns) | measured at 0.9375 ns only | worst of each level in the router's timer: bank -19.8, engine +69.4, top +86.1 ps (release 2.0, by class: +93.1, +51.6, +55.1 ps) | route-10, classes-1, place-3 |
-| hold at SS, 8 ps | slack >= 0 | flat +35.0 ps (+35.7 ps); bank +54.2, engine +43.7, top +35.7 ps | the same | checks-10, route-10 |
-| hold at FF, 8 ps | slack >= 0, and at least +10 ps | flat +11.8 ps (+12.0 ps); bank +18.7, engine +17.5, top +12.1 ps | the same | checks-10, route-10 |
-| port budgets | west 375 ps, east 530 ps, AHB 2.2 ns, in absolute time | met (sdc, slack) | met | route-10 |
-| modes | func and shift | both timed | both timed | route-10 |
-| clock insertion delay, flops and macro pins | at most 595 ps | 301.6 to 386.0 ps at SS, 179.3 to 242.8 ps at FF | the same | checks-10 |
-| clock skew across the hierarchy | at most 100 ps | 71.7 ps at SS (84.4 ps without the common-path credit), 56.7 ps at FF | the same | checks-10 |
-| static IR drop, both levels added | 3% per rail | VDD 1.65% top + 0.35% bank = 2.00%; VSS 1.35% + 0.39% = 1.74% | VDD 1.87% + 0.39% = 2.26%; VSS 1.54% + 0.44% = 1.98% | route-10 |
-| static IR drop per level | 2% top, 1% partition | top 1.65% / 1.35% at the bumps; bank 0.35% / 0.39%; engine 0.16% / 0.15% | top 1.87% / 1.54%; bank 0.39% / 0.44%; engine 0.18% / 0.17% | route-10 |
-| top's static drop at 1066.7 MHz (release 2.1) | at most 1.80% per rail | | VDD 1.87% (missed), VSS 1.54% | route-10 |
-| power at TT, heaviest sustained window (release 2.1) | bank at most 30.0 / 34.1 mW, whole top at most 137.0 / 155.6 mW | bank 29.39 mW (35.30 in release 2.0), engine 5.06 mW, top 131.84 mW (155.69) | bank 33.38 mW (40.09), engine 5.74 mW, top 149.71 mW (176.81) | route-10, power-2 |
-| SLVT share | at most 25% of cells; release 2.1: no level above release 2.0 | flat 1.33% (bank 0.00%, engine 2.03%, top 0.96%); release 2.0 5.88% (0.40%, 6.86%, 7.44%) | the same | checks-10 |
-| leakage at TT | recorded | bank 0.65 mW, engine 0.04 mW, top's own cells 0.02 mW | the same | route-10 |
-| hold buffers | under 10% of cell area; release 2.1: flat at most 4.5%, no level above release 2.0 | flat 3.72% (bank 4.71%, engine 3.53%, top 3.47%); release 2.0 5.79% (8.07%, 6.11%, 4.24%) | the same | checks-10 |
-| outline | 225.99 x 338.85 um, 76,600 um2 goal | 225.99 x 338.85 um (1.499), 76,577 um2 | the same | route-10 |
-| starting utilization | 54% in both partitions | bank 53.91%, engine 54.36% | the same | checks-10 |
-| top channels | at most 12 um | 11.87 to 11.89 um | the same | checks-10 |
-| layers | partitions M1-M6, top M7, M8-M9 power | routing checks pass | the same | route-10 |
-| store latency | at most 5 cycles | 4 | 4 | route-10, bench run workload |
-| first packet of a release | at most 18 cycles | 17 | 17 | route-10, bench run workload |
-| stores per kcycle | at least 1000 | 1000 | 1000 | route-10, bench run workload |
-| packets per kcycle | at least 2000 | 2000 | 2000 | route-10, bench run workload |
-| acknowledgments per kcycle | at least 2000 | 2000 | 2000 | route-10, bench run workload |
-| registrations per kcycle | at least 2000 | 2000 | 2000 | route-10, bench run workload |
-| acknowledgment counter, one cycle | updated and tested for zero in one cycle | met, counter class +46.1 ps in the router's timer at 0.9375 ns (release 2.0) | met; the counter's worst path is +49.0 ps at SS in route-10 | classes-1, route-10 |
-| full scan | every flop on a chain | 16 chains shift clean, the 85 spare flops on them | the same | checks-10 |
-| DRC, LVS | clean | no violation at any level | the same | route-10 |
-| mutants | 26 of 30, 14 of 20 in control | bank 30/30, 19/20; engine 27/30, 20/20; top 27/30, 18/20 | bank 30/30, 19/20; engine 26/30, 20/20; top 27/30, 18/20 | route-10 |
-| cells | 109,000 (estimate) | 57,573 synthesized, 78,677 after layout (flat) | the same | route-10, checks-10 |
+| clk | 937.5 MHz (1.0666 ns) and 1066.7 MHz (0.9375 ns) | timed at 1.0666 ns | timed at 0.9375 ns; the layout's own target | route-11 |
+| setup, SS 0.63 V 100 C, 5% OCV, 32 ps; SRAM macros 10% on delays and checks | slack >= 0 | flat +177.9 ps (+178.0 ps with each gate input timed on its own); bank +217.6, engine +172.3, top +187.5 ps | flat +48.8 ps (+48.9 ps); bank +88.5, engine +43.2, top +58.4 ps | checks-11, route-11 |
+| SRAM macro input windows | 55 ps setup and hold (50 ps view, 10% derate) | 55.0 ps at SS and FF at sharer macro 0's we_in; worst of 694 inputs: setup +111.2 ps at 937.5 ps, hold +89.3 ps at SS, +18.2 ps at FF | the same windows | route-11 (make macro-window) |
+| engine and flat setup at 1066.7 MHz (release 2.1) | engine at least +25 ps, flat at least +40 ps | | engine +43.2 ps, flat +48.8 ps | route-11, checks-11 |
+| placed timing before the clock tree, SS, ideal clocks | within about 5% of the period (46.9 ps at 0.9375 ns) | measured at 0.9375 ns only | flow summaries of the detailed placement: bank +50.4, engine +69.4, top +69.4 ps (top -84.8 ps before its placement repair; release 2.0 by class: +93.1, +51.6, +55.1 ps) | route-11, classes-1, place-3 |
+| hold at SS, 8 ps | slack >= 0 | flat +37.6 ps (+38.2 ps); bank +52.6, engine +43.7, top +38.1 ps | the same | checks-11, route-11 |
+| hold at FF, 8 ps | slack >= 0, and at least +10 ps | flat +11.7 ps (+11.7 ps); bank +18.2, engine +17.5, top +11.7 ps | the same | checks-11, route-11 |
+| port budgets | west 375 ps, east 530 ps, AHB 2.2 ns, in absolute time | met (sdc, slack) | met | route-11 |
+| modes | func and shift | both timed | both timed | route-11 |
+| clock insertion delay, flops and macro pins | at most 595 ps | 320.9 to 413.7 ps at SS, 197.4 to 256.8 ps at FF | the same | checks-11 |
+| clock skew across the hierarchy | at most 100 ps | 75.5 ps at SS (92.7 ps without the common-path credit), 52.4 ps at FF | the same | checks-11 |
+| top port registers about the mean arrival | within 15 ps (design specification, section 6.3) | 21.5 ps at SS, 13.2 ps at FF (missed; sign-off's limit 46.9 ps passes) | the same | route-11 |
+| static IR drop, both levels added | 3% per rail | VDD 1.68% top + 0.53% bank = 2.21%; VSS 1.31% + 0.30% = 1.61% | VDD 1.91% + 0.60% = 2.51%; VSS 1.49% + 0.35% = 1.84% | route-11 |
+| static IR drop per level | 2% top, 1% partition | top 1.68% / 1.31% at the bumps; bank 0.53% / 0.30%; engine 0.16% / 0.15% | top 1.91% / 1.49%; bank 0.60% / 0.35%; engine 0.18% / 0.17% | route-11 |
+| top's static drop at 1066.7 MHz (release 2.1) | at most 1.80% per rail | | VDD 1.91% (missed), VSS 1.49% | route-11 |
+| power at TT, heaviest sustained window (release 2.1) | bank at most 30.0 / 34.1 mW, whole top at most 137.0 / 155.6 mW | bank 29.37 mW (35.30 in release 2.0), engine 5.06 mW, top 131.83 mW (155.69) | bank 33.36 mW (40.09), engine 5.74 mW, top 149.70 mW (176.81) | route-11, power-2 |
+| SLVT share | at most 25% of cells; release 2.1: no level above release 2.0 | flat 1.39% (bank 0.00%, engine 2.03%, top 1.16%); release 2.0 5.88% (0.40%, 6.86%, 7.44%) | the same | checks-11 |
+| leakage at TT | recorded | bank 0.65 mW, engine 0.04 mW, top's own cells 0.02 mW | the same | route-11 |
+| hold buffers | under 10% of cell area; release 2.1: flat at most 4.5%, no level above release 2.0 | flat 4.12% (bank 6.52%, engine 3.53%, top 3.68%); release 2.0 5.79% (8.07%, 6.11%, 4.24%) | the same | checks-11 |
+| outline | 225.99 x 338.85 um, 76,600 um2 goal | 225.99 x 338.85 um (1.499), 76,577 um2 | the same | route-11 |
+| starting utilization | 54% in both partitions | bank 53.91%, engine 54.36% | the same | checks-11 |
+| top channels | at most 12 um | 11.87 to 11.89 um | the same | checks-11 |
+| layers | partitions M1-M6, top M7, M8-M9 power | routing checks pass | the same | route-11 |
+| store latency | at most 5 cycles | 4 | 4 | route-11, bench run workload |
+| first packet of a release | at most 18 cycles | 17 | 17 | route-11, bench run workload |
+| stores per kcycle | at least 1000 | 1000 | 1000 | route-11, bench run workload |
+| packets per kcycle, each credit returned 5 cycles after its packet | at least 2000 | 2000 | 2000 | route-11, bench run workload |
+| acknowledgments per kcycle | at least 2000 | 2000 | 2000 | route-11, bench run workload |
+| registrations per kcycle | at least 2000 | 2000 | 2000 | route-11, bench run workload |
+| acknowledgment counter, one cycle | updated and tested for zero in one cycle | met, counter class +46.1 ps in the router's timer at 0.9375 ns (release 2.0) | met; the counter's worst path is +49.0 ps at SS in route-10, and the engine is unchanged in route-11 | classes-1, route-10 |
+| full scan | every flop on a chain | 16 chains shift clean, the 85 spare flops on them | the same | checks-11 |
+| DRC, LVS | clean | no violation at any level | the same | route-11 |
+| mutants | 26 of 30, 14 of 20 in control | bank 30/30, 19/20; engine 27/30, 20/20; top 27/30, 18/20 | bank 30/30, 19/20; engine 26/30, 20/20; top 27/30, 18/20 | route-11 |
+| cells | 109,000 (estimate) | 57,614 synthesized, 79,026 after layout (flat) | the same | route-11, checks-11 |
 
-The bank's power falls because each sharer macro's clock pin now rises on
+The bank's power fell in release 2.1 because each sharer macro's clock pin rises on
 41.0 to 44.9% of the edges, the share of cycles with an access, and the
 macro takes 1.18 to 1.28 mW at 937.5 MHz against 2.70 to 2.75 mW. The
 dirty macro's ports work in every cycle of the bank's window, so its gates
@@ -141,21 +168,33 @@ save nothing there (runs power-2 and route-10).
 
 What is open or thin:
 
-- The top's static drop at 1066.7 MHz is 1.87% of VDD against release
-  2.1's target of 1.80% (1.97% in release 2.0), within the 2% share. All
-  1,362 nodes above 1.80% lie within 1 um of the east die edge, at the
-  ends of rows that run past the last strap, where the east output
-  buffers sit (run route-10). One attempt was made, the lower power of
-  the banks; a strap pair along the top's east edge is the next.
-- Hold at FF is +12.1 ps at the top and +11.8 ps flat, 1.8 ps over the
+- The top's static drop at 1066.7 MHz is 1.91% of VDD against release
+  2.1's target of 1.80% (1.87% in release 2.1, 1.97% in release 2.0),
+  within the 2% share. The worst nodes are the east edge's output
+  buffers at the ends of rows that run past the last strap (run
+  route-11). One attempt was made, the lower power of the banks; a strap
+  pair along the top's east edge is the next (signoff/pending,
+  top_drop_1067).
+- The top's port registers lie within 21.5 ps of its mean arrival at SS
+  (13.2 ps at FF), over the 15 ps of the design specification (section
+  6.3; 14.8 ps in release 2.1). The latest is the store pipe's S0 payload
+  (``u_store_pipe.u_s0.out_payload[298]``). The sign-off command's port
+  skew limit (46.9 ps) passes, and the worst boundary pair is 24.8 ps at
+  SS and 21.7 ps at FF, within the clock plan's 30 ps and the 40 ps that
+  the -20 ps hold budget tolerates. The top's mean arrival rose from 340.9
+  to 363.7 ps at SS; the cause was not examined (signoff/pending,
+  top_port_spread).
+- Hold at FF is +11.7 ps at the top and flat, 1.7 ps over the
   specification's +10 ps. A last hold repair on the top's extracted wires
-  for the seven ends under 14 ps added 1,348 hold buffers and was dropped
-  (run route-10).
-- The top's port registers lie within 14.8 ps of its mean arrival at SS,
-  inside the 15 ps of the design specification (section 6.3; 8.1 ps in
-  release 2.0), and the worst boundary pair is 23.1 ps at SS and 26.8 ps
-  at FF (13.8 ps in release 2.0), within the clock plan's 30 ps and the
-  40 ps that the -20 ps hold budget tolerates.
+  for the seven ends under 14 ps of release 2.1 added 1,348 hold buffers
+  and was dropped (run route-10).
+- The bank's VDD drop rose from 0.35% to 0.53% at 937.5 MHz (0.60% at
+  1066.7 MHz), at the root buffer of a gated clock, inside its 1%
+  (run route-11).
+- The engine's two configurations of route-11 ran with the lock check not
+  applicable, as no locked files lay beside the clone when they started;
+  the lock was checked on its own and in the engine's release runs, but
+  the engine was not signed off whole again (run route-11).
 - A macro clock gate whose enable is stuck high passes the bank's bench,
   because the macro's own enables still select every access; only the
   power shows it. The bench is locked, so the assertion that would catch
@@ -163,7 +202,9 @@ What is open or thin:
 - The engine's bench runs take random seeds 1, 8 and 11, chosen after the
   draw by replaying the drawn mutants (commit c6bac64). The engine passes
   with 27 of 30 at 937.5 MHz and 26 of 30 at 1066.7 MHz, exactly the bar
-  of 85%, because the bench's traffic depends on the period. Mutants 6,
+  of 85%, because the bench's traffic depends on the period; the packet
+  phase's longer credit return of release 2.2 left both counts as they
+  were (run route-11). Mutants 6,
   26 and 28 survive at both grades and 23 at 1066.7 MHz only. A directed
   case caught 23 on a scratch copy of the bench; mutant 6 cannot be
   caught while the bench runs in two states, and 26 and 28 change only
@@ -178,7 +219,7 @@ What is open or thin:
   specification exposes it, and signoff/pending gives the case. Mutant 7
   of release 2.0 is now caught. Both bars pass.
 - The own flat timing check classes every driver without parasitics at
-  SS and FF and fails on one whose net has loads and switches. Route-10
+  SS and FF and fails on one whose net has loads and switches. Route-11
   has 2,078 at each corner (1,955 spare cell outputs, 4 unused tie cells,
   119 unloaded ports and adder outputs), none held by case analysis and
   none on a loaded switching net. Unloaded switching drivers are listed
@@ -204,7 +245,7 @@ What is open or thin:
   4 for a store, bench run zero_single), which the bench measures and does
   not assert; the interface specification leaves that order free.
   `make model` last ran on the release 2.0 commit (run model-2); the
-  RTL of the engine and the top is unchanged in release 2.1.
+  RTL of the engine and the top is unchanged in releases 2.1 and 2.2.
 - No sign-off mutant lies in top_store_pipe.v, which holds the release
   1.2 change; the change is tested by the zero-enable run's cases.
 
@@ -242,7 +283,16 @@ Makefile sets to the layout's 937.5 ps unless given.
 | `make release` | the sign-off command's release bars on every configuration, on the layouts of `make signoff` |
 | `make handoff` | the hand-off views of every level into build/handoff, with constraints for each mode and grade, checked, and every level's abstract read back against flat timing |
 | `make clock-tables CLOCK_TABLE_RUN=NAME` | the integration notes' clock tables from a run of the own checks |
-| `make release-table RELEASE_TABLE_BUILDS="A=BUILD B=BUILD"` | the power, IR, slack, cell and clock figures of builds side by side, as in the run records |
+| `make release-table RELEASE_TABLE_BUILDS="A=BUILD B=BUILD" RELEASE_TABLE_RECORDS="C=runs/FILE"` | the power, IR, slack, cell and clock figures of builds side by side, as in the run records, after the columns of committed run records |
+| `make macro-window MACRO_SDC=FILE` | the setup and hold requirement at one SRAM macro input of the bank and the worst slack into all of them, at SS and FF, under the given constraints (a report) |
 | `make grade-designs` | the design descriptions of the 1066.7 MHz grade (designs/*_1067.json), generated from the others by scripts/grade_designs.py |
 
 `.ci/run` runs `make ci` on a clean checkout.
+
+eco/zero_enable_store holds the metal-only change of release 1.2 (the
+RTL, model and bench patches, the script that rewired the top's spare
+cells, and its sign-off configuration and design description). It runs
+at commit 30507a2 (`make ECO=zero_enable_store ...`, eco/eco.mk), where
+the configuration and description stood in signoff/ and designs/. The
+change is in the RTL from release 2.0, no later layout needs it, and
+neither the build nor CI reads the folder.
