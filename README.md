@@ -24,9 +24,9 @@ checkout of commit 2862006 (run route-11): SIGNOFF PASS for grout_bank,
 grout_engine, grout_dir, grout_bank_1067, grout_engine_1067 and
 grout_dir_1067, and every own check passed at both grades (run
 checks-11).** That `make signoff` itself ended in error, because the run
-of grout_dir was killed for want of memory while four top runs shared the
-machine; grout_dir was then signed off alone by the same command on the
-same build. The four partition runs had no locked files beside the clone
+of grout_dir was killed for want of memory while four top runs and two
+engine runs shared the machine; grout_dir was then signed off alone by
+the same command on the same build. The four partition runs had no locked files beside the clone
 when they started, so their lock check was not applicable: the banks were
 signed off again whole with it, and the engine's lock was checked on its
 own and in its release runs (run route-11 gives each command). `make
@@ -41,8 +41,8 @@ macros' delays, so every macro input needs 55 ps of setup and of hold
 where the view gives 50 ps (design specification, section 11.2;
 integration notes, section 4). The bank and the top were laid out again
 under them; the engine, which has no macro, came out with the same
-figures and the same layout picture. The
-worst of the 694 macro inputs holds by +18.2 ps at FF, and the bank's
+figures and the same layout picture. The worst of the 694 macro inputs
+holds by +18.2 ps at FF, and the bank's
 hold cells rose from 4.71% to 6.52% of its cell area. The top's workload
 run now returns each packet-lane credit 5 cycles after its packet, the
 return that the integration notes give (section 5), and still measures
