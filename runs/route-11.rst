@@ -342,6 +342,27 @@ What changed beside the windows
   output buffers as before (``output3916``, x = 225.5 um, y = 217.9 um),
   inside its 2% and still over release 2.1's 1.80% target.
 
+Report excerpts
+===============
+
+From the sign-off reports of route-11 (report.json of each run, items
+quoted as printed)::
+
+    grout_dir_1067  ir      drop/VDD 1.9091 % (at most 2), 13.4 mV at output3916 (225.531, 217.89)
+    grout_dir_1067  ir      drop/VSS 1.486 % (at most 2), 10.4 mV at output3917 (225.612, 218.16)
+    grout_dir       ir      drop/VDD 1.6803 % (at most 2), 11.8 mV at output3916 (225.531, 217.89)
+    grout_dir       ir      drop/VSS 1.3079 % (at most 2), 9.15 mV at output3917 (225.612, 218.16)
+    grout_bank      ir      drop/VDD 0.52814 % (at most 1), 3.7 mV at clkbuf_0__1312_ (50.382, 31.05)
+    grout_dir_1067  clocks  port_skew/func/SS/clk 0.021517 ns (at most 0.046875), u_store_pipe.u_s0.out_payload[298]$_DFF_P_/CLK at 0.3851, mean 0.3636; 0 of 787 port registers over
+    grout_dir_1067  mutants all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    grout_engine_1067 mutants all 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    grout_dir_1067  bench   power total 149.7 mW on the run test=workload, mode func, corner TT
+
+CI (``.ci/run`` with an empty HOME) on clean clones: b4c72e6, the last
+commit that changes a file CI reads, 13 passed, 0 failed (49 minutes,
+beside route-11's partition runs); 4d0424e, with the records of this
+run, 13 passed, 0 failed (43 minutes).
+
 What failed on the way
 ======================
 
