@@ -233,3 +233,32 @@ macro-window:
 	    $(PNR) -no_init -exit scripts/macro_window.tcl > $(CHECK_OUT)/macro_window.$(MACRO_TAG).log 2>&1 || \
 	    { tail -n 20 $(CHECK_OUT)/macro_window.$(MACRO_TAG).log; exit 1; }
 	@cat $(CHECK_OUT)/macro_window.$(MACRO_TAG).txt
+
+# ----------------------------------------------------------------------------
+# Clock arrival of each port register
+# ----------------------------------------------------------------------------
+# A report, not a check: PORT_LEVEL's port registers on PORT_CLOCK at SS,
+# latest first, with the cell that drives each clock pin, from the flow's
+# routed DEF and the sign-off run's SS extraction (PORT_SPEF). PORT_ROWS
+# limits the rows (0: all).
+PORT_LEVEL ?= grout_dir
+PORT_CLOCK ?= clk
+PORT_ROWS  ?= 40
+PORT_SPEF  ?= $(call check_signoff_dir,$(PORT_LEVEL))/parasitics/SS.spef
+PORT_SDC   ?= constraints/$(PORT_LEVEL).func.sdc
+PORT_LEFS_grout_bank   := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+PORT_LEFS_grout_engine :=
+PORT_LEFS_grout_dir    := $(PORT_LEFS_grout_bank) $(PARTITION_LEFS)
+PORT_LIBS_grout_bank   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+PORT_LIBS_grout_engine :=
+PORT_LIBS_grout_dir    := $(foreach level,$(CHECK_PARTS),$(LAYOUT_DIR)/$(level)/$(level).slow.lib)
+
+.PHONY: port-spread
+port-spread:
+	@mkdir -p $(CHECK_OUT)
+	@CLK_PERIOD=$(CLK_PERIOD) LEVEL=$(PORT_LEVEL) SDC=$(PORT_SDC) CLOCK_DEF=$(LAYOUT_DIR)/$(PORT_LEVEL)/final.def \
+	SPEF=$(PORT_SPEF) EXTRA_LEFS="$(PORT_LEFS_$(PORT_LEVEL))" EXTRA_LIBS="$(PORT_LIBS_$(PORT_LEVEL))" \
+	PORT_CLOCK=$(PORT_CLOCK) PORT_ROWS=$(PORT_ROWS) REPORT=$(CHECK_OUT)/port_spread.$(PORT_LEVEL).txt \
+	    $(PNR) -no_init -exit scripts/port_spread.tcl > $(CHECK_OUT)/port_spread.$(PORT_LEVEL).log 2>&1 || \
+	    { tail -n 20 $(CHECK_OUT)/port_spread.$(PORT_LEVEL).log; exit 1; }
+	@cat $(CHECK_OUT)/port_spread.$(PORT_LEVEL).txt
