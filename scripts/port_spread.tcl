@@ -8,7 +8,9 @@
 # of PORT_CLOCK at SS, latest first: arrival (mean of early and late), how
 # far it lies from the mean of all of the clock's flip-flops, its place,
 # and the buffer or clock gate that drives its clock pin with that cell's
-# place and fanout. PORT_ROWS rows are written (all with 0).
+# place and fanout. PORT_ROWS rows are written (all with 0). Last come
+# the clock path of the latest register and, where a clock gate lies on
+# it, where the registers behind that gate are placed.
 #
 # It fails on a clock port with no flip-flop or no port register, or on a
 # register whose clock pin has no driver.
@@ -113,6 +115,47 @@ while {1} {
 puts $report [format "%8s  %8s %8s  %-20s %s" arrival x_um y_um cell instance]
 foreach line [lreverse $chain] {
     puts $report $line
+}
+
+# The clock gate nearest to the latest register on that path, and where
+# the registers behind it (through buffers and inverters) lie
+set gate ""
+foreach line $chain {
+    set cell [lindex $line 3]
+    if {[string match ICG* $cell]} {
+        set gate [lindex $line 4]
+        break
+    }
+}
+if {$gate ne ""} {
+    set frontier [list [[[$block findInst $gate] findITerm GCLK] getNet]]
+    set xs {}
+    while {[llength $frontier]} {
+        set further {}
+        foreach net $frontier {
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {![$other isInputSignal]} {
+                    continue
+                }
+                if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+                    lappend xs [um [lindex [$inst getLocation] 0]]
+                } elseif {[is_buffer $inst]} {
+                    lappend further [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set frontier $further
+    }
+    set bins {}
+    foreach x $xs {
+        dict incr bins [expr {int($x / 25) * 25}]
+    }
+    puts $report ""
+    puts $report "# registers behind $gate: [llength $xs], by x in 25 um bins (bin start: count)"
+    foreach bin [lsort -integer [dict keys $bins]] {
+        puts $report [format "%6d um: %d" $bin [dict get $bins $bin]]
+    }
 }
 close $report
 puts "port spread report: $::env(REPORT)"
