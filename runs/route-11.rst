@@ -74,9 +74,12 @@ windows.
 SRAM macro windows
 ==================
 
-The own report ``make macro-window`` times the bank's routed netlist with
-its sign-off extraction under one SDC and gives the library setup and
-hold requirement at one macro input and the worst slack into all 694
+The own report ``make macro-window`` (run as ``make macro-window
+PNR=openroad``, the timer that the sign-off command runs; the default,
+the router's timer, reads a few ps apart, see route-12) times the bank's
+routed netlist with its sign-off extraction under one SDC and gives the
+library setup and hold requirement at one macro input and the worst
+slack into all 694
 macro inputs (clock pins left out). On route-11's bank at 937.5 ps, under
 the committed constraints and under those of bc51d56 (release 2.1)::
 

@@ -89,3 +89,8 @@ route-11,2026-12-27,grout_dir,signoff,0.1875,0.000,0.0117,0,0,4278.3,24783,relea
 checks-11,2026-12-27,flat,own checks,0.0488,0.000,0.0117,,,11887.3,79026,own checks of route-11 at both grades pass (final-937 and final-1067); flat setup +48.8 ps joint / +48.9 ps single at 1066.7 MHz and +177.9 at 937.5 MHz; hold FF +11.7 ps; hold cells 4.12%; SLVT 1.39%; skew 75.5 ps SS; macro-window 55.0 ps against 50.0 ps under the constraints of bc51d56
 handoff-11,2026-12-27,grout_dir,handoff,,,,,,,,release 2.2 views at 2862006 with SDC per mode and grade: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480)
 release-9,2026-12-27,grout_dir,release,0.1875,0.000,0.0117,0,0,4278.3,24783,release 2.2: the release bars of make release on the route-11 build at 2862006; SIGNOFF PASS at all six configurations; release-grout_dir run again alone after the second sign-off run of grout_dir had recorded its figures
+route-12,2026-12-28,grout_bank,signoff,0.2176,0.000,0.0182,0,0,527.1,3603,release 2.2 signed off whole: make signoff SIGNOFF_FLAGS=--record on a clean clone of 31045c5 ended with exit 0 after 204 min; SIGNOFF PASS at both grades with the lock; layouts and figures equal to route-11
+route-12,2026-12-28,grout_engine,signoff,0.1723,0.000,0.0175,0,0,5500.7,39831,release 2.2 at 31045c5; SIGNOFF PASS at both grades with the lock (128 min; one-core timing audit per mode); figures equal to route-11
+route-12,2026-12-28,grout_dir,signoff,0.1875,0.000,0.0117,0,0,4278.3,24783,release 2.2 at 31045c5; SIGNOFF PASS at both grades in the run of record (71 min side by side); port register spread 21.5 ps traced to the store pipe's stage-0 payload registers at the west edge (make port-spread PNR=openroad)
+checks-12,2026-12-28,flat,own checks,0.0488,0.000,0.0117,,,11887.3,79026,own checks of route-12 at both grades pass (final-937 and final-1067); reports equal to checks-11 but for the folder line
+handoff-12,2026-12-28,grout_dir,handoff,,,,,,,,release 2.2 views from route-12 at 31045c5: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480); views byte for byte those of handoff-11
