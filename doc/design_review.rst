@@ -522,7 +522,8 @@ below.
        ``-early 1.10 -cell_check`` (hold) on both macros' library cells.
        An early check factor below 1 would shorten the hold window. Every
        level was laid out again and signed off at both grades.
-     - ``make macro-window`` on the bank of route-11: at sharer macro 0's
+     - ``make macro-window PNR=openroad`` on the bank of route-11 (and
+       route-12, the same layout): at sharer macro 0's
        ``we_in`` the library setup and hold requirement is 55.0 ps at SS
        and FF under the committed constraints, and 50.0 ps under those
        of bc51d56 on the same layout. Worst of the 694 macro inputs:

@@ -77,7 +77,10 @@ every macro input needs 55 ps of setup and of hold at every corner, and
 every level was laid out again under them; its views replace those of
 release 2.1. The figures of this datasheet come from the layouts of
 commit 2862006 (runs route-11, checks-11 and handoff-11) unless another
-run is named beside them.
+run is named beside them. Runs route-12, checks-12 and handoff-12 signed
+off the same layouts again from commit 31045c5, in one uninterrupted
+sign-off of all six configurations, and gave every figure and view
+unchanged.
 
 2 Clocks
 ========
@@ -124,7 +127,9 @@ hclk   167.4   100.8
 The top's port registers lie within 21.5 ps of the mean at SS and 13.2 ps
 at FF (sign-off runs of route-11), over the 15 ps that the design
 specification plans (section 6.3) and inside the sign-off limit of 5% of
-the faster grade's period (46.9 ps). A neighbour clocked later loses setup time from its own share of
+the faster grade's period (46.9 ps). The late ones are the store pipe's
+first-stage registers of w_st payload bits at the west edge (run
+route-12). A neighbour clocked later loses setup time from its own share of
 the budget. A neighbour clocked earlier eats into the block's hold margin,
 because the minimum delays at the ports are 0 ps. The top's Liberty views
 carry this latency in their arcs, so a tile timed with them sees the

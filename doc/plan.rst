@@ -521,8 +521,11 @@ arrivals lie 320.9 to 413.7 ps at SS, the skew is 75.5 ps at SS and
 FF. The macro clock pins' mean arrival lies 0.5 ps before that of
 their bank's flip-flops at SS and 2.1 ps after it at FF. The top's port
 registers lie within 21.5 ps of its mean at SS, over the 15 ps of section
-6.3; the sign-off command's port skew limit (5% of 937.5 ps) passes, and
-what widened the spread was not examined.
+6.3; the sign-off command's port skew limit (5% of 937.5 ps) passes.
+The late ones are the store pipe's stage-0 payload registers at the west
+edge, whose clock gate sits among its other registers 100 um east, so
+their clock comes back west through four buffers after the gate (``make
+port-spread PNR=openroad`` on route-12, the same layout).
 
 6.8 Macro clock gates
 ---------------------
