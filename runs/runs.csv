@@ -94,3 +94,4 @@ route-12,2026-12-28,grout_engine,signoff,0.1723,0.000,0.0175,0,0,5500.7,39831,re
 route-12,2026-12-28,grout_dir,signoff,0.1875,0.000,0.0117,0,0,4278.3,24783,release 2.2 at 31045c5; SIGNOFF PASS at both grades in the run of record (71 min side by side); port register spread 21.5 ps traced to the store pipe's stage-0 payload registers at the west edge (make port-spread PNR=openroad)
 checks-12,2026-12-28,flat,own checks,0.0488,0.000,0.0117,,,11887.3,79026,own checks of route-12 at both grades pass (final-937 and final-1067); reports equal to checks-11 but for the folder line
 handoff-12,2026-12-28,grout_dir,handoff,,,,,,,,release 2.2 views from route-12 at 31045c5: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480); views byte for byte those of handoff-11
+release-10,2026-12-28,grout_dir,release,0.1875,0.000,0.0117,0,0,4278.3,24783,release 2.2: the release bars on the route-12 build at 31045c5 by the two commands of make release (partitions 123 min beside route-12's engine runs; tops 67 min after route-12's top runs); SIGNOFF PASS at all six configurations; record 22/22 bank 28/28 engine 29/29 top
