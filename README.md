@@ -23,8 +23,9 @@ level at both grades by one `make signoff` on a clean checkout of commit
 31045c5 (run route-12), which ended with exit 0: SIGNOFF PASS for
 grout_bank, grout_engine, grout_dir, grout_bank_1067, grout_engine_1067
 and grout_dir_1067, each with the lock check, and every own check passed
-at both grades (run checks-12).** On the same build `make release` passed
-the release bars on all six configurations (run release-10) and `make
+at both grades (run checks-12).** On the same build the release bars
+passed on all six configurations (run release-10: the two commands of
+`make release`, started as their inputs were complete) and `make
 handoff` wrote and checked every view and read every level's abstract
 back (run handoff-12). The layouts are those of release 2.2's first run
 of record (route-11, commit 2862006), byte for byte, and every figure is
