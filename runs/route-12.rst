@@ -65,7 +65,9 @@ Same layouts and figures as route-11
 
 The layouts are those of route-11: the routed DEF and netlist of each of
 the three levels are byte for byte the files of route-11's build (the
-flow is deterministic at its pinned thread counts). Every figure of the
+flow is deterministic at its pinned thread counts), and so are the 127
+stage reports of the flow (timing summaries of each stage, placement
+included). Every figure of the
 six sign-off reports equals route-11's (the top's 937.5 MHz figures from
 its second run there), except the wall time of the RTL simulation;
 ``--record`` therefore left runs/signoff.csv unchanged. The own checks'
