@@ -146,6 +146,10 @@ printed)::
 The report lines of route-11 (IR drop, port skew, mutants, power) are
 those of route-12 too, since the figures are equal.
 
+CI (``.ci/run`` with an empty HOME) on a clean clone of b8111e9, with
+route-12's records and the new report: 13 passed, 0 failed (47 minutes,
+alone on the machine).
+
 Not run
 =======
 
