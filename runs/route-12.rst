@@ -142,9 +142,15 @@ printed)::
     grout_engine    lock    files: 0 of 13 locked files are missing or changed
     grout_engine    lock    pending: 0 pending rows are not on the locked list
     grout_dir       record  27 figures were written to runs/signoff.csv, not compared
+    grout_dir_1067  ir      drop/VDD 1.9091 % (at most 2), 13.4 mV at output3916 (225.531, 217.89)
+    grout_dir_1067  ir      drop/VSS 1.486 % (at most 2), 10.4 mV at output3917 (225.612, 218.16)
+    grout_dir       ir      drop/VDD 1.6803 % (at most 2), 11.8 mV at output3916 (225.531, 217.89)
+    grout_bank      ir      drop/VDD 0.52814 % (at most 1), 3.7 mV at clkbuf_0__1312_ (50.382, 31.05)
+    grout_dir_1067  clocks  port_skew/func/SS/clk 0.021517 ns (at most 0.046875), u_store_pipe.u_s0.out_payload[298]$_DFF_P_/CLK at 0.3851, mean 0.3636; 0 of 787 port registers over
+    grout_dir_1067  mutants all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    grout_engine_1067 mutants all 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
 
-The report lines of route-11 (IR drop, port skew, mutants, power) are
-those of route-12 too, since the figures are equal.
+These are the lines of route-11, as the figures are equal.
 
 CI (``.ci/run`` with an empty HOME) on a clean clone of b8111e9, with
 route-12's records and the new report: 13 passed, 0 failed (47 minutes,
