@@ -100,7 +100,7 @@ $(BUILD)/$(1)/place_detail.odb $(BUILD)/$(1)/place_detail.def &: $(BUILD)/$(1)/p
 	$(call run_stage,$(1),place_detail,run_detail.tcl)
 
 $(BUILD)/$(1)/clock.odb $(BUILD)/$(1)/clock.def &: $(BUILD)/$(1)/place_detail.odb \
-        flow/lib/run_clock.tcl flow/$(1)/clock.tcl $(PNR_HOOKS)
+        flow/lib/run_clock.tcl flow/lib/gate_copies.tcl flow/$(1)/clock.tcl $(PNR_HOOKS)
 	$(call run_stage,$(1),clock,run_clock.tcl)
 
 $(BUILD)/$(1)/route_global.odb: $(BUILD)/$(1)/clock.odb flow/lib/run_route_global.tcl flow/lib/reports.tcl \

@@ -21,6 +21,14 @@ estimate_parasitics -placement
 # Tree
 # ----------------------------------------------------------------------------
 
+# Port registers far from their clock gate get a copy of it beside them,
+# legalized before the tree is built
+source $flow_dir/lib/gate_copies.tcl
+if {[copy_far_clock_gates 1] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 source $flow_dir/$level/clock.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
