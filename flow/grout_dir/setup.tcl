@@ -36,10 +36,10 @@ set pin_layers_we {M4 M6}
 set scan_domains  {clk {6 7 8 9 10 11 12 13 14} hclk {15}}
 set scan_segments {grout_bank {366 366}}
 
-# Scan links follow a snake of 5 um bands. Ordered by clock gate first, the
-# top's tree left the store pipe's S0 payload 50 ps late at FF in a trial,
-# and hold cells on the west inputs took the flat setup slack to 18 ps.
-set scan_order snake
+# Scan links keep the flops behind one clock gate together, as in the
+# engine, because a link between two gated branches needs hold cells far
+# more often than a link inside one (design specification, section 10)
+set scan_order clock
 
 # ----------------------------------------------------------------------------
 # Placement
