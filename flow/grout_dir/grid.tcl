@@ -40,6 +40,15 @@ set half_count  [expr {int(($row_high - 3.4 - $half_offset) / 21.6) + 1}]
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 \
     -offset [format %.3f $half_offset] -number_of_straps $half_count
 
+# The rows of the east side strips beside the east banks end past the last
+# M5 strap of the regular set, and the strips lie under no M8 strap, so the
+# pair that pdngen leaves there ended at the engine row and fed the strips
+# from their far ends alone. This pair runs along the east edge over the
+# whole height, on the same tracks, so that it meets the M8 straps of the
+# engine row and of the channels.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 \
+    -offset 225.516 -number_of_straps 1
+
 # M9 repeats eight times in a bump pitch, placed so that every pad lands on
 # three straps of its own rail. At one 1.6 um strap a rail every 21.6 um some
 # pads had no strap of their rail below them.
