@@ -209,7 +209,7 @@ check-targets:
 # Every check runs, a failed one too, and the summary names each
 .PHONY: own-checks
 own-checks:
-	@failed=""; for target in check-scan check-flat-timing check-targets check-bump-die; do \
+	@failed=""; for target in check-scan check-flat-timing check-targets check-port-spread check-drop check-bump-die; do \
 	    $(CHECKS_MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
@@ -237,28 +237,76 @@ macro-window:
 # ----------------------------------------------------------------------------
 # Clock arrival of each port register
 # ----------------------------------------------------------------------------
-# A report, not a check: PORT_LEVEL's port registers on PORT_CLOCK at SS,
+# The report: PORT_LEVEL's port registers on PORT_CLOCK at PORT_CORNER,
 # latest first, with the cell that drives each clock pin, from the flow's
-# routed DEF and the sign-off run's SS extraction (PORT_SPEF). PORT_ROWS
+# routed DEF and the sign-off run's extraction of that corner. PORT_ROWS
 # limits the rows (0: all).
-PORT_LEVEL ?= grout_dir
-PORT_CLOCK ?= clk
-PORT_ROWS  ?= 40
-PORT_SPEF  ?= $(call check_signoff_dir,$(PORT_LEVEL))/parasitics/SS.spef
-PORT_SDC   ?= constraints/$(PORT_LEVEL).func.sdc
+PORT_LEVEL  ?= grout_dir
+PORT_CLOCK  ?= clk
+PORT_CORNER ?= slow
+PORT_ROWS   ?= 40
+PORT_TAG_slow := SS
+PORT_TAG_fast := FF
+PORT_SPEF   ?= $(call check_signoff_dir,$(PORT_LEVEL))/parasitics/$(PORT_TAG_$(PORT_CORNER)).spef
+PORT_SDC    ?= constraints/$(PORT_LEVEL).func.sdc
 PORT_LEFS_grout_bank   := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 PORT_LEFS_grout_engine :=
 PORT_LEFS_grout_dir    := $(PORT_LEFS_grout_bank) $(PARTITION_LEFS)
-PORT_LIBS_grout_bank   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-PORT_LIBS_grout_engine :=
-PORT_LIBS_grout_dir    := $(foreach level,$(CHECK_PARTS),$(LAYOUT_DIR)/$(level)/$(level).slow.lib)
+# The macros have one view for both corners, the partitions one per corner
+port_libs_grout_bank   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+port_libs_grout_engine =
+port_libs_grout_dir    = $(foreach level,$(CHECK_PARTS),$(LAYOUT_DIR)/$(level)/$(level).$(1).lib)
 
 .PHONY: port-spread
 port-spread:
 	@mkdir -p $(CHECK_OUT)
-	@CLK_PERIOD=$(CLK_PERIOD) LEVEL=$(PORT_LEVEL) SDC=$(PORT_SDC) CLOCK_DEF=$(LAYOUT_DIR)/$(PORT_LEVEL)/final.def \
-	SPEF=$(PORT_SPEF) EXTRA_LEFS="$(PORT_LEFS_$(PORT_LEVEL))" EXTRA_LIBS="$(PORT_LIBS_$(PORT_LEVEL))" \
-	PORT_CLOCK=$(PORT_CLOCK) PORT_ROWS=$(PORT_ROWS) REPORT=$(CHECK_OUT)/port_spread.$(PORT_LEVEL).txt \
-	    $(PNR) -no_init -exit scripts/port_spread.tcl > $(CHECK_OUT)/port_spread.$(PORT_LEVEL).log 2>&1 || \
-	    { tail -n 20 $(CHECK_OUT)/port_spread.$(PORT_LEVEL).log; exit 1; }
-	@cat $(CHECK_OUT)/port_spread.$(PORT_LEVEL).txt
+	@CLK_PERIOD=$(CLK_PERIOD) LEVEL=$(PORT_LEVEL) CORNER=$(PORT_CORNER) SDC=$(PORT_SDC) \
+	CLOCK_DEF=$(LAYOUT_DIR)/$(PORT_LEVEL)/final.def SPEF=$(PORT_SPEF) EXTRA_LEFS="$(PORT_LEFS_$(PORT_LEVEL))" \
+	EXTRA_LIBS="$(call port_libs_$(PORT_LEVEL),$(PORT_CORNER))" PORT_CLOCK=$(PORT_CLOCK) PORT_ROWS=$(PORT_ROWS) \
+	REPORT=$(CHECK_OUT)/port_spread.$(PORT_LEVEL).$(PORT_CORNER).txt \
+	    $(PNR) -no_init -exit scripts/port_spread.tcl > $(CHECK_OUT)/port_spread.$(PORT_LEVEL).$(PORT_CORNER).log 2>&1 || \
+	    { tail -n 20 $(CHECK_OUT)/port_spread.$(PORT_LEVEL).$(PORT_CORNER).log; exit 1; }
+	@cat $(CHECK_OUT)/port_spread.$(PORT_LEVEL).$(PORT_CORNER).txt
+
+# The check: every port register of each level within PORT_SPREAD_LIMIT ps
+# of the mean arrival of its clock's flip-flops, early or late, at SS and
+# at FF (design specification, section 6.3), on the layout under check
+PORT_SPREAD_LIMIT ?= 15
+PORT_CORNERS      := slow fast
+
+define port_spread_run
+.PHONY: check-port-spread-$(1)-$(2)
+check-port-spread-$(1)-$(2): $(call check_inputs,$(1))
+	@mkdir -p $(CHECK_OUT)/ports
+	@CLK_PERIOD=$(CLK_PERIOD) LEVEL=$(1) CORNER=$(2) SDC=constraints/$(1).func.sdc CLOCK_DEF=$(call check_def,$(1)) \
+	SPEF=$(call check_parasitics,$(1))/$(PORT_TAG_$(2)).spef EXTRA_LEFS="$(PORT_LEFS_$(1))" \
+	EXTRA_LIBS="$(call port_libs_$(1),$(2))" PORT_CLOCK=clk PORT_ROWS=20 PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
+	REPORT=$(CHECK_OUT)/ports/spread.$(1).$(2).txt \
+	    $(PNR) -no_init -exit scripts/port_spread.tcl > $(CHECK_OUT)/ports/spread.$(1).$(2).log 2>&1; \
+	    status=$$$$?; sed -n '/^# port registers about/,$$$$p' $(CHECK_OUT)/ports/spread.$(1).$(2).txt 2>/dev/null | \
+	    grep -E "^(#|clk|hclk|MISS|PORT SPREAD)" | head -n 30 | grep . || tail -n 20 $(CHECK_OUT)/ports/spread.$(1).$(2).log; \
+	    test $$$$status -eq 0
+endef
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(PORT_CORNERS),$(eval $(call port_spread_run,$(level),$(corner)))))
+
+.PHONY: check-port-spread
+check-port-spread:
+	@status=0; for level in $(CHECK_LEVELS); do for corner in $(PORT_CORNERS); do \
+	    $(CHECKS_MAKE) check-port-spread-$$level-$$corner || status=1; done; done; exit $$status
+
+# ----------------------------------------------------------------------------
+# The top's static drop at 1066.7 MHz
+# ----------------------------------------------------------------------------
+# The sign-off command judges each level's drop against its share of the
+# specification's 3%. Release 2.1 set the top's drop at 1066.7 MHz, the
+# grade with the most current, to at most DROP_LIMIT percent of VDD on each
+# rail. The check reads both rails' figures from the sign-off run of that
+# grade, DROP_RUN, at either grade's own checks.
+DROP_LIMIT ?= 1.80
+DROP_RUN   ?= $(SIGNOFF_OUT)/grout_dir$(GRADE_SUFFIX_1067)
+
+.PHONY: check-drop
+check-drop:
+	@mkdir -p $(CHECK_OUT)
+	@$(PYTHON) scripts/check_drop.py --run $(DROP_RUN)/report.json --limit $(DROP_LIMIT) \
+	    --report $(CHECK_OUT)/drop.txt

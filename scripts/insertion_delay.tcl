@@ -13,13 +13,23 @@ foreach lef $::env(EXTRA_LEFS) {
     read_lef $lef
 }
 
+# One corner a session, SS unless CORNER says fast. EXTRA_LIBS and SPEF
+# must be of the same corner.
+array set corner_tag {slow SS fast FF}
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+if {![info exists corner_tag($corner)]} {
+    puts stderr "insertion_delay: unknown corner $corner"
+    exit 1
+}
+set tag $corner_tag($corner)
+
 # Cell libraries first, because the first one read sets the time unit
 set liberty_dir $platform/lib/NLDM
 foreach flavor {RVT LVT SLVT} {
     foreach group {AO OA SIMPLE INVBUF} {
-        read_liberty [lindex [glob $liberty_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz] 0]
+        read_liberty [lindex [glob $liberty_dir/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_*.lib.gz] 0]
     }
-    read_liberty $liberty_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+    read_liberty $liberty_dir/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
 }
 foreach liberty $::env(EXTRA_LIBS) {
     read_liberty $liberty
@@ -59,9 +69,14 @@ proc port_registers {} {
         }
         if {[$bterm getIoType] eq "INPUT"} {
             set frontier [list $net]
-            for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+            set seen {}
+            while {[llength $frontier]} {
                 set further {}
                 foreach net $frontier {
+                    if {[dict exists $seen $net]} {
+                        continue
+                    }
+                    dict set seen $net 1
                     foreach iterm [$net getITerms] {
                         set inst [$iterm getInst]
                         set pin [[$iterm getMTerm] getName]
@@ -75,7 +90,9 @@ proc port_registers {} {
                 set frontier $further
             }
         } else {
-            for {set depth 0} {$depth < 6} {incr depth} {
+            set seen {}
+            while {![dict exists $seen $net]} {
+                dict set seen $net 1
                 set driver ""
                 foreach iterm [$net getITerms] {
                     if {[$iterm isOutputSignal]} {
@@ -152,7 +169,7 @@ foreach inst [$block getInsts] {
 
 set report [open $::env(REPORT) w]
 set source [expr {[info exists ::env(SPEF)] ? "extracted" : "placement estimate"}]
-puts $report "# $level: clock insertion delay at SS, ps, mean of early and late, $source"
+puts $report "# $level: clock insertion delay at $tag, ps, mean of early and late, $source"
 puts $report [format "%-34s %6s %8s %8s %8s" sinks count min mean max]
 foreach label [lsort [dict keys $sinks]] {
     puts $report [summary $label [dict get $sinks $label]]

@@ -2,18 +2,22 @@
 # port_spread.tcl : the clock arrival of each port register of one level
 # ============================================================================
 #
-# A report, not a check. It reads the same inputs as insertion_delay.tcl
-# (LEVEL, SDC, CLOCK_DEF, SPEF, EXTRA_LEFS, EXTRA_LIBS, REPORT) and first
-# writes that script's table into REPORT. It then adds every port register
-# of PORT_CLOCK at SS, latest first: arrival (mean of early and late), how
-# far it lies from the mean of all of the clock's flip-flops, its place,
-# and the buffer or clock gate that drives its clock pin with that cell's
-# place and fanout. PORT_ROWS rows are written (all with 0). Last come
-# the clock path of the latest register and, where a clock gate lies on
-# it, where the registers behind that gate are placed.
+# It reads the same inputs as insertion_delay.tcl (LEVEL, CORNER, SDC,
+# CLOCK_DEF, SPEF, EXTRA_LEFS, EXTRA_LIBS, REPORT) and first writes that
+# script's table into REPORT. It then adds every port register of
+# PORT_CLOCK, latest first: arrival (mean of early and late), how far it
+# lies from the mean of all of the clock's flip-flops, its place, and the
+# buffer or clock gate that drives its clock pin with that cell's place and
+# fanout. PORT_ROWS rows are written (all with 0). Then come the clock path
+# of the latest register and, where a clock gate lies on it, where the
+# registers behind that gate are placed.
 #
-# It fails on a clock port with no flip-flop or no port register, or on a
-# register whose clock pin has no driver.
+# With PORT_SPREAD_LIMIT it is also a check: every port register of every
+# clock port must lie within that many ps of the mean arrival of the
+# clock's flip-flops (design specification, section 6.3), early or late.
+# It fails on a clock port with no flip-flop or no port register, on a
+# register whose clock pin has no driver or no arrival, and on a register
+# outside the limit.
 
 source [file dirname [info script]]/insertion_delay.tcl
 
@@ -66,8 +70,8 @@ if {$row_limit > 0} {
 
 set report [open $::env(REPORT) a]
 puts $report ""
-puts $report [format "# port registers on %s at SS, latest first; mean of all its flip-flops %.1f ps" \
-    $port_clock $flop_mean]
+puts $report [format "# port registers on %s at %s, latest first; mean of all its flip-flops %.1f ps" \
+    $port_clock $tag $flop_mean]
 puts $report [format "%8s %7s %-6s %8s %8s  %-28s %-20s %8s %8s %6s  %s" \
     arrival "- mean" side x_um y_um "clock driver" cell x_um y_um fanout register]
 foreach row $rows {
@@ -157,5 +161,55 @@ if {$gate ne ""} {
         puts $report [format "%6d um: %d" $bin [dict get $bins $bin]]
     }
 }
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(PORT_SPREAD_LIMIT)] && $::env(PORT_SPREAD_LIMIT) ne ""} {
+    set limit $::env(PORT_SPREAD_LIMIT)
+    set by_clock {}
+    set misses {}
+    foreach {name side} [port_registers] {
+        set iterm [[$block findInst $name] findITerm CLK]
+        set clock [clock_port_of $iterm]
+        if {![dict exists $sinks "all flops, $clock"]} {
+            lappend misses [format "%-60s no flip-flop on its clock port %s" $name $clock]
+            continue
+        }
+        set pin [get_pins "$name/CLK"]
+        if {[get_property $pin arrival_max_rise] eq "" || [get_property $pin arrival_min_rise] eq ""} {
+            lappend misses [format "%-60s no clock arrival" $name]
+            continue
+        }
+        set values [dict get $sinks "all flops, $clock"]
+        set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        set offset [expr {[latency_of "$name/CLK"] - $mean}]
+        dict lappend by_clock $clock $offset
+        if {abs($offset) > $limit} {
+            lappend misses [format "%-60s %+7.1f ps from the mean of %s" $name $offset $clock]
+        }
+    }
+    puts $report ""
+    puts $report [format "# port registers about their clock's mean arrival at %s, limit %s ps" $tag $limit]
+    puts $report [format "%-8s %6s %9s %9s" clock count earliest latest]
+    if {[dict size $by_clock] == 0} {
+        lappend misses "no port register with a clock arrival"
+    }
+    foreach clock [lsort [dict keys $by_clock]] {
+        set offsets [lsort -real [dict get $by_clock $clock]]
+        puts $report [format "%-8s %6d %+9.1f %+9.1f" $clock [llength $offsets] [lindex $offsets 0] [lindex $offsets end]]
+    }
+    foreach miss $misses {
+        puts $report "MISS $miss"
+    }
+    if {[llength $misses] > 0} {
+        puts $report "PORT SPREAD FAIL: [llength $misses] misses ($level, $tag)"
+    } else {
+        puts $report "PORT SPREAD PASS ($level, $tag)"
+    }
+}
 close $report
 puts "port spread report: $::env(REPORT)"
+if {[info exists misses] && [llength $misses] > 0} {
+    exit 1
+}
