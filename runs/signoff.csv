@@ -53,19 +53,19 @@ grout_dir,bench_store_end_ns,1572
 grout_dir,bench_store_latency_cycles,4
 grout_dir,bench_store_per_kcycle,1000
 grout_dir,bench_store_start_ns,506
-grout_dir,cell_area_um2,4278.33
+grout_dir,cell_area_um2,4158.49
 grout_dir,core_area_um2,76576.7
 grout_dir,die_area_um2,76576.7
 grout_dir,excepted_endpoints,596
 grout_dir,exceptions,10
-grout_dir,hold_slack_ns,0.0117
+grout_dir,hold_slack_ns,0.011172
 grout_dir,max_delays_ns,5.0666
 grout_dir,period_ns,1.0666
-grout_dir,power_mw,131.832
-grout_dir,setup_slack_ns,0.18751
+grout_dir,power_mw,131.823
+grout_dir,setup_slack_ns,0.19057
 grout_dir,synth_cells,15033
-grout_dir,timed_endpoints,32428
-grout_dir,wire_length_um,287134
+grout_dir,timed_endpoints,32430
+grout_dir,wire_length_um,284044
 grout_dir_1067,bench_ack_end_ns,4261
 grout_dir_1067,bench_ack_per_kcycle,2000
 grout_dir_1067,bench_ack_start_ns,3323
@@ -80,19 +80,19 @@ grout_dir_1067,bench_store_end_ns,1394
 grout_dir_1067,bench_store_latency_cycles,4
 grout_dir_1067,bench_store_per_kcycle,1000
 grout_dir_1067,bench_store_start_ns,456
-grout_dir_1067,cell_area_um2,4278.33
+grout_dir_1067,cell_area_um2,4158.49
 grout_dir_1067,core_area_um2,76576.7
 grout_dir_1067,die_area_um2,76576.7
 grout_dir_1067,excepted_endpoints,596
 grout_dir_1067,exceptions,10
-grout_dir_1067,hold_slack_ns,0.0117
+grout_dir_1067,hold_slack_ns,0.011172
 grout_dir_1067,max_delays_ns,4.9375
 grout_dir_1067,period_ns,0.9375
-grout_dir_1067,power_mw,149.703
-grout_dir_1067,setup_slack_ns,0.05841
+grout_dir_1067,power_mw,149.694
+grout_dir_1067,setup_slack_ns,0.06147
 grout_dir_1067,synth_cells,15033
-grout_dir_1067,timed_endpoints,32428
-grout_dir_1067,wire_length_um,287134
+grout_dir_1067,timed_endpoints,32430
+grout_dir_1067,wire_length_um,284044
 grout_engine,bench_ack_end_ns,4829
 grout_engine,bench_ack_per_kcycle,2000
 grout_engine,bench_ack_start_ns,3763
