@@ -131,7 +131,9 @@ The findings of the first review are listed below.
        so each partition pads behind its own pins (plan, sections 6.3 and
        7.2).
      - Flat timing at SS and FF with extracted parasitics. Insertion delay
-       table at the port registers.
+       table at the port registers. The own check ``make
+       check-port-spread`` holds each level's port registers within 15 ps
+       of its mean arrival at SS and FF.
    * - R9
      - The sharer macro was chosen by index bits 9:8, so the 64 lines of a
        dirty word used one macro. With one sharer per line a bank sent 0.5

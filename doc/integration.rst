@@ -75,12 +75,16 @@ release 2.1. The constraints now derate the setup and hold checks of the
 typical-only SRAM macros by 10%, as they derate the macros' delays, so
 every macro input needs 55 ps of setup and of hold at every corner, and
 every level was laid out again under them; its views replace those of
-release 2.1. The figures of this datasheet come from the layouts of
-commit 2862006 (runs route-11, checks-11 and handoff-11) unless another
-run is named beside them. Runs route-12, checks-12 and handoff-12 signed
-off the same layouts again from commit 31045c5, in one uninterrupted
-sign-off of all six configurations, and gave every figure and view
-unchanged.
+release 2.1.
+
+Release 2.3 keeps the function, ports, pins, outline, budgets, RTL and
+partition layouts of release 2.2, and lays the top out again: its port
+registers lie within 15 ps of its mean clock arrival, and its static drop
+at 1066.7 MHz is 1.55% of VDD. Its views replace those of release 2.2;
+the partitions' views are unchanged but for the date stamps of their
+SPEF and GDS files. The figures of this
+datasheet come from the layouts of release 2.3 (runs route-13, checks-13
+and handoff-13) unless another run is named beside them.
 
 2 Clocks
 ========
@@ -115,21 +119,19 @@ The port budgets count from the mean clock arrival at the top's own
 registers, not from the clock pin. The neighbours' registers that launch
 into or capture from the ports must therefore be clocked at that arrival,
 which is given below in ps after the edge at the pin (hand-off constraints
-of run handoff-11, the same at both grades).
+of run handoff-13, the same at both grades).
 
 ====== ======= =======
 clock  SS      FF
 ====== ======= =======
-clk    363.7   220.4
-hclk   167.4   100.8
+clk    334.0   200.6
+hclk   156.8   92.0
 ====== ======= =======
 
-The top's port registers lie within 21.5 ps of the mean at SS and 13.2 ps
-at FF (sign-off runs of route-11), over the 15 ps that the design
-specification plans (section 6.3) and inside the sign-off limit of 5% of
-the faster grade's period (46.9 ps). The late ones are the store pipe's
-first-stage registers of w_st payload bits at the west edge (run
-route-12). A neighbour clocked later loses setup time from its own share of
+The port registers of each level lie within 15 ps of its mean arrival
+at SS and at FF, as the design specification plans (section 6.3): the
+top's -7.3 to +13.6 ps at SS and -9.4 to +10.0 ps at FF, the partitions'
+within -10.5 to +4.6 ps (run checks-13). A neighbour clocked later loses setup time from its own share of
 the budget. A neighbour clocked earlier eats into the block's hold margin,
 because the minimum delays at the ports are 0 ps. The top's Liberty views
 carry this latency in their arcs, so a tile timed with them sees the
@@ -138,19 +140,19 @@ alignment directly.
 2.3 Insertion delay
 -------------------
 
-.. clock table, written by scripts/clock_table.tcl from run checks-11
+.. clock table, written by scripts/clock_table.tcl from run checks-13
 
 The insertion delay from each clock pin to its flip-flops and macro clock
-pins is given below in ps, as read on the flat assembly in run checks-11
+pins is given below in ps, as read on the flat assembly in run checks-13
 (functional mode). Skew is taken with the common clock path credited.
 
 ====== ====== ====== ========== ========== ========
 clock  corner sinks  earliest   latest     skew
 ====== ====== ====== ========== ========== ========
-clk    SS     16195  320.9      413.7      75.5
-clk    FF     16195  197.4      256.8      52.4
-hclk   SS     107    154.1      180.9      14.8
-hclk   FF     107    92.7       110.2      10.8
+clk    SS     16195  293.1      384.7      76.6
+clk    FF     16195  177.3      233.6      49.4
+hclk   SS     107    143.5      170.9      14.8
+hclk   FF     107    82.9       105.1      15.8
 ====== ====== ====== ========== ========== ========
 
 .. end of clock table
@@ -375,64 +377,65 @@ figures at the bumps of section 6.1 are listed below for both grades.
 ========= ================================ =========== ========== ==========
 level     window                           power       VDD        VSS
 ========= ================================ =========== ========== ==========
-top       store phase, 937.5 MHz           131.8 mW    1.68%      1.31%
-top       store phase, 1066.7 MHz          149.7 mW    1.91%      1.49%
+top       store phase, 937.5 MHz           131.8 mW    1.37%      1.07%
+top       store phase, 1066.7 MHz          149.7 mW    1.55%      1.21%
 bank      sustained phase, 937.5 MHz       29.4 mW     0.53%      0.30%
 bank      sustained phase, 1066.7 MHz      33.4 mW     0.60%      0.35%
 engine    packet phase, 937.5 MHz          5.06 mW     0.16%      0.15%
 engine    packet phase, 1066.7 MHz         5.74 mW     0.18%      0.17%
 ========= ================================ =========== ========== ==========
 
-At 149.7 mW each rail carries 214 mA, 7.9 mA a bump on average (run
-route-11). The bank's worst drop lies at the root buffer of a gated clock
+At 149.7 mW each rail carries 214 mA, 7.9 mA a bump on average (runs
+route-11 and route-13). The bank's worst drop lies at the root buffer of a gated clock
 (``clkbuf_0__1312_``, VDD) and at its dirty macro (VSS), and the top's at
-the output buffers of the east edge near y = 218 um. At 1066.7 MHz the
-top's drop is 0.09% under its 2%.
+the output buffers of the east edge near y = 218 um (VDD) and in bank 1
+(VSS). At 1066.7 MHz the top's drop is 0.45% under its 2% (run
+route-13).
 A bump grid other than that of section 6.1 needs the analysis repeated.
 
 7 Clock insertion delay
 =======================
 
-.. insertion-delay table, written by scripts/clock_table.tcl from run checks-11
+.. insertion-delay table, written by scripts/clock_table.tcl from run checks-13
 
 The insertion delay at each group of sinks is given below in ps, as min,
-mean and max of the mean of early and late arrival, from run checks-11. The
+mean and max of the mean of early and late arrival, from run checks-13. The
 registers facing a partition are the top's registers at the other end of
 its port paths.
 
 ======================================== ======================= ======================= ======
 sinks                                    SS min / mean / max     FF min / mean / max     count
 ======================================== ======================= ======================= ======
-u_bank0 input port registers             362.0 / 364.2 / 367.3   221.1 / 223.3 / 224.7   78
-u_bank0 output port registers            361.9 / 366.5 / 369.8   217.3 / 222.3 / 224.9   217
-u_bank0 macro clock pins                 362.1 / 364.7 / 368.2   222.4 / 224.4 / 226.8   6
-u_bank0 all flip-flops                   360.8 / 365.2 / 369.8   217.3 / 222.3 / 224.9   732
-registers facing u_bank0                 365.6 / 375.7 / 379.3   218.8 / 232.5 / 236.3   295
-u_bank1 input port registers             372.2 / 374.4 / 377.5   226.6 / 228.7 / 230.2   78
-u_bank1 output port registers            372.0 / 376.6 / 380.0   222.8 / 227.7 / 230.3   217
-u_bank1 macro clock pins                 372.2 / 374.9 / 378.4   227.8 / 229.9 / 232.3   6
-u_bank1 all flip-flops                   371.0 / 375.4 / 380.0   222.8 / 227.8 / 230.3   732
-registers facing u_bank1                 354.0 / 374.9 / 378.9   216.5 / 230.5 / 237.1   295
-u_bank2 input port registers             357.5 / 359.7 / 362.8   216.9 / 219.1 / 220.5   78
-u_bank2 output port registers            357.4 / 362.0 / 365.3   213.1 / 218.1 / 220.7   217
-u_bank2 macro clock pins                 357.5 / 360.2 / 363.7   218.2 / 220.3 / 222.7   6
-u_bank2 all flip-flops                   356.3 / 360.7 / 365.3   213.1 / 218.2 / 220.7   732
-registers facing u_bank2                 351.7 / 373.4 / 379.6   214.7 / 230.2 / 236.1   295
-u_bank3 input port registers             362.7 / 364.9 / 368.0   223.0 / 225.2 / 226.6   78
-u_bank3 output port registers            362.6 / 367.2 / 370.5   219.2 / 224.2 / 226.8   217
-u_bank3 macro clock pins                 362.8 / 365.4 / 368.9   224.3 / 226.3 / 228.7   6
-u_bank3 all flip-flops                   361.5 / 365.9 / 370.5   219.2 / 224.2 / 226.8   732
-registers facing u_bank3                 351.3 / 373.2 / 379.7   212.8 / 231.3 / 237.3   295
-u_engine input port registers            365.8 / 376.2 / 379.7   228.9 / 233.3 / 236.9   983
-u_engine output port registers           365.8 / 375.8 / 379.6   228.9 / 234.0 / 237.3   204
-u_engine all flip-flops                  365.8 / 376.2 / 380.5   227.6 / 233.9 / 239.6   6252
-registers facing u_engine                353.7 / 366.8 / 380.0   212.0 / 222.4 / 230.3   1187
-top flip-flops on clk                    346.6 / 363.7 / 386.4   212.0 / 220.4 / 233.5   6991
-top flip-flops on hclk                   166.7 / 167.4 / 168.9   99.5 / 100.8 / 102.9    107
+u_bank0 input port registers             347.3 / 349.6 / 352.6   208.4 / 210.5 / 212.0   78
+u_bank0 output port registers            347.2 / 351.8 / 355.1   204.6 / 209.6 / 212.2   217
+u_bank0 macro clock pins                 347.4 / 350.0 / 353.6   209.7 / 211.7 / 214.1   6
+u_bank0 all flip-flops                   346.1 / 350.5 / 355.1   204.6 / 209.6 / 212.2   732
+registers facing u_bank0                 323.9 / 338.8 / 342.7   193.5 / 208.8 / 213.4   295
+u_bank1 input port registers             349.5 / 351.8 / 354.8   212.7 / 214.9 / 216.3   78
+u_bank1 output port registers            349.4 / 354.0 / 357.3   208.9 / 213.9 / 216.5   217
+u_bank1 macro clock pins                 349.6 / 352.2 / 355.8   214.0 / 216.0 / 218.4   6
+u_bank1 all flip-flops                   348.4 / 352.7 / 357.3   208.9 / 213.9 / 216.5   732
+registers facing u_bank1                 329.2 / 341.4 / 351.8   201.9 / 209.8 / 216.0   295
+u_bank2 input port registers             331.1 / 333.3 / 336.4   199.3 / 201.4 / 202.8   78
+u_bank2 output port registers            330.9 / 335.5 / 338.9   195.5 / 200.4 / 203.0   217
+u_bank2 macro clock pins                 331.1 / 333.8 / 337.3   200.5 / 202.6 / 205.0   6
+u_bank2 all flip-flops                   329.9 / 334.3 / 338.9   195.5 / 200.5 / 203.0   732
+registers facing u_bank2                 323.6 / 337.9 / 342.6   193.3 / 208.4 / 213.2   295
+u_bank3 input port registers             348.9 / 351.1 / 354.2   212.8 / 215.0 / 216.4   78
+u_bank3 output port registers            348.8 / 353.4 / 356.7   209.0 / 214.0 / 216.6   217
+u_bank3 macro clock pins                 349.0 / 351.6 / 355.1   214.1 / 216.1 / 218.5   6
+u_bank3 all flip-flops                   347.7 / 352.1 / 356.7   209.0 / 214.0 / 216.6   732
+registers facing u_bank3                 328.4 / 338.9 / 342.6   197.4 / 209.8 / 214.4   295
+u_engine input port registers            328.7 / 339.1 / 342.6   205.9 / 210.3 / 214.0   983
+u_engine output port registers           328.8 / 338.8 / 342.6   205.9 / 211.1 / 214.4   204
+u_engine all flip-flops                  328.7 / 339.2 / 343.5   204.6 / 211.0 / 216.7   6252
+registers facing u_engine                326.9 / 346.3 / 357.3   193.8 / 208.6 / 216.6   1187
+top flip-flops on clk                    318.7 / 334.0 / 354.1   191.2 / 200.6 / 216.0   6991
+top flip-flops on hclk                   154.1 / 156.8 / 158.9   88.7 / 92.0 / 98.3      107
 ======================================== ======================= ======================= ======
 
-The worst pair of port registers across a boundary is 24.8 ps apart at SS and
-21.7 ps at FF.
+The worst pair of port registers across a boundary is 28.7 ps apart at SS and
+18.7 ps at FF.
 
 .. end of insertion-delay table
 

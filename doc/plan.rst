@@ -324,6 +324,18 @@ register tree of the bank and not on a separate macro tree, so the banks'
 macros are clocked with the flip-flops around them. The trunk and
 branches are routed on M5 and M7 with BUFx12 buffers.
 
+A port register sits beside its pin, which may lie far from its clock
+gate and from the gate's other registers; the tree would then reach it
+through a long branch after the gate. Before the tree is built, the
+registers of each clock gate are grouped, two registers within 30 um of
+each other sharing a group. The largest group keeps the gate, and every
+other group that holds a port register and whose centre lies more than
+60 um from the gate gets a copy of the gate with the same inputs, placed
+at the group's centre. At the top this gives the store pipe's stage-0
+payload bits 289 to 300, which sit at the west edge beside their
+``w_st`` pins, a gate of their own; the other 289 payload registers keep
+theirs. No clock gate of the bank or the engine has such a group.
+
 6.2 Insertion delay budget
 --------------------------
 
@@ -376,7 +388,12 @@ leaves 219.5 ps for wire and the clock difference of its two registers
 the two port registers still fits with a wide margin. Boundary paths are flip-flop to
 flip-flop with only wire between. Each level therefore also places its port
 registers within 15 ps of its mean arrival. Both port registers of a
-boundary path are then within 30 ps of each other.
+boundary path are then within 30 ps of each other. The project's check
+``make check-port-spread`` holds every port register of each level, early
+or late, to 15 ps of the mean arrival of its clock's flip-flops, at SS
+and at FF, with the sign-off command's extraction. A port register here
+is a flip-flop whose D pin an input port reaches through buffers and
+inverters alone, or whose output reaches an output port so.
 
 6.4 Reference of the port budgets
 ---------------------------------
@@ -468,6 +485,8 @@ SS      checks-10 301.6 ps   386.0 ps   71.7 ps   84.4 ps       50.2 ps
 FF      checks-10 179.3 ps   242.8 ps   56.7 ps   63.6 ps       42.5 ps
 SS      checks-11 320.9 ps   413.7 ps   75.5 ps   92.7 ps       56.2 ps
 FF      checks-11 197.4 ps   256.8 ps   52.4 ps   59.4 ps       36.8 ps
+SS      checks-13 293.1 ps   384.7 ps   76.6 ps   91.6 ps       57.8 ps
+FF      checks-13 177.3 ps   233.6 ps   49.4 ps   56.3 ps       35.8 ps
 ======= ========= ========== ========== ========= ============= ==============
 
 The mean arrivals at SS moved as follows.
@@ -519,13 +538,16 @@ top were laid out again under the macros' derated checks. The flat
 arrivals lie 320.9 to 413.7 ps at SS, the skew is 75.5 ps at SS and
 52.4 ps at FF, and the worst boundary pair is 24.8 ps at SS and 21.7 ps at
 FF. The macro clock pins' mean arrival lies 0.5 ps before that of
-their bank's flip-flops at SS and 2.1 ps after it at FF. The top's port
-registers lie within 21.5 ps of its mean at SS, over the 15 ps of section
-6.3; the sign-off command's port skew limit (5% of 937.5 ps) passes.
-The late ones are the store pipe's stage-0 payload registers at the west
-edge, whose clock gate sits among its other registers 100 um east, so
-their clock comes back west through four buffers after the gate (``make
-port-spread PNR=openroad`` on route-12, the same layout).
+their bank's flip-flops at SS and 2.1 ps after it at FF. Run checks-13
+measured the layouts of release 2.3 (route-13), whose top gives the far
+stage-0 payload registers a copy of their clock gate (section 6.1) and
+orders its scan chains by clock gate (section 10); the partitions are
+route-12's. The flat arrivals lie 293.1 to 384.7 ps at SS and 177.3 to
+233.6 ps at FF, the skew is 76.6 ps at SS and 49.4 ps at FF, and the
+worst boundary pair is 28.7 ps at SS (``u_register_queue0`` to bank 0's
+``reg_valid_q``) and 18.7 ps at FF. The port registers lie -7.3 to
++13.6 ps about their level's mean at SS and -9.4 to +10.0 ps at FF at the
+top, within -10.5 to +4.6 ps in the partitions.
 
 6.8 Macro clock gates
 ---------------------
@@ -950,6 +972,15 @@ M8      horizontal   1.6 um    21.6 um   elsewhere, except the two channels
 M9      vertical     1.5 um    5.0 um    whole die, VDD centred at 1.75 + 5k um
 ======= ============ ========= ========= =========================================
 
+The M5 straps stand at a 5.4 um pitch beside the partitions, and one more
+M5 pair runs along the east edge over the whole height, VDD centred at
+225.516 um. The rows of the 1.8 um side strips east of the two east banks
+end past the last regular M5 strap of the engine row and lie under no M8
+strap, so without that pair they were fed only from the far end of a
+120 um M5 piece, and the output buffers of the ``e_st`` ports placed at
+their south ends held the top's worst drop. The pair reaches the M8
+straps of the engine row.
+
 No M8 set crosses the store channel or the south channel, because each
 strap there would bring a stacked via from every M5 strap into the store
 bus's M6 tracks. Over the partitions M8 takes the pitch of the M7 straps,
@@ -1078,6 +1109,13 @@ middle of bank 3 (8.66 mV). Inside the partitions a bank reads 0.49%
 (route-5, whole run) and the engine 0.18% on both rails in its packet
 phase.
 
+With the east edge pair of section 9.1, the top of route-13 reads 1.37%
+(VDD) and 1.07% (VSS) at 937.5 MHz and 1.55% and 1.21% at 1066.7 MHz.
+Release 2.1 set the top's drop at 1066.7 MHz to at most 1.80% on each
+rail, which ``make check-drop`` holds. The worst VDD node is still an
+``e_st`` output buffer at the south end of the side strip beside bank 1
+(x = 225.5 um, y = 217.9 um), and the worst VSS node lies in bank 1.
+
 10 Scan
 =======
 
@@ -1106,18 +1144,20 @@ flip-flops of one clock, and at the top each bank chain as one item of
 364 flip-flops placed at its ``scan_in`` pin, are cut into vertical slices
 of equal flip-flop count, and each slice is ordered in a snake of 5 um
 bands. A bank chain that would take a slice past its count waits for the
-next slice. From release 2.1 the engine's slices keep the flip-flops behind
-one clock gate together: the gated groups of a slice follow the snake
-order of their centres, and the flip-flops of each group follow their own
-snake. The tree builder may skew two gated branches against each other by
+next slice. The engine's slices (from release 2.1) and the top's (from
+release 2.3) keep the flip-flops behind one clock gate together: the
+gated groups of a slice follow the snake order of their centres, and the
+flip-flops of each group follow their own snake. The tree builder may skew two gated branches against each other by
 up to its 20 ps limit, so a scan link between two branches needs hold
 cells far more often than a link inside one. In a trial with the snake
 alone, 3,756 of the engine's 6,133 links joined two branches and carried
-2,388 of its 2,437 scan hold cells, against 49 on the other 2,377. The
-banks and the top keep the snake, because the same order cost the bank
-1.9 um2 of hold cells, and at the top its tree left the store pipe's S0
-registers 50 ps late at FF in a trial, with west input hold cells that
-took the flat setup slack to 18 ps. The chain lengths as stitched at global placement are listed
+2,388 of its 2,437 scan hold cells, against 49 on the other 2,377. At the top
+the same held: with the snake, 2,555 of the 3,148 hold cells of a trial
+layout (trial B of route-13) ended at a scan input, and ordered by clock
+gate the top's layout of route-13 has 522 hold cells (34.2 um2), of
+which 185 end at a scan input. The banks
+keep the snake, because the same order cost the bank 1.9 um2 of hold
+cells. The chain lengths as stitched at global placement are listed
 below for release 1.1, with the spare flip-flops of section 8.8 (the
 bank chains hold 366 each).
 
@@ -1187,7 +1227,9 @@ engine's chains ordered by clock gate (section 10), the layouts of
 route-10 came to 4.71% in the bank, 3.53% in the engine, 3.47% at the
 top and 3.72% flat. With the macros' hold windows at 55 ps (release 2.2),
 route-11 came to 6.52% in the bank, 3.53% in the engine, 3.68% at the
-top and 4.12% flat. The bank's macro inputs
+top and 4.12% flat. With the top's scan chains ordered by clock gate
+(release 2.3), route-13 comes to 0.82% at the top and 3.11% flat, the
+partitions unchanged. The bank's macro inputs
 need 50 ps of hold (55 ps with the 10% derate of a typical-only view,
 which the constraints apply to the macros' setup and hold checks at every
 corner; the worst of the 694 holds by +18.2 ps at FF in route-11).
@@ -1215,9 +1257,11 @@ acknowledgments per 1000 cycles     2000 or more                 testbench workl
 registrations per 1000 cycles       2000 or more, spread evenly  testbench workload run
 setup and hold in both modes        SS and FF, 5% OCV            sign-off, and flat timing script
 port budgets, port register skew    sections 7 and 6.3           sign-off per level
+port registers about the mean       15 ps, SS and FF (6.3)       project script, per level
 insertion delay                     595 ps                       project script, flat
 skew across the hierarchy           100 ps                       project script, flat
 static IR drop                      1% partition, 2% top         sign-off per level
+top's drop at 1066.7 MHz            1.80% per rail (9.4)         project script, from sign-off
 SLVT share                          25% of cells                 project script
 hold buffer area                    10% of cell area             project script
 utilization, channels, pins, scan   sections 8 and 10            floorplan check script
