@@ -95,3 +95,8 @@ route-12,2026-12-28,grout_dir,signoff,0.1875,0.000,0.0117,0,0,4278.3,24783,relea
 checks-12,2026-12-28,flat,own checks,0.0488,0.000,0.0117,,,11887.3,79026,own checks of route-12 at both grades pass (final-937 and final-1067); reports equal to checks-11 but for the folder line
 handoff-12,2026-12-28,grout_dir,handoff,,,,,,,,release 2.2 views from route-12 at 31045c5: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480); views byte for byte those of handoff-11
 release-10,2026-12-28,grout_dir,release,0.1875,0.000,0.0117,0,0,4278.3,24783,release 2.2: the release bars on the route-12 build at 31045c5 by the two commands of make release (partitions 123 min beside route-12's engine runs; tops 67 min after route-12's top runs); SIGNOFF PASS at all six configurations; record 22/22 bank 28/28 engine 29/29 top
+route-13,2026-12-28,grout_bank,signoff,0.2176,0.000,0.0182,0,0,527.1,3603,release 2.3: make signoff SIGNOFF_FLAGS=--record on a clean clone of 35b283e ended with exit 0 after 203 min; SIGNOFF PASS at both grades with the lock; layout byte for byte route-12's
+route-13,2026-12-28,grout_engine,signoff,0.1723,0.000,0.0175,0,0,5500.7,39831,release 2.3 at 35b283e; SIGNOFF PASS at both grades with the lock; layout byte for byte route-12's
+route-13,2026-12-28,grout_dir,signoff,0.1906,0.000,0.0112,0,0,4158.5,23085,release 2.3 at 35b283e; SIGNOFF PASS at both grades; clock gate copy for the west-edge stage-0 payload registers; scan chains by clock gate; east edge M5 pair; drop at 1066.7 MHz 1.55% / 1.21%; hold cells 0.82%
+checks-13,2026-12-28,flat,own checks,0.0488,0.000,0.0129,,,11767.5,77328,own checks of route-13 at both grades pass (final-937 and final-1067); port registers within -10.5 to +13.6 ps of their level's mean at SS and FF; top's drop at 1066.7 MHz under 1.80%
+handoff-13,2026-12-28,grout_dir,handoff,,,,,,,,release 2.3 views from route-13 at 35b283e: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480); partition views those of handoff-12 but for date stamps

@@ -17,21 +17,35 @@ which differ only in the clk period; one layout per level serves both.
 
 ## Status
 
-Release 2.2, the SRAM macros' timing checks derated and the packet rate
-measured at the stated credit return. **The design is signed off at every
-level at both grades by one `make signoff` on a clean checkout of commit
-31045c5 (run route-12), which ended with exit 0: SIGNOFF PASS for
-grout_bank, grout_engine, grout_dir, grout_bank_1067, grout_engine_1067
-and grout_dir_1067, each with the lock check, and every own check passed
-at both grades (run checks-12).** On the same build the release bars
-passed on all six configurations (run release-10: the two commands of
-`make release`, started as their inputs were complete) and `make
-handoff` wrote and checked every view and read every level's abstract
-back (run handoff-12). The layouts are those of release 2.2's first run
-of record (route-11, commit 2862006), byte for byte, and every figure is
-the same; that first `make signoff` had ended in error, as the top's
-937.5 MHz run was killed for want of memory and the partition runs found
-no locked files (run route-11).
+Release 2.3, the top's port registers within 15 ps of its mean clock
+arrival and its drop at 1066.7 MHz back under 1.80%. **The design is
+signed off at every level at both grades by one `make signoff` on a clean
+checkout of commit 35b283e (run route-13), which ended with exit 0:
+SIGNOFF PASS for grout_bank, grout_engine, grout_dir, grout_bank_1067,
+grout_engine_1067 and grout_dir_1067, each with the lock check, and every
+own check passed at both grades (run checks-13), the two new ones
+included.** On the same build the release bars passed on all six
+configurations (run release-11, the two commands of `make release`) and
+`make handoff` wrote and checked every view and read every level's
+abstract back (run handoff-13).
+
+Release 2.3 keeps the RTL, the constraints, the outline, the ports, the
+budgets and the partition layouts of release 2.2 (byte for byte), and
+lays the top out again. Before the clock tree is built, a clock gate
+whose registers include a group of port registers far from the gate and
+from its other registers gets a copy of the gate beside that group
+(design specification, section 6.1): at the top, the store pipe's
+stage-0 payload bits 289 to 300 at the west edge, whose clock had come
+back west through four buffers after the gate. The top's scan chains
+keep the flops behind one clock gate together, as the engine's do
+(section 10), which took its hold cells from 3.68% to 0.82% of its cell
+area. An M5 strap pair along the top's east edge over the whole height
+feeds the side strips beside the east banks from the engine row's M8
+straps (section 9.1). Two own checks judge what the sign-off command
+does not: every port register of each level within 15 ps of its mean
+arrival at SS and FF (`make check-port-spread`), and the top's drop at
+1066.7 MHz at most 1.80% on each rail (`make check-drop`). Both fail on
+release 2.2's layouts (run route-13).
 
 Release 2.2 keeps the RTL, the outline, the ports and the budgets of
 release 2.1. The constraints now derate the setup and hold checks of the
@@ -58,10 +72,8 @@ cycles in which that port reads or writes (section 6.8), the partition
 hold budget is -20 ps at inputs and outputs (section 7.2), every level's
 ECO stage swaps SLVT cells back to LVT where the setup slack allows, the
 bank bars SLVT clock gates, and the engine's scan chains keep the
-flip-flops behind one clock gate together (section 10). The top's static
-drop at 1066.7 MHz (1.91% of VDD in release 2.2) misses release 2.1's
-1.80% target, and the top's port registers now lie within 21.5 ps of
-their mean arrival, over the plan's 15 ps; both are listed below.
+flip-flops behind one clock gate together (section 10). It set the top's
+static drop at 1066.7 MHz to at most 1.80% of each rail.
 
 Release 2.0 is one new layout per level, closed at 937.5 ps and judged by
 six sign-off configurations on the same databases: grout_bank,
@@ -94,12 +106,12 @@ unaffected.
 | 2.0 | 8e0e8cc | the 1066.7 MHz grade: every level laid out again at 937.5 ps and signed off at both grades; the change of release 1.2 folded into the RTL; partition budgets of 562.5 ps outside; the own flat timing judged with both timer settings; the bump die checked against the floorplan; the top repairs setup at placement | route-9, checks-9, release-7, handoff-9, model-2 (path classes: classes-1, place-3; first layout of 2.0, whose top had no repair at placement: route-8, checks-8, release-6, handoff-8 on deae3b4) |
 | 2.1 | eae6d78 | each bank SRAM clock pin behind a clock gate of its own; partition hold budget -20 ps; SLVT cells back to LVT on the routed databases and no SLVT clock gate in the bank; the engine's scan chains ordered by clock gate; row ends beside the dirty macro kept free; the own flat check classes every driver without parasitics at each corner | route-10, checks-10, release-8, handoff-10 (release 2.0 measured: power-2; trials in route-10) |
 | 2.2 | 2862006 | the SRAM macros' setup and hold checks derated by 10% (55 ps windows), bank and top laid out again; the workload run's packet phase returns each credit 5 cycles after its packet; RTL unchanged | route-12, checks-12, release-10, handoff-12 on 31045c5, whose design files are those of 2862006 (first runs, same layouts: route-11, checks-11, release-9, handoff-11 on 2862006) |
+| 2.3 | 35b283e | a clock gate copy beside far port registers, the top's scan chains ordered by clock gate, an M5 strap pair along the top's east edge; top laid out again, partitions unchanged; own checks of the port register spread and of the top's drop at 1066.7 MHz; RTL unchanged | route-13, checks-13, release-11, handoff-13 |
 
-Figures below come from release 2.2 (runs route-12 and checks-12 on a
-clean checkout of commit 31045c5; route-11 and checks-11 on 2862006 gave
-every one of them). Run route-11 sets them beside release 2.1 (route-10
-and checks-10) in a before-and-after table, and runs route-9, route-7 and
-eco-3 hold the figures of releases 2.0, 1.1 and 1.2.
+Figures below come from release 2.3 (runs route-13 and checks-13 on a
+clean checkout of commit 35b283e). Run route-13 sets the top beside
+release 2.2 (route-12) and its trials; runs route-11, route-9, route-7
+and eco-3 hold the figures of releases 2.1 and 2.2, 2.0, 1.1 and 1.2.
 
 The design is smaller than the 109,000 cells estimated: 57,614 cells
 synthesized (bank 2,251 each, engine 33,572, top
@@ -107,7 +119,7 @@ synthesized (bank 2,251 each, engine 33,572, top
 release-context count within 8 to 32 reaches the estimate. Nothing was
 added to reach a size.
 
-The layouts of the three levels (runs route-11 and route-12):
+The layouts of the three levels (run route-13; the bank's and the engine's are those of route-11 and route-12):
 
 | top (grout_dir) | engine (grout_engine) | bank (grout_bank) |
 |---|---|---|
@@ -117,49 +129,49 @@ The layouts of the three levels (runs route-11 and route-12):
 
 The table gives each target of the specification and of release 2.1 with
 its figure at each grade, on the flat assembly and per level, at SS and at
-FF where the target applies. Runs route-12 (the sign-off command on the
-six configurations) and checks-12 (the own checks, final-937 and
-final-1067) come from commit 31045c5, on the layouts of commit 2862006;
-runs classes-1 (the counter row) and place-3 read the layouts of release
-2.0.
+FF where the target applies. Runs route-13 (the sign-off command on the
+six configurations) and checks-13 (the own checks, final-937 and
+final-1067) come from commit 35b283e; the partitions' layouts are those
+of route-12; runs classes-1 (the counter row) and place-3 read the
+layouts of release 2.0.
 What is open follows the table.
 
 | target | limit | 937.5 MHz grade | 1066.7 MHz grade | run |
 |---|---|---|---|---|
-| clk | 937.5 MHz (1.0666 ns) and 1066.7 MHz (0.9375 ns) | timed at 1.0666 ns | timed at 0.9375 ns; the layout's own target | route-12 |
-| setup, SS 0.63 V 100 C, 5% OCV, 32 ps; SRAM macros 10% on delays and checks | slack >= 0 | flat +177.9 ps (+178.0 ps with each gate input timed on its own); bank +217.6, engine +172.3, top +187.5 ps | flat +48.8 ps (+48.9 ps); bank +88.5, engine +43.2, top +58.4 ps | checks-12, route-12 |
-| SRAM macro input windows | 55 ps setup and hold (50 ps view, 10% derate) | 55.0 ps at SS and FF at sharer macro 0's we_in; worst of 694 inputs: setup +111.2 ps at 937.5 ps, hold +89.3 ps at SS, +18.2 ps at FF | the same windows | route-12 (make macro-window PNR=openroad) |
-| engine and flat setup at 1066.7 MHz (release 2.1) | engine at least +25 ps, flat at least +40 ps | | engine +43.2 ps, flat +48.8 ps | route-12, checks-12 |
-| placed timing before the clock tree, SS, ideal clocks | within about 5% of the period (46.9 ps at 0.9375 ns) | measured at 0.9375 ns only | flow summaries of the detailed placement: bank +50.4, engine +69.4, top +69.4 ps (top -84.8 ps before its placement repair; release 2.0 by class: +93.1, +51.6, +55.1 ps) | route-12, classes-1, place-3 |
-| hold at SS, 8 ps | slack >= 0 | flat +37.6 ps (+38.2 ps); bank +52.6, engine +43.7, top +38.1 ps | the same | checks-12, route-12 |
-| hold at FF, 8 ps | slack >= 0, and at least +10 ps | flat +11.7 ps (+11.7 ps); bank +18.2, engine +17.5, top +11.7 ps | the same | checks-12, route-12 |
-| port budgets | west 375 ps, east 530 ps, AHB 2.2 ns, in absolute time | met (sdc, slack) | met | route-12 |
-| modes | func and shift | both timed | both timed | route-12 |
-| clock insertion delay, flops and macro pins | at most 595 ps | 320.9 to 413.7 ps at SS, 197.4 to 256.8 ps at FF | the same | checks-12 |
-| clock skew across the hierarchy | at most 100 ps | 75.5 ps at SS (92.7 ps without the common-path credit), 52.4 ps at FF | the same | checks-12 |
-| top port registers about the mean arrival | within 15 ps (design specification, section 6.3) | 21.5 ps at SS, 13.2 ps at FF (missed; sign-off's limit 46.9 ps passes) | the same | route-12 |
-| static IR drop, both levels added | 3% per rail | VDD 1.68% top + 0.53% bank = 2.21%; VSS 1.31% + 0.30% = 1.61% | VDD 1.91% + 0.60% = 2.51%; VSS 1.49% + 0.35% = 1.84% | route-12 |
-| static IR drop per level | 2% top, 1% partition | top 1.68% / 1.31% at the bumps; bank 0.53% / 0.30%; engine 0.16% / 0.15% | top 1.91% / 1.49%; bank 0.60% / 0.35%; engine 0.18% / 0.17% | route-12 |
-| top's static drop at 1066.7 MHz (release 2.1) | at most 1.80% per rail | | VDD 1.91% (missed), VSS 1.49% | route-12 |
-| power at TT, heaviest sustained window (release 2.1) | bank at most 30.0 / 34.1 mW, whole top at most 137.0 / 155.6 mW | bank 29.37 mW (35.30 in release 2.0), engine 5.06 mW, top 131.83 mW (155.69) | bank 33.36 mW (40.09), engine 5.74 mW, top 149.70 mW (176.81) | route-12, power-2 |
-| SLVT share | at most 25% of cells; release 2.1: no level above release 2.0 | flat 1.39% (bank 0.00%, engine 2.03%, top 1.16%); release 2.0 5.88% (0.40%, 6.86%, 7.44%) | the same | checks-12 |
-| leakage at TT | recorded | bank 0.65 mW, engine 0.04 mW, top's own cells 0.02 mW | the same | route-12 |
-| hold buffers | under 10% of cell area; release 2.1: flat at most 4.5%, no level above release 2.0 | flat 4.12% (bank 6.52%, engine 3.53%, top 3.68%); release 2.0 5.79% (8.07%, 6.11%, 4.24%) | the same | checks-12 |
-| outline | 225.99 x 338.85 um, 76,600 um2 goal | 225.99 x 338.85 um (1.499), 76,577 um2 | the same | route-12 |
-| starting utilization | 54% in both partitions | bank 53.91%, engine 54.36% | the same | checks-12 |
-| top channels | at most 12 um | 11.87 to 11.89 um | the same | checks-12 |
-| layers | partitions M1-M6, top M7, M8-M9 power | routing checks pass | the same | route-12 |
-| store latency | at most 5 cycles | 4 | 4 | route-12, bench run workload |
-| first packet of a release | at most 18 cycles | 17 | 17 | route-12, bench run workload |
-| stores per kcycle | at least 1000 | 1000 | 1000 | route-12, bench run workload |
-| packets per kcycle, each credit returned 5 cycles after its packet | at least 2000 | 2000 | 2000 | route-12, bench run workload |
-| acknowledgments per kcycle | at least 2000 | 2000 | 2000 | route-12, bench run workload |
-| registrations per kcycle | at least 2000 | 2000 | 2000 | route-12, bench run workload |
+| clk | 937.5 MHz (1.0666 ns) and 1066.7 MHz (0.9375 ns) | timed at 1.0666 ns | timed at 0.9375 ns; the layout's own target | route-13 |
+| setup, SS 0.63 V 100 C, 5% OCV, 32 ps; SRAM macros 10% on delays and checks | slack >= 0 | flat +177.9 ps (+178.0 ps with each gate input timed on its own); bank +217.6, engine +172.3, top +190.6 ps | flat +48.8 ps (+48.9 ps); bank +88.5, engine +43.2, top +61.5 ps | checks-13, route-13 |
+| SRAM macro input windows | 55 ps setup and hold (50 ps view, 10% derate) | 55.0 ps at SS and FF at sharer macro 0's we_in; worst of 694 inputs: setup +111.2 ps at 937.5 ps, hold +89.3 ps at SS, +18.2 ps at FF | the same windows | route-12 (make macro-window PNR=openroad; the bank of route-13 is the same layout) |
+| engine and flat setup at 1066.7 MHz (release 2.1) | engine at least +25 ps, flat at least +40 ps | | engine +43.2 ps, flat +48.8 ps | route-13, checks-13 |
+| placed timing before the clock tree, SS, ideal clocks | within about 5% of the period (46.9 ps at 0.9375 ns) | measured at 0.9375 ns only | flow summaries of the detailed placement: bank +50.4, engine +69.4, top +90.4 ps (top -866.5 ps after global placement, before its placement repair; release 2.0 by class: +93.1, +51.6, +55.1 ps) | route-13, classes-1, place-3 |
+| hold at SS, 8 ps | slack >= 0 | flat +28.3 ps (+28.3 ps); bank +52.6, engine +43.7, top +25.1 ps | the same | checks-13, route-13 |
+| hold at FF, 8 ps | slack >= 0, and at least +10 ps | flat +12.9 ps (+13.1 ps); bank +18.2, engine +17.5, top +11.2 ps | the same | checks-13, route-13 |
+| port budgets | west 375 ps, east 530 ps, AHB 2.2 ns, in absolute time | met (sdc, slack) | met | route-13 |
+| modes | func and shift | both timed | both timed | route-13 |
+| clock insertion delay, flops and macro pins | at most 595 ps | 293.1 to 384.7 ps at SS, 177.3 to 233.6 ps at FF | the same | checks-13 |
+| clock skew across the hierarchy | at most 100 ps | 76.6 ps at SS (91.6 ps without the common-path credit), 49.4 ps at FF | the same | checks-13 |
+| port registers about the mean arrival | within 15 ps (design specification, section 6.3), early or late | top -7.3 to +13.6 ps at SS, -9.4 to +10.0 ps at FF; bank -3.4 to +4.6 and -5.0 to +2.6 ps; engine -10.5 to +3.4 and -5.0 to +3.5 ps | the same | checks-13 (make check-port-spread) |
+| static IR drop, both levels added | 3% per rail | VDD 1.37% top + 0.53% bank = 1.90%; VSS 1.07% + 0.30% = 1.37% | VDD 1.55% + 0.60% = 2.15%; VSS 1.21% + 0.35% = 1.56% | route-13 |
+| static IR drop per level | 2% top, 1% partition | top 1.37% / 1.07% at the bumps; bank 0.53% / 0.30%; engine 0.16% / 0.15% | top 1.55% / 1.21%; bank 0.60% / 0.35%; engine 0.18% / 0.17% | route-13 |
+| top's static drop at 1066.7 MHz (release 2.1) | at most 1.80% per rail | | VDD 1.55%, VSS 1.21% | route-13, checks-13 (make check-drop) |
+| power at TT, heaviest sustained window (release 2.1) | bank at most 30.0 / 34.1 mW, whole top at most 137.0 / 155.6 mW | bank 29.37 mW (35.30 in release 2.0), engine 5.06 mW, top 131.82 mW (155.69) | bank 33.36 mW (40.09), engine 5.74 mW, top 149.69 mW (176.81) | route-13, power-2 |
+| SLVT share | at most 25% of cells; release 2.1: no level above release 2.0 | flat 1.45% (bank 0.00%, engine 2.03%, top 1.35%); release 2.0 5.88% (0.40%, 6.86%, 7.44%) | the same | checks-13 |
+| leakage at TT | recorded | bank 0.65 mW, engine 0.04 mW, top's own cells 0.02 mW | the same | route-13 |
+| hold buffers | under 10% of cell area; release 2.1: flat at most 4.5%, no level above release 2.0 | flat 3.11% (bank 6.52%, engine 3.53%, top 0.82%); release 2.0 5.79% (8.07%, 6.11%, 4.24%) | the same | checks-13 |
+| outline | 225.99 x 338.85 um, 76,600 um2 goal | 225.99 x 338.85 um (1.499), 76,577 um2 | the same | route-13 |
+| starting utilization | 54% in both partitions | bank 53.91%, engine 54.36% | the same | checks-13 |
+| top channels | at most 12 um | 11.87 to 11.89 um | the same | checks-13 |
+| layers | partitions M1-M6, top M7, M8-M9 power | routing checks pass | the same | route-13 |
+| store latency | at most 5 cycles | 4 | 4 | route-13, bench run workload |
+| first packet of a release | at most 18 cycles | 17 | 17 | route-13, bench run workload |
+| stores per kcycle | at least 1000 | 1000 | 1000 | route-13, bench run workload |
+| packets per kcycle, each credit returned 5 cycles after its packet | at least 2000 | 2000 | 2000 | route-13, bench run workload |
+| acknowledgments per kcycle | at least 2000 | 2000 | 2000 | route-13, bench run workload |
+| registrations per kcycle | at least 2000 | 2000 | 2000 | route-13, bench run workload |
 | acknowledgment counter, one cycle | updated and tested for zero in one cycle | met, counter class +46.1 ps in the router's timer at 0.9375 ns (release 2.0) | met; the counter's worst path is +49.0 ps at SS in route-10, and the engine is unchanged in route-11 | classes-1, route-10 |
-| full scan | every flop on a chain | 16 chains shift clean, the 85 spare flops on them | the same | checks-12 |
-| DRC, LVS | clean | no violation at any level | the same | route-12 |
-| mutants | 26 of 30, 14 of 20 in control | bank 30/30, 19/20; engine 27/30, 20/20; top 27/30, 18/20 | bank 30/30, 19/20; engine 26/30, 20/20; top 27/30, 18/20 | route-12 |
-| cells | 109,000 (estimate) | 57,614 synthesized, 79,026 after layout (flat) | the same | route-12, checks-12 |
+| full scan | every flop on a chain | 16 chains shift clean, the 85 spare flops on them | the same | checks-13 |
+| DRC, LVS | clean | no violation at any level | the same | route-13 |
+| mutants | 26 of 30, 14 of 20 in control | bank 30/30, 19/20; engine 27/30, 20/20; top 27/30, 18/20 | bank 30/30, 19/20; engine 26/30, 20/20; top 27/30, 18/20 | route-13 |
+| cells | 109,000 (estimate) | 57,614 synthesized, 77,328 after layout (flat) | the same | route-13, checks-13 |
 
 The bank's power fell in release 2.1 because each sharer macro's clock pin rises on
 41.0 to 44.9% of the edges, the share of cycles with an access, and the
@@ -169,30 +181,19 @@ save nothing there (runs power-2 and route-10).
 
 What is open or thin:
 
-- The top's static drop at 1066.7 MHz is 1.91% of VDD against release
-  2.1's target of 1.80% (1.87% in release 2.1, 1.97% in release 2.0),
-  within the 2% share. The worst nodes are the east edge's output
-  buffers at the ends of rows that run past the last strap (runs
-  route-11 and route-12). One attempt was made, the lower power of the banks; a strap
-  pair along the top's east edge is the next (signoff/pending,
-  top_drop_1067).
-- The top's port registers lie within 21.5 ps of its mean arrival at SS
-  (13.2 ps at FF), over the 15 ps of the design specification (section
-  6.3; 14.8 ps in release 2.1). The latest is the store pipe's S0 payload
-  (``u_store_pipe.u_s0.out_payload[298]``). The sign-off command's port
-  skew limit (46.9 ps) passes, and the worst boundary pair is 24.8 ps at
-  SS and 21.7 ps at FF, within the clock plan's 30 ps and the 40 ps that
-  the -20 ps hold budget tolerates. `make port-spread PNR=openroad` gives
-  the cause (run route-12): 11 of the 12 port registers more than 15 ps
-  late are that stage's payload bits 289 to 300, at the west edge beside
-  their pins, while their clock gate sits among its 289 other registers
-  100 um east, so their clock comes back west through four buffers. A
-  copy of the gate beside them is the next step, and changes the top's
-  layout (signoff/pending, top_port_spread).
-- Hold at FF is +11.7 ps at the top and flat, 1.7 ps over the
-  specification's +10 ps. A last hold repair on the top's extracted wires
-  for the seven ends under 14 ps of release 2.1 added 1,348 hold buffers
-  and was dropped (run route-10).
+- Hold at FF is +11.2 ps at the top (the enable of the stage-0 payload
+  gate's copy from ``w_st_valid``) and +12.9 ps flat, over the
+  specification's +10 ps by 1.2 ps and 2.9 ps. A last hold repair on the
+  top's extracted wires for the seven ends under 14 ps of release 2.1
+  added 1,348 hold buffers and was dropped (run route-10).
+- The top's port registers lie up to +13.6 ps after its mean arrival at
+  SS, 1.4 ps inside the 15 ps of section 6.3, and the worst boundary pair
+  is 28.7 ps at SS, inside the clock plan's 30 ps by 1.3 ps (run
+  checks-13).
+- The top's placement before its repair came out at -866.5 ps of setup
+  slack (route-12: -84.8 ps); the worst path, in the epoch table, has
+  slews of 500 ps on unbuffered nets, and the repair at detailed
+  placement brings it to +90.4 ps. The cause was not analysed.
 - The bank's VDD drop rose from 0.35% to 0.53% at 937.5 MHz (0.60% at
   1066.7 MHz), at the root buffer of a gated clock, inside its 1%
   (runs route-11 and route-12).
@@ -279,14 +280,15 @@ Makefile sets to the layout's 937.5 ps unless given.
 | `make path-classes` | each level's worst setup slack by path class (`CLASS_STAGE`, `CLASS_SPEF` for a routed stage) |
 | `make model` | the protocol models (outside CI, needs the rumur package) |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
-| `make own-checks-937`, `make own-checks-1067` | scan shift, flat timing (with both timer settings), the bump die and the targets that the sign-off command does not measure, at one grade |
+| `make own-checks-937`, `make own-checks-1067` | scan shift, flat timing (with both timer settings), the bump die, the port register spread, the top's drop at 1066.7 MHz and the other targets that the sign-off command does not measure, at one grade |
 | `make signoff` | every level from the committed files to GDS, the sign-off command on the four partition configurations side by side, then on the two tops side by side, then the own checks at both grades; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make release` | the sign-off command's release bars on every configuration, on the layouts of `make signoff` |
 | `make handoff` | the hand-off views of every level into build/handoff, with constraints for each mode and grade, checked, and every level's abstract read back against flat timing |
 | `make clock-tables CLOCK_TABLE_RUN=NAME` | the integration notes' clock tables from a run of the own checks |
 | `make release-table RELEASE_TABLE_BUILDS="A=BUILD B=BUILD" RELEASE_TABLE_RECORDS="C=runs/FILE"` | the power, IR, slack, cell and clock figures of builds side by side, as in the run records, after the columns of committed run records |
 | `make macro-window MACRO_SDC=FILE` | the setup and hold requirement at one SRAM macro input of the bank and the worst slack into all of them, at SS and FF, under the given constraints (a report) |
-| `make port-spread PORT_LEVEL=LEVEL` | a level's port registers by clock arrival at SS, latest first, with the cell that drives each clock pin, the clock path of the latest and where the registers behind its clock gate lie (a report) |
+| `make port-spread PORT_LEVEL=LEVEL PORT_CORNER=slow` | a level's port registers by clock arrival at SS (or FF with `fast`), latest first, with the cell that drives each clock pin, the clock path of the latest and where the registers behind its clock gate lie (a report) |
+| `make check-port-spread`, `make check-drop` | own checks run by `make own-checks-937` and `-1067`: every port register of each level within 15 ps of its clock's mean arrival at SS and FF; the top's drop at 1066.7 MHz at most 1.80% per rail, read from that grade's sign-off run |
 | `make grade-designs` | the design descriptions of the 1066.7 MHz grade (designs/*_1067.json), generated from the others by scripts/grade_designs.py |
 
 `make macro-window` and `make port-spread` time with the router's timer
