@@ -100,3 +100,4 @@ route-13,2026-12-28,grout_engine,signoff,0.1723,0.000,0.0175,0,0,5500.7,39831,re
 route-13,2026-12-28,grout_dir,signoff,0.1906,0.000,0.0112,0,0,4158.5,23085,release 2.3 at 35b283e; SIGNOFF PASS at both grades; clock gate copy for the west-edge stage-0 payload registers; scan chains by clock gate; east edge M5 pair; drop at 1066.7 MHz 1.55% / 1.21%; hold cells 0.82%
 checks-13,2026-12-28,flat,own checks,0.0488,0.000,0.0129,,,11767.5,77328,own checks of route-13 at both grades pass (final-937 and final-1067); port registers within -10.5 to +13.6 ps of their level's mean at SS and FF; top's drop at 1066.7 MHz under 1.80%
 handoff-13,2026-12-28,grout_dir,handoff,,,,,,,,release 2.3 views from route-13 at 35b283e: VIEWS PASS; READBACK PASS at grout_bank (1204 arcs) grout_engine (4796) and grout_dir (3480); partition views those of handoff-12 but for date stamps
+release-11,2026-12-28,grout_dir,release,0.1906,0.000,0.0112,0,0,4158.5,23085,release 2.3: the release bars on the route-13 build at 35b283e by the two commands of make release (partitions 139 min beside route-13's partition runs; tops 79 min after route-13's top runs); SIGNOFF PASS at all six configurations; record 22/22 bank 28/28 engine 29/29 top
